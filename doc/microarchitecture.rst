@@ -1,0 +1,174 @@
+Asansol-TSR microarchitecture
+=============================
+
+This document gives the units' boundaries inside ``tsr``. The function of
+each unit is in the specification.
+
+Conventions
+-----------
+
+- Every core-domain unit takes the free-running ``clk`` (core_clk) and
+  ``rst_n``, the core reset after its synchronizer, used as a synchronous
+  reset (``always_ff @(posedge clk) if (!rst_n)``). Assertion as well as
+  release is then timed, so no signal that crosses between core_clk and
+  s_axi_aclk changes between edges. The AXI domain does the same with its own
+  reset. Only the radio domain uses an asynchronous reset.
+- ``radio_reset`` is the radio reset synchronized into the core domain,
+  active high.
+- Each unit from the spectrum to the combiner, and each lane, gates its own
+  datapath clock with a ``tsr_clock_gate`` whose test enable is ``scan_en``.
+  The enable must cover reset, initialization, incoming handshakes and
+  software requests, so that no request waits on a stopped clock.
+- Every SRAM sits behind ``tsr_sram_256x32`` or ``tsr_sram_512x64``, which
+  take ``test_mode`` (the macro is disabled in test mode). A 256x32 read
+  issued in cycle t has its data on ``read_data`` in cycle t + 2. A 512x64
+  read issued in cycle t must be followed by a cycle with ``enable`` low and
+  the address unchanged, and has its data in cycle t + 3.
+- A one-cycle request signal is called a pulse.
+
+Software ports
+--------------
+
+The register unit reaches the weights, history and metrics through a
+software port on the unit that owns the memory. The request is a level held
+until the unit answers with a one-cycle ``sw_ack``, which carries the read
+data. The unit ignores ``sw_request`` in the cycle after ``sw_ack``, in which
+the requester lowers it. The unit serves the request in a cycle in which its
+own port is free.
+
+.. code-block:: systemverilog
+
+   input  logic        sw_request,
+   input  logic        sw_write,
+   input  logic [8:0]  sw_address,      // word address ([7:0] for the weights)
+   input  logic [63:0] sw_write_data,   // [31:0] for the weights
+   input  logic [63:0] sw_write_mask,   // bit mask, [31:0] for the weights
+   output logic        sw_ack,
+   output logic [63:0] sw_read_data     // [31:0] for the weights
+
+The metrics port is read-only and has no write signals.
+
+Unit ports
+----------
+
+``tsr_radio_in``:
+
+.. code-block:: systemverilog
+
+   input  logic        radio_clk,
+   input  logic        radio_rst_n,     // radio domain, after its synchronizer
+   input  logic        rx_valid,
+   input  logic [13:0] rx_i0, rx_q0, rx_i1, rx_q1,
+   input  logic        clk,
+   input  logic        rst_n,
+   input  logic        radio_reset,
+   output logic        pair_valid,
+   output logic [55:0] pair_data,       // {i0, q0, i1, q1}
+   input  logic        pair_pop
+
+``tsr_capture`` (instantiates ``tsr_spectrum``, the capture buffers and the
+history through it):
+
+.. code-block:: systemverilog
+
+   input  logic                  clk,
+   input  logic                  rst_n,
+   input  logic                  scan_en,
+   input  logic                  test_mode,
+   input  logic                  radio_reset,
+   input  logic                  pair_valid,
+   input  logic [55:0]           pair_data,
+   output logic                  pair_pop,
+   input  logic                  desc_push,         // pulse, never when full
+   input  tsr_pkg::descriptor_t  desc,
+   output logic [2:0]            queue_level,       // 0 to 4
+   input  logic                  retime,            // pulse
+   input  logic [31:0]           retime_count,
+   output logic                  count_valid,
+   output logic [31:0]           sample_count,
+   input  logic                  engine_init_busy,  // any unit initializing
+   output logic                  init_busy,         // history initialization
+   output logic                  event_late,        // pulse
+   output logic                  event_dropped,     // pulse
+   output logic                  window_valid,
+   output tsr_pkg::token_t       window_token,
+   input  logic                  window_ready,
+   input  logic                  capture_read,      // pulse
+   input  logic                  capture_read_buffer,
+   input  logic [7:0]            capture_read_address,
+   output logic [31:0]           capture_read_data, // cycle t + 2
+   input  logic                  capture_release,   // pulse
+   input  logic                  capture_release_buffer,
+   // software port of the history
+
+``tsr_canceller`` (instantiates the two ``tsr_notch``, the weights and the
+whitened buffers):
+
+.. code-block:: systemverilog
+
+   input  logic                  clk,
+   input  logic                  rst_n,
+   input  logic                  scan_en,
+   input  logic                  test_mode,
+   input  logic                  window_valid,
+   input  tsr_pkg::token_t       window_token,
+   output logic                  window_ready,
+   output logic                  capture_read,
+   output logic                  capture_read_buffer,
+   output logic [7:0]            capture_read_address,
+   input  logic [31:0]           capture_read_data,
+   output logic                  capture_release,
+   output logic                  capture_release_buffer,
+   output logic                  whitened_valid,
+   output tsr_pkg::token_t       whitened_token,    // buffer: the whitened buffer
+   input  logic                  whitened_ready,
+   input  logic                  whitened_read,
+   input  logic                  whitened_read_buffer,
+   input  logic [7:0]            whitened_read_address,
+   output logic [31:0]           whitened_read_data,
+   input  logic                  whitened_release,
+   input  logic                  whitened_release_buffer,
+   output logic                  init_busy,         // weights initialization
+   output logic                  event_saturated,   // pulse, once a window
+   // software port of the weights
+
+``tsr_search`` (instantiates LANES ``tsr_lane`` and the metrics memory) and
+``tsr_combiner`` (the slots) connect to each other through ports of their
+own, and to the rest as follows.
+
+.. code-block:: systemverilog
+
+   // tsr_search
+   input  logic                  clk,
+   input  logic                  rst_n,
+   input  logic                  scan_en,
+   input  logic                  test_mode,
+   input  logic                  whitened_valid,
+   input  tsr_pkg::token_t       whitened_token,
+   output logic                  whitened_ready,
+   output logic                  whitened_read,
+   output logic                  whitened_read_buffer,
+   output logic [7:0]            whitened_read_address,
+   input  logic [31:0]           whitened_read_data,
+   output logic                  whitened_release,
+   output logic                  whitened_release_buffer,
+   // software port of the metrics (read-only)
+
+   // tsr_combiner
+   input  logic                  clk,
+   input  logic                  rst_n,
+   input  logic                  scan_en,
+   input  logic                  test_mode,
+   output logic                  llr_valid,
+   input  logic                  llr_ready,
+   output logic [31:0]           llr_data,
+   output logic                  llr_last,
+   output logic [3:0]            slot_state,        // {slot 1, slot 0}
+   output logic                  init_busy,         // slot initialization
+   output logic                  event_telegram_done,  // pulse
+   output logic                  report_valid,      // pulse
+   output logic [31:0]           report
+
+``tsr_regs`` holds the AXI4-Lite slave and register file on s_axi_aclk, and
+the core-domain side of the register file (descriptor push, counters,
+IRQ_STATUS, report FIFO, software ports) on core_clk.

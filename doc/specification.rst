@@ -1,0 +1,350 @@
+Asansol-TSR specification
+=========================
+
+Asansol-TSR is the downlink receiver of the LPWAN node chip. It captures the
+bursts of a split telegram from the radio, removes narrowband jammers and
+coloured interference from each burst, searches 32 frequency-offset hypotheses
+with a bank of detection lanes, and streams weighted LLRs of each telegram to
+the channel decoder. It is one flat level, ``tsr``, in IHP SG13G2 at 128 MHz.
+
+The ports and registers are specified in the interface document. This
+document gives the function bit by bit, the scheduling rules, the memories,
+clocks, resets and modes, and the floorplan.
+
+Notation
+--------
+
+All arithmetic is on two's complement integers. ``asr(v, k)`` is an
+arithmetic shift right by k bits (division by 2^k rounded towards minus
+infinity). ``satN(v)`` clamps v to [-2^(N-1), 2^(N-1) - 1]. A complex value
+is a pair (re, im) whose real part is I and imaginary part is Q. A memory word
+that holds a complex value keeps the real part in bits [15:0] and the
+imaginary part in bits [31:16], both sign-extended to 16 bits.
+
+``mag(a, b) = max(|a|, |b|) + (min(|a|, |b|) >> 1)``.
+
+``log8(P)`` of an unsigned value is 0 for P = 0. Otherwise, with
+m = floor(log2(P)), it is 8m + f, where f is the three bits below the leading
+one (bits m-1 to m-3 of P, with missing bits taken as zero). log8 is a
+logarithm in eighths of an octave (0.376 dB of power).
+
+Burst format
+------------
+
+The radio delivers 14-bit I and Q at four samples per symbol, two samples per
+radio beat. A capture window holds 256 samples. A burst is 16 pilot symbols
+followed by 40 data symbols (224 samples), placed 8 samples into the window
+with a timing uncertainty of plus or minus 4 samples, so it starts at window
+sample tau with 4 <= tau <= 12. A telegram is 24 bursts, and a telegram slot
+holds its 960 LLRs of 8 bits in 240 words. The channel of a burst is one of
+64.
+
+Pilot symbol k (k = 0 to 15) is bit ``PILOT[15 - k]`` of
+``PILOT = 16'b1011_0011_1000_1111``. A bit of 1 is transmitted as +1 (a phase
+advance of +90 degrees over the symbol), a bit of 0 as -1. The modulation is
+GMSK with a modulation index of 0.5.
+
+Data flow
+---------
+
+Software schedules each window with a descriptor: start sample (32 bits),
+channel, telegram slot, burst index and a last-burst flag. Windows, and the
+empty tokens that stand for late or dropped windows, pass in order through
+four stages, each of which holds a ping-pong buffer or a slot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (module)
+     - Function
+     - Memories
+     - Rate
+   * - radio input (``tsr_radio_in``)
+     - port registers and an 8-entry asynchronous FIFO of sample pairs
+     -
+     - 2 samples per radio cycle
+   * - capture (``tsr_capture``)
+     - sample count, descriptor queue (4 deep), ping-pong window capture
+     - capture A, B
+     - 2 words per FIFO entry
+   * - spectrum (``tsr_spectrum``)
+     - 64-point FFT of each quarter of the window, power sum, history update,
+       jammer pick
+     - history
+     - 1 sample per cycle
+   * - notch (``tsr_notch``, two)
+     - adaptive complex notch at a picked bin, bypassed without a pick
+     -
+     - 1 sample per 4 cycles
+   * - canceller (``tsr_canceller``)
+     - reads the capture buffer through the notches, 4-tap complex LMS
+       prediction-error filter, writes the whitened buffer, weights per
+       channel
+     - weights, whitened A, B
+     - 1 sample per 4 cycles
+   * - search (``tsr_search``)
+     - passes of LANES hypotheses over the whitened window, sample broadcast,
+       metric writes
+     - metrics
+     - 1 sample per cycle
+   * - lane (``tsr_lane``, LANES of them)
+     - derotation, pilot correlation at 9 timings, SINR estimate, 4-state
+       SOVA over the 40 data symbols
+     -
+     - 1 sample per cycle
+   * - combiner (``tsr_combiner``)
+     - best hypothesis, SINR weight, saturating accumulation into the slot,
+       LLR stream
+     - slot A, B
+     -
+   * - registers (``tsr_regs``)
+     - AXI4-Lite slave, register file, report FIFO, interrupt, SRAM windows
+     -
+     -
+
+Capture
+-------
+
+The capture unit takes sample pairs from the FIFO, sample 0 of a pair first,
+and gives each sample the index held in the 32-bit sample count, which then
+increments. Software sets the count (re-times it) through the SAMPLE_COUNT
+register: the next sample taken gets the written value. The count is invalid
+after a core reset and after a radio reset until software re-times it.
+
+The head descriptor of the queue is examined at every sample, with
+``diff = start - index`` computed modulo 2^32 and read as signed:
+
+- diff < 0: the head is late. It is popped and passed on as an empty token
+  marked late.
+- a window is being captured and ``start - open_start`` (signed, modulo 2^32)
+  is less than 256: the head falls inside that window, and is popped as late.
+- diff = 0 and a capture buffer is free: the window opens with this sample.
+- diff = 0 and both capture buffers are busy: the head is popped as an empty
+  token marked dropped.
+
+While the count is invalid or the memories are being initialized, no head is
+examined. A window's sample i (i = 0 to 255) is written to address i of its
+capture buffer as a complex word of the 14-bit I and Q, sign-extended. The
+buffer stays busy until the canceller has read it.
+
+Spectrum
+--------
+
+The spectrum unit sees the window's samples as they are written. For each
+quarter q (samples 64q to 64q + 63) it computes the 64-point DFT X_q by a
+radix-2 decimation-in-time FFT:
+
+- The input array A holds x(n) at index bitreverse6(n).
+- Stages s = 1 to 6 use half = 2^(s-1) and span = 2^s. For each group start g
+  (a multiple of span) and j = 0 to half - 1, with p = g + j, q = p + half
+  and the twiddle W = TW[j * 64 / span], the butterfly is::
+
+      tr = asr(A[q].re * W.re - A[q].im * W.im, 13)
+      ti = asr(A[q].re * W.im + A[q].im * W.re, 13)
+      A'[p] = (asr(A[p].re + tr, 1), asr(A[p].im + ti, 1))
+      A'[q] = (asr(A[p].re - tr, 1), asr(A[p].im - ti, 1))
+
+- ``TW[k] = (round(8192 cos(2 pi k / 64)), round(-8192 sin(2 pi k / 64)))``
+  for k = 0 to 31, rounded half away from zero. After stage 6, X_q[k] = A[k].
+  Every intermediate value fits in 16 bits.
+
+The power of bin k is ``P[k] = sum over q of (X_q[k].re^2 + X_q[k].im^2)``,
+and its level is ``L[k] = log8(P[k])``.
+
+The history memory holds an 8-bit level for each channel c and bin k, in
+byte k mod 8 (bits 8(k mod 8) + 7 down to 8(k mod 8)) of word 8c + floor(k / 8).
+After the window, the unit reads the channel's eight words, updates each bin
+as ``h' = h + asr(L[k] - h, 2)`` and writes them back. The score of bin k is
+``S[k] = max(L[k], h'[k])``.
+
+Bin k is a jammer candidate when, with indices modulo 64,
+S[k] >= S[k-1], S[k] >= S[k+1], S[k] >= S[k-2] + 24 and S[k] >= S[k+2] + 24.
+The first pick is the candidate with the highest score, and the second is the
+highest-scoring candidate at a circular distance of 3 or more from the first.
+Ties go to the lower bin. A pick that has no candidate is not valid. The picks
+travel with the window's token.
+
+Notches
+-------
+
+The canceller reads the capture buffer at one sample per four cycles and
+passes each sample x(n), n = 0 to 255, through notch 1 (first pick) and then
+notch 2 (second pick). A notch without a valid pick passes its input
+unchanged. A notch at bin b uses the reference r(n) = (C[phi], S[phi]) with
+phi = (b * n) mod 64, ``C[phi] = round(2047 cos(2 pi phi / 64))`` and
+``S[phi] = round(2047 sin(2 pi phi / 64))``. Its jammer amplitude a is a
+complex value of two 24-bit parts, zero at n = 0. For each sample::
+
+    jr = asr(a.re * C - a.im * S, 19)
+    ji = asr(a.re * S + a.im * C, 19)
+    y  = (sat16(x.re - jr), sat16(x.im - ji))
+    ur = y.re * C + y.im * S
+    ui = y.im * C - y.re * S
+    a  = (sat24(a.re + asr(ur, 8)), sat24(a.im + asr(ui, 8)))
+
+The 14-bit input is sign-extended to 16 bits. The step size is 1/32.
+
+Canceller
+---------
+
+The canceller is an exact LMS prediction-error filter of four complex taps,
+warm-started from the channel's weights. It predicts each sample from samples
+12 to 15 earlier (D = 12, three symbols), where random GMSK data is nearly
+uncorrelated, so that it removes coloured interference but not the wanted
+signal. Samples before the window are taken as zero. The weights w_k (k = 0 to
+3) are 16-bit complex values with 14 fractional bits, read from word 4c + k
+of the weights memory at the start of a window of channel c. For n = 0 to 255,
+with v_k = x(n - 12 - k)::
+
+    pr = asr(sum over k of (w_k.re * v_k.re - w_k.im * v_k.im), 14)
+    pi = asr(sum over k of (w_k.re * v_k.im + w_k.im * v_k.re), 14)
+    e(n) = (sat16(x(n).re - pr), sat16(x(n).im - pi))
+    for each k:
+        ur = e.re * v_k.re + e.im * v_k.im
+        ui = e.im * v_k.re - e.re * v_k.im
+        w_k = (sat16(w_k.re + asr(ur, 18)), sat16(w_k.im + asr(ui, 18)))
+
+Sample n + 1 uses the weights updated by sample n, so the loop from the
+weights through both multiplications and back closes in the four cycles that
+a sample takes. e(n) is written to address n of the whitened buffer. A clamp
+of e or of any weight marks the window saturated: its weights are then not
+written back, the saturation counter increments once, and the report shows
+it. Otherwise the four weights are written back at the window's end.
+
+Detection lanes
+---------------
+
+The search unit runs passes of 256 cycles over a whitened window, one sample
+per cycle broadcast to every lane. In pass p, lane l takes hypothesis
+h = p * LANES + l, and a lane whose h would be 32 or more is idle. A window
+takes ceil(32 / LANES) passes. Hypothesis h has the phase step
+sigma = 2 (h - 16) in units of 1/1024 of a cycle per sample.
+
+Derotation. With theta(n) = (sigma * n) mod 1024,
+``Cd[theta] = round(2047 cos(2 pi theta / 1024))`` and
+``Sd[theta] = round(2047 sin(2 pi theta / 1024))``::
+
+    y(n) = (sat16(asr(e.re * Cd + e.im * Sd, 11)), sat16(asr(e.im * Cd - e.re * Sd, 11)))
+
+Pilot correlation. The pilot reference r(n), n = 0 to 63, follows a 4-bit
+phase index rho: rho(-1) = 0 and rho(n) = (rho(n-1) + 1) mod 16 when pilot
+symbol floor(n / 4) is 1, else (rho(n-1) - 1) mod 16.
+r(n) = (RC[rho(n)], RS[rho(n)]) with::
+
+    RC = 2, 2, 1, 1, 0, -1, -1, -2, -2, -2, -1, -1, 0, 1, 1, 2
+    RS = 0, 1, 1, 2, 2, 2, 1, 1, 0, -1, -1, -2, -2, -2, -1, -1
+
+For each timing tau = 4 to 12, ``C(tau) = sum over n = 0..63 of
+y(tau + n) * conj(r(n))`` (re: y.re r.re + y.im r.im, im: y.im r.re - y.re
+r.im), and M(tau) = mag(C(tau)). The best timing tau* has the largest M, the
+lowest tau on ties. The lane reports:
+
+- pilot metric: min(M(tau*) >> 4, 65535)
+- timing: tau* - 4
+- SINR code: with E = sum over n = 0..63 of mag(y(tau* + n)), S = M(tau*) and
+  N = max(2E - S, 1), ``sinr = clamp(log8(S) - log8(N) + 64, 0, 255)``.
+
+Differential samples. For data symbol k = 0 to 39, with
+a = y(tau* + 67 + 4k) and b = y(tau* + 63 + 4k)::
+
+    d_k = (sat16(asr(a.re * b.re + a.im * b.im, 12)), sat16(asr(a.im * b.re - a.re * b.im, 12)))
+
+Because the detector works on differential samples, the carrier phase drops
+out and the lane estimates none. The lane keeps at least 12 samples in a delay
+line, since tau* is known only after sample tau + 63 and the first
+differential sample needs sample tau* + 63.
+
+SOVA. The detector is a register-exchange soft-output Viterbi algorithm over
+4 states and a window of 8 symbols. It models the phase change over symbol k
+as 90 degrees times 0.7 b_k + 0.2 b_(k-1) + 0.1 b_(k-2) (b = +1 or -1). The
+state is s = 2 beta1 + beta2, where beta1 and beta2 are the bits of symbols
+k-1 and k-2. The branch of new bit b from state (beta1, beta2) has the
+reference (Cr, Ci) = (REF[i].c, b ? REF[i].s : -REF[i].s) with
+i = 2 (beta1 != b) + (beta2 != b) and REF = (0, 8), (2, 8), (5, 6), (6, 5).
+Its metric is bm = d.re * Cr + d.im * Ci.
+
+- Start: the state of the last two pilot symbols (beta1 = PILOT[0],
+  beta2 = PILOT[1]) has path metric 0, the others -2^26. Path metrics are
+  28-bit signed and never overflow. Each state's register holds bits and
+  6-bit reliabilities at positions 0 to 7: bits 0 and 1 are the state's own
+  beta1 and beta2, the other bits 0, all reliabilities 63.
+- Step k = 0 to 39: new state s' = 2b + beta1 has the predecessors
+  p0 = 2 beta1 and p1 = 2 beta1 + 1, with m0 = PM[p0] + bm(b, beta1, 0) and
+  m1 = PM[p1] + bm(b, beta1, 1). The winner is p1 when m1 > m0, else p0.
+  PM'[s'] = max(m0, m1) and delta = min(|m0 - m1| >> 10, 63). The new
+  register has bit b with reliability 63 at position 0, and at positions
+  j = 1 to 7 the winner's entry j - 1, whose reliability becomes
+  min(reliability, delta) where the winner's and the loser's bits at j - 1
+  differ.
+- Output: after step k >= 7 the best state (largest PM', lowest index on
+  ties) gives data bit k - 7 from its position 7. After step 39 the best
+  state gives bits 33 to 39 from positions 6 down to 0.
+- The LLR of a bit is +reliability for a 1 and -reliability for a 0, as an
+  8-bit signed value.
+
+Combiner
+--------
+
+The best hypothesis of a window has the largest pilot metric, the lowest h on
+ties. Passes run in increasing h, and a pass's best lane replaces the window's
+best so far only with a larger metric. After the last pass, with
+weight = sinr >> 4 of the best hypothesis, LLR j (j = 0 to 39) of burst b is
+added into byte j mod 4 of word 10b + floor(j / 4) of its slot::
+
+    v = asr(llr_j * weight, 2)
+    byte = clamp(byte + v, -127, 127)
+
+An empty token leaves the slot unchanged. The pilot metric of every
+hypothesis of a non-empty window is written to the metrics memory, in bits
+16(h mod 4) + 15 to 16(h mod 4) of word 8 (24 slot + burst) + floor(h / 4).
+
+Telegram slots and back-pressure
+--------------------------------
+
+Each slot is free, filling, full or streaming, and the combiner owns that
+state. A telegram takes a free slot at its first token and becomes full at
+its last-burst token, late and dropped tokens included. A full slot streams
+when the link is idle, slot 0 first if both are full: each of the 240 words
+is read in order, sent as one beat (llr_last on the last) and written back as
+zero. The slot is then free.
+
+A search starts only when its slot is free or filling. Otherwise it holds its
+whitened buffer, the canceller and the capture then stall, and new windows
+are dropped and counted. A decoder that holds llr_ready low therefore costs
+windows, never data already accepted.
+
+Initialization
+--------------
+
+After every core reset an initialization sequence writes zero into both
+slots, the weights and the history, the memories in parallel (512 cycles, set
+by the history). Windows wait until it ends, and STATUS.INIT_BUSY shows it.
+Software accesses to the weights and history windows wait too.
+
+Throughput
+----------
+
+The radio clock delivers a window of 256 samples in 128 radio cycles (630 core
+cycles), because the sample port carries two samples per beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Core cycles per window, 8 lanes
+     - Holds
+   * - capture and spectrum
+     - 630 + 100
+     - a capture buffer
+   * - whitening
+     - 1,024 + 16
+     - a capture and a whitened buffer
+   * - search
+     - 4 x 256 + 16
+     - a whitened buffer
+
+Each capture buffer is busy for about 1,770 cycles a window, so two accept a
+window every 885 cycles. The canceller and the search each need about 1,040
+cycles, so the block sustains one window per 1,100 cycles with about 5% to
+spare. Fewer than 8 lanes need more passes (7 lanes take 5 passes, 1,280
+cycles), and more lanes shorten nothing.

@@ -1,0 +1,55 @@
+module tsr_sram_512x64 (
+  input  logic        clk,
+  input  logic        test_mode,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [8:0]  address,
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask,
+  output logic [63:0] read_data
+);
+
+  logic        read_first;
+  logic        read_second;
+  logic [63:0] macro_data;
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable & ~test_mode),
+    .A_WEN       (write),
+    .A_REN       (~write),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_data),
+    .A_BM        (write_mask),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+  // two-cycle read: the register loads on the second edge after the read,
+  // so the macro's clock-to-output gets a multicycle path of two
+  always_ff @(posedge clk) begin
+    read_first <= enable & ~write & ~test_mode;
+    read_second <= read_first;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_second) begin
+      read_data <= macro_data;
+    end
+  end
+
+  // the cycle after a read is the macro's no-operation cycle
+  property read_holds_address;
+    @(posedge clk) (enable & ~write) |=> (!enable && $stable(address));
+  endproperty
+  assert property (read_holds_address);
+
+endmodule
