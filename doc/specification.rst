@@ -348,3 +348,163 @@ window every 885 cycles. The canceller and the search each need about 1,040
 cycles, so the block sustains one window per 1,100 cycles with about 5% to
 spare. Fewer than 8 lanes need more passes (7 lanes take 5 passes, 1,280
 cycles), and more lanes shorten nothing.
+
+Memories
+--------
+
+All nine memories are single-port IHP macros behind two wrappers,
+``tsr_sram_256x32`` and ``tsr_sram_512x64``. A_DLY is tied to 1 and the BIST
+port is tied off. Each buffer of a ping-pong pair has one owner at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+     - Writer and readers
+   * - capture A, B
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - window samples, 14-bit I and Q
+     - capture writes, canceller reads
+   * - whitened A, B
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - whitened samples, 16-bit I and Q
+     - canceller writes, search reads
+   * - weights
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 64 channels x 4 taps, 16-bit I and Q
+     - canceller, software
+   * - slot A, B
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 960 LLRs of a telegram
+     - combiner read-modify-write, stream reads and clears
+   * - history
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 64 channels x 64 bins of 8-bit level
+     - spectrum read-modify-write, software
+   * - metrics
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 16-bit pilot metric of each hypothesis by slot, burst and hypothesis
+       (384 words)
+     - search writes, software reads
+
+Clock-to-output at the slow corner is 5.2 ns for the 256x32 and 6.5 ns for
+the 512x64 against a 7.8125 ns period, so every read port is registered
+beside the macro with no logic in between. The 512x64 memories are read over
+two cycles: MEN and REN are asserted on the first edge only, the second is
+the macro's no-operation cycle in which the output holds, and the read
+register loads on the second edge. An assertion in the wrapper checks that
+the cycle after a read has the macro disabled and the address unchanged. No
+software access waits on a gated clock, and idle memories have MEN low.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - core_clk
+     - port core_clk
+     - 7.8125 ns
+     - everything but the two below
+   * - axi_clk
+     - port s_axi_aclk, core_clk divided by two in the chip's clock generator
+     - 15.625 ns
+     - AXI4-Lite slave and the AXI-domain registers
+   * - radio_clk
+     - port radio_clk, asynchronous
+     - 38.46 ns
+     - sample port registers, FIFO write side
+
+The chip's clock generator divides core_clk by two and delivers both clocks
+with every rising edge of s_axi_aclk aligned to a rising edge of core_clk at
+the block's pins, within the skew that the integration notes allow. Both
+clocks are created on their ports and are timed together, so transfers
+between them need no synchronizer. A request from the AXI domain is held
+until the core acknowledges it, and a core event is kept as a sticky flag or
+counter that the AXI side reads and clears.
+
+Each domain has its own reset port, asserted asynchronously and released
+through a ``tsr_reset_sync`` in its domain. In the core and AXI domains the
+synchronized reset is used as a synchronous reset, so that assertion as well
+as release happens at a clock edge and no crossing signal between the two
+changes between edges. A reset of another domain enters a domain only
+through a synchronizer of that domain. test_mode bypasses the reset
+synchronizers and keeps the SRAMs disabled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - func
+     - scan_en = 0, test_mode = 0
+     - as above
+   * - shift
+     - scan_en = 1, test_mode = 1, resets inactive
+     - every clock port at 40 ns
+
+Clock gates are ``tsr_clock_gate`` wrappers around sg13g2_slgcp_1 with
+scan_en on the test enable, and each gate drives a buffer, not flops. Scan
+chains never mix clock domains, so they need no lockup latches, and no chain
+is longer than about 1,500 flops. The 16 scan ports are declared in the RTL,
+with outputs tied low until the chains are stitched. All three resets are
+applied after test mode ends.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle at 55% starting utilization of standard
+cells and macros, recomputed from the first synthesis's area. The data flows
+from west to east. The SRAMs block Metal1 to Metal4 and have their pins on
+one long edge, so they stand along the edges with their pins toward the
+logic, R0 on the north edge and MX on the south edge, with at least 40 um
+between neighbours and a 20 um placement halo.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - From west to east
+   * - north
+     - capture A, history, AXI4-Lite pin window (400 um), metrics in the
+       north-east corner
+   * - south
+     - capture B, weights, whitened A, whitened B, then the test and core
+       clock pins
+   * - east
+     - slot B (MX) below and slot A (R0) above the LLR pins, about 550 and
+       1,000 um from the south edge
+   * - west
+     - radio pins between capture A and capture B
+
+The north row needs at least 2,430 um (capture A 417 um, history 784 um, the
+AXI4-Lite window 400 um, metrics 784 um and the gaps), so an outline of less
+than about 4.0 mm2 needs another arrangement. The radio input and capture sit
+at the west, the spectrum by the history, the notches and canceller between
+the capture buffers, the weights and the whitened buffers, the lanes across
+the centre above the whitened buffers, the register unit under the AXI4-Lite
+window beside the metrics, and the combiner between the slots. Pins on the
+north and south edges are on Metal4, those on the west and east on Metal3.
+Soft blockages keep logic out of the mouths of the channels between SRAMs.
+
+The grid has Metal1 rails, Metal5 stripes (horizontal) and TopMetal1 stripes
+(vertical, the block's supply pins). Metal5 crosses the Metal4 supply pins of
+every SRAM. TopMetal2 is left to the chip, whose straps land on the TopMetal1
+pins, and the IR analysis feeds the grid at those crossings. The drop budget
+is 3% of each rail.
+
+core_clk enters on the south edge and runs on a trunk to the centre before
+the tree builder balances it, with at most 8 sinks a leaf, for at most 2.7 ns
+of insertion and 0.6 ns of skew at the slow corner. Leaves in the canceller,
+combiner and register unit hold at most 6 sinks, so that later functional
+changes can add flops to them. The axi_clk tree serves the register unit
+under the north window, and its insertion is matched to core_clk's so that
+transfers between them need little hold padding. radio_clk has a small tree
+at the west edge.

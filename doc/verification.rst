@@ -20,8 +20,11 @@ Every file is read with $readmemh, one hexadecimal word per line.
    * - counts.hex
      - 32 bits
      - line 0: radio beats, 1: descriptors, 2: expected LLR beats,
-       3: expected reports, 4: expected metrics words, 5: cycles of
-       radio_clk to run after the last beat
+       3: expected reports, 4: expected metrics words, 5: radio cycles to
+       run after the last beat, 6: the SAMPLE_COUNT value written before
+       beat 0, 7: the beat at which llr_ready rises (low before it, 0 for
+       always high), 8: preload words, 9 to 12: expected LATE_COUNT,
+       DROP_COUNT, OVERFLOW_COUNT and SATURATION_COUNT at the end
    * - samples.hex
      - 56 bits
      - one radio beat: rx_i0 [55:42], rx_q0 [41:28], rx_i1 [27:14],
@@ -36,11 +39,53 @@ Every file is read with $readmemh, one hexadecimal word per line.
    * - reports.hex
      - 32 bits
      - expected REPORT values in order
+   * - preload.hex
+     - 48 bits
+     - [47:32] byte offset, [31:0] data of a register or memory-window
+       write made before SAMPLE_COUNT is written
    * - metrics.hex
      - 80 bits
      - [79:64] byte offset in the METRICS window of a 64-bit word, [63:0] its
        expected value at the end of the case
 
-The bench resets the block, waits for STATUS.INIT_BUSY to clear, writes
-SAMPLE_COUNT = 0, and then drives one beat on every radio_clk cycle, so that
-beat j carries samples 2j and 2j + 1. Weights and history start at zero.
+Every file may begin with comment lines (``//``), and the generator marks
+each file as generated. The bench resets the block, waits for
+STATUS.INIT_BUSY to clear, makes the preload writes, writes SAMPLE_COUNT, and
+then drives one beat on every radio_clk cycle, so that beat j carries samples
+c + 2j and c + 2j + 1 for the written count c. Weights and history start at
+zero, apart from the preload. The bench reads REPORT whenever
+IRQ_STATUS.REPORT_READY is set, so that the 8-entry report FIFO never
+overflows in a case that expects no REPORT_LOST.
+
+Cases
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Contents
+   * - workload
+     - 48 windows 223 radio beats apart, two telegrams of 24 bursts in slots 0
+       and 1, GMSK bursts with pilots, frequency offsets across the hypothesis
+       grid, noise, one and two narrowband jammers and coloured interference
+       in some bursts; no window may be late or dropped
+   * - idle
+     - samples streaming, no descriptor
+   * - jammers
+     - one short telegram whose bursts carry one or two jammers and
+       coloured interference
+   * - late
+     - a start in the past, starts across the count's wrap (SAMPLE_COUNT
+       written near 2^32), a window inside the one being captured, and five
+       pushes into a full queue
+   * - drop_last
+     - a telegram whose last burst is dropped because both capture buffers
+       are busy
+   * - backpressure
+     - llr_ready held low across a telegram boundary, so that windows queue
+       in the pipeline and later ones are dropped
+   * - saturation
+     - preloaded weights that make the canceller saturate, so that the
+       weights are not written back
+
