@@ -1,0 +1,184 @@
+Asansol-TSR design review
+=========================
+
+The plan was reviewed before design work by reading it against the
+requirements, working concrete cases through it and recomputing its budgets.
+A second reading added cases S1 to S3. Every finding below held for the plan
+and is fixed in the specification. The last column names the testbench run
+(``+test=NAME``), assertion or flow report that shows the case.
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - The AXI4-Lite clock was divided inside the block, and after a core reset
+       the divider could restart in antiphase with the fabric, so inputs
+       launched at 0 ns and arriving at 8.6 ns were captured at 7.8 ns.
+     - s_axi_aclk is a port, divided in the chip's clock generator with its
+       rising edges aligned to core_clk. Both clocks are created on ports and
+       timed together.
+     - sign-off timing of the AXI4-Lite ports against axi_clk; reset_core
+   * - R2
+     - A core reset stopped axi_clk, so RVALID or BVALID dropped without a
+       handshake while the fabric was not reset.
+     - The slave is reset only by s_axi_aresetn. During a core reset it
+       completes accepted transfers with SLVERR and then holds AWREADY and
+       ARREADY low.
+     - reset_core (reset in every cycle of an outstanding read and write)
+   * - R3
+     - A radio reset cleared FIFO pointers inside a core_clk setup window, an
+       AXI reset could tear a granted weight write, and a radio reset shifted
+       later windows by 8 samples with no report.
+     - Foreign resets enter a domain only through its own synchronizer. A
+       radio reset clears both FIFO sides, drops the open window and marks
+       the count invalid until software re-times it. AXI requests are held
+       until acknowledged.
+     - reset_radio, reset_axi (each cycle of a FIFO transfer and of a register
+       write, access in the first cycle after the reset)
+   * - R4
+     - A late head with an equality compare waited 82.6 s for the count to
+       wrap, and a fifth push into the 4-deep queue stalled the bus or was
+       lost.
+     - Signed difference compare, late heads popped and counted, a window
+       inside the one being captured counts as late, SLVERR for a push into
+       a full queue.
+     - late (start in the past, start across the wrap, five pushes)
+   * - R5
+     - Slots, weights and history had no defined start, so X or old contents
+       entered the first telegram and the first burst of every channel.
+     - An initialization sequence after every core reset clears both slots,
+       the weights and the history. Windows wait, and STATUS.INIT_BUSY shows
+       it.
+     - reset_all (random start state, then a case)
+   * - R6
+     - A dropped window lost its last-burst flag, so the slot never streamed
+       and the next telegram added onto it.
+     - Late and dropped descriptors pass in order as empty tokens, which
+       carry the last flag.
+     - drop_last
+   * - R7
+     - With llr_ready held low, a new telegram reached a slot that still had
+       230 words unread, and the lanes could not stall.
+     - Slot states free, filling, full and streaming. A search starts only on
+       a free or filling slot, so a stall ends in counted drops at capture.
+     - backpressure
+   * - R8
+     - A push held for one AXI cycle was taken at two core edges, and a
+       one-cycle core event on an even edge was missed by the AXI side.
+     - AXI requests are held until acknowledged, and core events are sticky
+       flags or counters.
+     - late (one queue entry per push), drop_last and backpressure (every
+       event counted)
+   * - R9
+     - Passes are ceil(32 / LANES), so 7 lanes need 1,280 cycles, and at 3
+       lanes the last pass ran hypothesis 32 into the next burst's metrics.
+     - LANES stays 8, hypothesis = pass x LANES + lane, lanes at 32 or more
+       idle, and the planned size follows the first synthesis.
+     - first-synthesis cell count; lint at LANES 3 and 10; workload
+       (burst_cycles)
+   * - R10
+     - A 12-bit address could not hold the memory windows (8,192 bytes before
+       any register).
+     - 16-bit AXI4-Lite address.
+     - sram_windows (first and last word of each window)
+   * - R11
+     - With leaves of 8 sinks and a fanout limit of 8, the flops that later
+       functional changes add would overfill a frozen leaf.
+     - Leaves in the canceller, combiner and register unit hold at most 6
+       sinks, and the free slots near each change are counted at netlist
+       freeze.
+     - leaf report of the clock tree (after clock tree synthesis)
+   * - R12
+     - An internal divider put axi_clk sinks about 1 ns after core_clk sinks,
+       which needed about 1 ns of hold padding on every crossing path.
+     - Removed with R1. Both trees start at their own ports, and their
+       insertion is matched.
+     - skew and insertion report per domain (after clock tree synthesis)
+   * - R13
+     - axi_clk was 80 ns in shift mode against scan shift at 25 MHz, and the
+       cell ceiling looked too loose to fire.
+     - Every clock port is 40 ns in shift. The ceiling stays at twice the
+       planned size, because synthesis settings alone move the count by half,
+       and the size is held by the first-synthesis count.
+     - sign-off sdc check in shift mode
+   * - S1
+     - The canceller predicted each sample from the one before. At four
+       samples per symbol both MSK frequencies satisfy
+       x(n) = 1.848 x(n-1) - x(n-2), so LMS moves towards those taps, removes
+       about 11 dB of the wanted signal and carries the taps into the next
+       burst. Model and RTL agree, so comparison tests pass.
+     - The canceller predicts from samples 12 to 15 back (three symbols),
+       where random GMSK data is nearly uncorrelated.
+     - model test of decoded bits against transmitted bits on a clean
+       channel, and of the loss with a delay of 1; workload bit errors
+   * - S2
+     - An asynchronous reset assertion in one of the related domains could
+       clear part of a held request or data word between clock edges, so the
+       other domain sampled a torn value and wrote a wrong weight or hung.
+     - In the core and AXI domains the synchronized reset is used as a
+       synchronous reset, so every crossing signal changes only at timed
+       edges.
+     - reset_core and reset_axi swept over every cycle of a transfer
+   * - S3
+     - The SDC took core_clk and s_axi_aclk as ideally aligned at the pins, so
+       a skew of 200 ps from the chip's trees fails a crossing path that was
+       signed off with 50 ps of hold margin.
+     - A maximum pin-to-pin skew of 150 ps is added to the setup and hold
+       uncertainty between the two clocks in both directions, and the
+       integration notes make it a binding chip constraint.
+     - sign-off slack on the core_clk to axi_clk paths
+
+Minor findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Failing case
+     - Fix
+   * - The two-cycle 512x64 read held MEN and REN for both edges, a second
+       read that a multicycle exception would hide.
+     - Enables on the first edge only, checked by an assertion in the wrapper.
+   * - Metrics were indexed by burst only, so interleaved telegrams
+       overwrote each other.
+     - 16-bit metrics by slot, burst and hypothesis (384 words).
+   * - The lane decided timing after data could begin (sample 68 against 75).
+     - A 12-sample delay line in the lane.
+   * - A software access to a memory behind an idle unit's gate would hang.
+     - Every gate's enable covers software requests.
+   * - The canceller could overflow and write diverged weights back.
+     - Saturation, a count, and no write-back after a saturated window
+       (saturation run).
+   * - A core reset during an LLR stream left the decoder with a partial
+       telegram.
+     - The decoder's receiver shares core_rst_n (integration notes).
+   * - Software writes between the engine's read and write-back were lost
+       without a rule.
+     - The outcome is given in the interface document.
+   * - 1000/26 is not the locked radio period.
+     - The SDC writes 38.46 ns.
+   * - A workload spacing of 224 radio beats is 1,102.8 cycles.
+     - 223 beats (1,098 cycles).
+   * - Port registers must lie within 300 ps of their mean arrival.
+     - Each interface's port registers share one branch of their tree.
+   * - A clock gate driving 8 flops gave 130 to 170 ps of slew at the typical
+       corner against 150 ps.
+     - Each gate drives a buffer.
+   * - SRAM input hold at the slow corner needs about 0.6 ns of padding on
+       about 800 pins.
+     - About 1,000 delay cells in the size plan.
+   * - At about 20 um2 a cell, 4.2 mm2 is nearer 65% than 55%.
+     - The outline is recomputed from synthesis and is never narrower than
+       the north row.
+   * - The limits have no crossing entries or maximum delay.
+     - The sign-off configuration lists each crossing with its scheme and
+       bound, since the requirements give no figures for them.
