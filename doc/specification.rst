@@ -308,7 +308,7 @@ when the link is idle, slot 0 first if both are full: each of the 240 words
 is read in order, sent as one beat (llr_last on the last) and written back as
 zero. The slot is then free.
 
-A search starts only when its slot is free or filling. Otherwise it holds its
+A search, or an empty token, starts only when its slot is free or filling. Otherwise it holds its
 whitened buffer, the canceller and the capture then stall, and new windows
 are dropped and counted. A decoder that holds llr_ready low therefore costs
 windows, never data already accepted.

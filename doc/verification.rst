@@ -45,8 +45,8 @@ Every file is read with $readmemh, one hexadecimal word per line.
        write made before SAMPLE_COUNT is written
    * - metrics.hex
      - 80 bits
-     - [79:64] byte offset in the METRICS window of a 64-bit word, [63:0] its
-       expected value at the end of the case
+     - [79:64] register byte offset of a 64-bit METRICS word
+       (0x4000 + 8 x word), [63:0] its expected value at the end of the case
 
 Every file may begin with comment lines (``//``), and the generator marks
 each file as generated. The bench resets the block, waits for
