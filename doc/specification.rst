@@ -508,3 +508,43 @@ changes can add flops to them. The axi_clk tree serves the register unit
 under the north window, and its insertion is matched to core_clk's so that
 transfers between them need little hold padding. radio_clk has a small tree
 at the west edge.
+
+Detection performance
+---------------------
+
+The figures below come from the reference model (its tests and the
+generator's workload case) and rest on the model alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Bit errors
+   * - plain bursts of the workload, amplitude 2^11 to 2^12, noise
+     - 1 in 1,680
+   * - bursts of the workload with jammers or coloured interference
+     - 59 in 240
+   * - clean channel, 24 bursts
+     - 0
+   * - 13 to 19 dB SNR
+     - under 1%
+   * - canceller predicting from one sample back (not the design), 60 clean
+       bursts with weights carried over
+     - 28.7%, wanted power down 13.4 dB
+
+Known weaknesses of the algorithm as specified:
+
+- LLRs scale with the signal level and nothing normalizes them. The median
+  magnitude is 52 at amplitude 4096 and 3 at 1024, so weak bursts, and bursts
+  held low to leave headroom for a jammer, are largely erased.
+- Each notch restarts from zero in every window with a step of 1/32, so it
+  cuts a tone by only about 9 dB by sample 32 and 18 dB by sample 64, while the
+  pilot lies between samples 4 and 76. A tone half a bin off centre is cut by
+  about 1.4 dB.
+- The canceller removes coloured interference poorly at 8 to 10 dB over the
+  burst (9 to 21 errors in 40 bits), and its carried weights drift towards
+  predicting a persistent tone.
+- The SINR code moves little with SNR (99 to 115 down to 17 dB, 86 at 3 dB),
+  so the weight is 6 or 7 for nearly every usable burst.
+- The pilot metric clamps at 65,535 above an amplitude of about 7,600, and
+  clamped hypotheses tie, the lowest winning.
