@@ -114,7 +114,9 @@ module tsr_combiner (
   end
 
   // token: slot state at once, the burst after the read-modify-write
-  token_t     current;
+  logic       current_slot;
+  logic [4:0] current_burst;
+  logic [2:0] current_flags;
   logic [4:0] combine_step;
   logic [3:0] combine_word;
   logic [3:0] weight;
@@ -133,7 +135,9 @@ module tsr_combiner (
     end else if (token_accept && !token.empty) begin
       combine_active <= 1'b1;
       combine_step <= '0;
-      current <= token;
+      current_slot <= token.slot;
+      current_burst <= token.burst;
+      current_flags <= {token.late, token.dropped, token.saturated};
       weight <= best_sinr[7:4];
     end else if (combine_active) begin
       combine_step <= combine_step + 5'd1;
@@ -156,9 +160,15 @@ module tsr_combiner (
 
   always_ff @(posedge combiner_clk) begin
     for (int b = 0; b < 4; b++) begin
+      logic [6:0]         llr;
       logic signed [11:0] product;
-      product = 12'($signed(best_llr[scale_word < 4'(BURST_WORDS) ? 4 * scale_word + b : 0]))
-                * 12'($signed({1'b0, weight}));
+      llr = '0;
+      for (int w = 0; w < BURST_WORDS; w++) begin
+        if (scale_word == 4'(w)) begin
+          llr = best_llr[4*w+b];
+        end
+      end
+      product = 12'($signed(llr)) * 12'($signed({1'b0, weight}));
       scaled[b] <= 9'(product >>> 2);
     end
   end
@@ -166,7 +176,7 @@ module tsr_combiner (
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       logic signed [9:0] sum;
-      sum = 10'($signed(slot_read_data[current.slot][8*b +: 8])) + 10'($signed(scaled[b]));
+      sum = 10'($signed(slot_read_data[current_slot][8*b +: 8])) + 10'($signed(scaled[b]));
       if (sum > 10'sd127) begin
         combined[b] = 8'd127;
       end else if (sum < -10'sd127) begin
@@ -203,9 +213,9 @@ module tsr_combiner (
     stream_start = 1'b0;
     stream_start_slot = 1'b0;
     if (!stream_active) begin
-      if (state[0] == FULL && !(combine_active && !current.slot)) begin
+      if (state[0] == FULL && !(combine_active && !current_slot)) begin
         stream_start = 1'b1;
-      end else if (state[1] == FULL && !(combine_active && current.slot)) begin
+      end else if (state[1] == FULL && !(combine_active && current_slot)) begin
         stream_start = 1'b1;
         stream_start_slot = 1'b1;
       end
@@ -300,10 +310,10 @@ module tsr_combiner (
         slot_write[s] <= 1'b1;
         slot_address[s] <= init_address;
         slot_write_data[s] <= '0;
-      end else if (combine_active && current.slot == s[0] && (combine_read || combine_write)) begin
+      end else if (combine_active && current_slot == s[0] && (combine_read || combine_write)) begin
         slot_enable[s] <= 1'b1;
         slot_write[s] <= combine_write;
-        slot_address[s] <= 8'(current.burst) * 8'(BURST_WORDS) + 8'(combine_word);
+        slot_address[s] <= 8'(current_burst) * 8'(BURST_WORDS) + 8'(combine_word);
         slot_write_data[s] <= {combined[3], combined[2], combined[1], combined[0]};
       end else if (stream_active && stream_slot == s[0] && (stream_read || stream_write)) begin
         slot_enable[s] <= 1'b1;
@@ -325,7 +335,7 @@ module tsr_combiner (
         report <= {1'b1, token.late, token.dropped, token.saturated, token.slot, token.burst, 22'd0};
       end else if (combine_finish) begin
         report_valid <= 1'b1;
-        report <= {1'b1, current.late, current.dropped, current.saturated, current.slot, current.burst,
+        report <= {1'b1, current_flags, current_slot, current_burst,
                    best_hypothesis, best_timing, 5'd0, best_sinr};
       end
     end
@@ -350,6 +360,12 @@ module tsr_combiner (
       token_accept |-> state[token.slot] == FREE || state[token.slot] == FILLING;
   endproperty
   assert property (token_into_open_slot);
+
+  // an LLR is a reliability of at most 63 with a sign, so 7 bits hold it
+  property llr_in_range;
+    @(posedge combiner_clk) disable iff (!rst_n) pass_llr_valid |-> pass_llr[7] == pass_llr[6];
+  endproperty
+  assert property (llr_in_range);
 
   // pass results never overlap the read-modify-write of the previous window
   property pass_after_combine;

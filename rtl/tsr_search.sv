@@ -43,12 +43,11 @@ module tsr_search #(
   localparam int PASSES = (HYPOTHESES + LANES - 1) / LANES;
   localparam int LANE_BITS = $clog2(LANES);
 
-  // A pass reads samples 4 to 75 for the pilot search, then 52 to 235 for
-  // the data, so that the pass's best lane is known before its first pick.
-  localparam logic [7:0] FIRST_SAMPLE = 8'd4;
-  localparam logic [7:0] SECOND_START = 8'd72;
-  localparam logic [7:0] SECOND_SAMPLE = 8'd52;
-  localparam logic [7:0] SAVE_COUNT = SECOND_SAMPLE - FIRST_SAMPLE;
+  // a pass reads the pilot region, samples 4 to 75, on every second cycle;
+  // the cycles between carry the data samples of the previous pass's best lane
+  localparam logic [7:0] PASS_CYCLES = 8'd176;
+  localparam logic [7:0] PILOT_CYCLES = 8'd144;
+  localparam logic [7:0] FIRST_SAMPLE = 8'(TIMING_FIRST);
   localparam int PICKS = DATA_SYMBOLS + 1;
 
   logic search_clk;
@@ -57,7 +56,6 @@ module tsr_search #(
   // lane interface
   logic        lane_advance [LANES];
   logic [4:0]  lane_hypothesis [LANES];
-  logic [31:0] lane_derotated [LANES];
   logic        lane_result_valid [LANES];
   logic [15:0] lane_metric [LANES];
   logic [3:0]  lane_timing [LANES];
@@ -65,12 +63,21 @@ module tsr_search #(
   logic [21:0] lane_energy [LANES];
   logic        lane_busy [LANES];
 
+  // pass context, taken while the pass is still being read
+  logic        result_valid;
+  token_t      context_token;
+  logic [5:0]  context_base;
+  logic        context_last;
+
   // sequencer
   logic        sequence_active;
   token_t      sequence_token;
   logic [3:0]  sequence_pass;
   logic [5:0]  sequence_base;
-  logic [7:0]  sequence_count;
+  logic [7:0]  sequence_cycle;
+  logic [7:0]  next_cycle;
+  logic        next_pilot;
+  logic        next_pass_end;
   logic [1:0]  passes_in_flight;
   logic [1:0]  last_pending;
   logic        slot_open;
@@ -78,44 +85,66 @@ module tsr_search #(
   logic        accept_empty;
   logic        pass_start;
   logic        pass_done;
+  logic        pilot_read;
+  logic        pilot_first;
+  logic        pick_read;
+  logic        pick_wanted;
+  logic        pick_last_read;
+  logic [7:0]  pick_address;
 
   assign slot_open = slot_state[2*whitened_token.slot +: 2] <= 2'd1 && !last_pending[whitened_token.slot];
   assign accept_window = whitened_valid && !whitened_token.empty && !sequence_active && slot_open;
   assign accept_empty = whitened_valid && whitened_token.empty && !sequence_active && slot_open
                         && passes_in_flight == 2'd0 && !token_valid;
   assign whitened_ready = accept_window || accept_empty;
-  assign pass_start = accept_window
-                      || (sequence_active && sequence_count == 8'd255 && sequence_pass != 4'(PASSES - 1));
+
+  assign next_pass_end = sequence_cycle == PASS_CYCLES - 8'd1;
+  assign next_cycle = next_pass_end ? 8'd0 : sequence_cycle + 8'd1;
+  assign pass_start = accept_window || (sequence_active && next_pass_end && sequence_pass != 4'(PASSES - 1));
+  assign next_pilot = accept_window
+                      || (sequence_active && !next_cycle[0] && next_cycle < PILOT_CYCLES
+                          && !(next_pass_end && sequence_pass == 4'(PASSES - 1)));
 
   always_ff @(posedge search_clk) begin
     if (!rst_n) begin
       sequence_active <= 1'b0;
-      whitened_read <= 1'b0;
     end else if (accept_window) begin
       sequence_active <= 1'b1;
       sequence_token <= whitened_token;
       sequence_pass <= '0;
       sequence_base <= '0;
-      sequence_count <= '0;
-      whitened_read <= 1'b1;
-      whitened_read_buffer <= whitened_token.buffer;
-      whitened_read_address <= FIRST_SAMPLE;
+      sequence_cycle <= '0;
     end else if (sequence_active) begin
-      sequence_count <= sequence_count + 8'd1;
-      if (sequence_count == SECOND_START - 8'd1) begin
-        whitened_read_address <= SECOND_SAMPLE;
-      end else if (sequence_count == 8'd255) begin
-        whitened_read_address <= FIRST_SAMPLE;
-      end else begin
-        whitened_read_address <= whitened_read_address + 8'd1;
-      end
-      if (sequence_count == 8'd255) begin
+      sequence_cycle <= next_cycle;
+      if (next_pass_end) begin
         sequence_pass <= sequence_pass + 4'd1;
         sequence_base <= sequence_base + 6'(LANES);
         if (sequence_pass == 4'(PASSES - 1)) begin
           sequence_active <= 1'b0;
-          whitened_read <= 1'b0;
         end
+      end
+    end
+  end
+
+  // read port: pilot reads first, data picks in the cycles between
+  always_ff @(posedge search_clk) begin
+    if (!rst_n) begin
+      whitened_read <= 1'b0;
+      pilot_read <= 1'b0;
+      pilot_first <= 1'b0;
+      pick_read <= 1'b0;
+    end else begin
+      whitened_read <= next_pilot || (pick_wanted && !pick_read);
+      pilot_read <= next_pilot;
+      pick_read <= !next_pilot && pick_wanted && !pick_read;
+      if (next_pilot) begin
+        pilot_first <= accept_window || next_pass_end;
+        whitened_read_buffer <= accept_window ? whitened_token.buffer : sequence_token.buffer;
+        whitened_read_address <= accept_window ? FIRST_SAMPLE : FIRST_SAMPLE + 8'(next_cycle >> 1);
+      end else begin
+        pilot_first <= 1'b0;
+        whitened_read_buffer <= context_token.buffer;
+        whitened_read_address <= pick_address;
       end
     end
   end
@@ -143,73 +172,41 @@ module tsr_search #(
     end
   end
 
-  // control down to the lanes: stage 1 with the read, stage 2 with the data,
-  // stage 4 with the derotated sample
-  logic       stage1_valid;
-  logic       stage1_first;
-  logic       stage1_rewind;
-  logic       stage1_save;
-  logic       stage1_second;
-  logic       stage1_last;
-  logic       stage1_buffer;
-  logic [5:0] stage1_base;
-  logic [7:0] stage1_index;
-  logic       stage2_valid;
-  logic       stage2_second;
-  logic       stage2_last;
-  logic       stage2_buffer;
-  logic [7:0] stage2_index;
-  logic       stage3_valid;
-  logic       stage3_second;
-  logic [7:0] stage3_index;
-  logic       stage4_valid;
-  logic       stage4_second;
-  logic [7:0] stage4_index;
+  // buffer release three cycles after the last data read
+  logic [1:0] release_pipe;
+  logic [1:0] release_buffer_pipe;
 
   always_ff @(posedge search_clk) begin
     if (!rst_n) begin
-      stage1_valid <= 1'b0;
-      stage2_valid <= 1'b0;
-      stage3_valid <= 1'b0;
-      stage4_valid <= 1'b0;
+      release_pipe <= '0;
       whitened_release <= 1'b0;
     end else begin
-      stage1_valid <= whitened_read;
-      stage2_valid <= stage1_valid;
-      stage3_valid <= stage2_valid;
-      stage4_valid <= stage3_valid;
-      whitened_release <= stage2_valid && stage2_last;
+      release_pipe <= {release_pipe[0], pick_read && pick_last_read};
+      whitened_release <= release_pipe[1];
     end
   end
 
   always_ff @(posedge search_clk) begin
-    stage1_first <= sequence_count == 8'd0;
-    stage1_rewind <= sequence_count == SECOND_START;
-    stage1_save <= sequence_count == SAVE_COUNT;
-    stage1_second <= sequence_count >= SECOND_START;
-    stage1_last <= sequence_count == 8'd255 && sequence_pass == 4'(PASSES - 1);
-    stage1_buffer <= whitened_read_buffer;
-    stage1_base <= sequence_base;
-    stage1_index <= whitened_read_address;
-    stage2_second <= stage1_second;
-    stage2_last <= stage1_last;
-    stage2_buffer <= stage1_buffer;
-    stage2_index <= stage1_index;
-    stage3_second <= stage2_second;
-    stage3_index <= stage2_index;
-    stage4_second <= stage3_second;
-    stage4_index <= stage3_index;
-    whitened_release_buffer <= stage2_buffer;
+    release_buffer_pipe <= {release_buffer_pipe[0], whitened_read_buffer};
+    whitened_release_buffer <= release_buffer_pipe[1];
   end
 
   // lanes, each behind its own clock gate
+  logic [5:0] pilot_base;
+
+  always_ff @(posedge search_clk) begin
+    if (next_pilot) begin
+      pilot_base <= accept_window ? 6'd0 : next_pass_end ? sequence_base + 6'(LANES) : sequence_base;
+    end
+  end
+
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [5:0] hypothesis;
     logic       lane_clk;
     logic       lane_enable;
 
-    assign hypothesis = stage1_base + 6'(l);
-    assign lane_advance[l] = stage1_valid && hypothesis < 6'(HYPOTHESES);
+    assign hypothesis = pilot_base + 6'(l);
+    assign lane_advance[l] = pilot_read && hypothesis < 6'(HYPOTHESES);
     assign lane_hypothesis[l] = hypothesis[4:0];
     assign lane_enable = !rst_n || lane_advance[l] || lane_busy[l];
 
@@ -224,12 +221,9 @@ module tsr_search #(
       .clk            (lane_clk),
       .rst_n          (rst_n),
       .advance        (lane_advance[l]),
-      .advance_first  (stage1_first),
-      .advance_rewind (stage1_rewind),
-      .advance_save   (stage1_save),
+      .advance_first  (pilot_first),
       .hypothesis     (lane_hypothesis[l]),
       .sample         (whitened_read_data),
-      .derotated      (lane_derotated[l]),
       .result_valid   (lane_result_valid[l]),
       .result_metric  (lane_metric[l]),
       .result_timing  (lane_timing[l]),
@@ -238,12 +232,6 @@ module tsr_search #(
       .busy           (lane_busy[l])
     );
   end
-
-  // pass context, taken while the pass is still being read
-  logic       result_valid;
-  token_t     context_token;
-  logic [5:0] context_base;
-  logic       context_last;
 
   assign result_valid = lane_result_valid[0];
 
@@ -410,60 +398,108 @@ module tsr_search #(
     end
   end
 
-  // data samples of the best lane: every fourth from tau* + 63
-  logic [7:0]  pick_index;
+  // data samples of the best lane, every fourth from tau* + 63, read and
+  // derotated here
   logic [5:0]  picks_left;
-  logic        pick_valid;
+  logic [8:0]  pick_phase;
+  logic [8:0]  pick_step;
+  logic [4:0]  best_offset;
+  logic [15:0] pick_derotated;
+  logic        pick_derotator_busy;
+  logic [5:0]  pick_pipe;
+  logic        pick_pipe_first [6];
   logic        pick_first;
+  logic [15:0] pick_re;
   logic [31:0] pick_a;
   logic [31:0] pick_b;
-  logic        pick_match;
+  logic [16:0] pick_b_negated_im;
+  logic        pick_valid;
+  logic        pick_valid_first;
 
-  assign pick_match = stage4_valid && stage4_second && picks_left != 6'd0 && stage4_index == pick_index;
+  logic [4:0]  best_hypothesis;
+  logic [7:0]  best_first_pick;
+  logic [8:0]  derotator_phase;
+
+  assign best_hypothesis = 5'(context_base + 6'(best_lane));
+  assign best_offset = {~best_hypothesis[4], best_hypothesis[3:0]};
+  assign best_first_pick = 8'(lane_timing[best_lane]) + 8'(TIMING_FIRST + 4 * PILOT_SYMBOLS - 1);
+  assign pick_wanted = picks_left != 6'd0;
+  assign pick_last_read = picks_left == 6'd1 && context_last;
 
   always_ff @(posedge search_clk) begin
     if (!rst_n) begin
       picks_left <= '0;
-      pick_valid <= 1'b0;
-    end else begin
-      pick_valid <= pick_match;
-      if (best_ready) begin
-        picks_left <= 6'(PICKS);
-        pick_index <= 8'(lane_timing[best_lane]) + 8'(TIMING_FIRST + 4 * PILOT_SYMBOLS - 1);
-      end else if (pick_match) begin
-        picks_left <= picks_left - 6'd1;
-        pick_index <= pick_index + 8'd4;
-      end
+    end else if (best_ready) begin
+      picks_left <= 6'(PICKS);
+      pick_first <= 1'b1;
+      pick_address <= best_first_pick;
+      pick_phase <= 9'($signed(best_offset) * $signed({1'b0, best_first_pick}));
+      pick_step <= {{2{best_offset[4]}}, best_offset, 2'b00};
+    end else if (pick_read) begin
+      picks_left <= picks_left - 6'd1;
+      pick_first <= 1'b0;
+      pick_address <= pick_address + 8'd4;
+      pick_phase <= pick_phase + pick_step;
     end
   end
 
   always_ff @(posedge search_clk) begin
-    if (best_ready) begin
-      pick_first <= 1'b1;
-    end else if (pick_valid) begin
-      pick_first <= 1'b0;
-    end
-    if (pick_match) begin
-      pick_a <= lane_derotated[best_lane];
-      pick_b <= pick_a;
+    if (pick_read) begin
+      derotator_phase <= pick_phase;
     end
   end
 
-  // differential sample a conj(b), one multiplier over four cycles ending
-  // before the next pick replaces a
-  logic               product_first;
-  logic [3:0]         product_step;
-  logic signed [15:0] factor_a;
-  logic signed [15:0] factor_b;
-  logic signed [31:0] product;
-  logic signed [31:0] partial;
+  tsr_lane_derotator u_pick_derotator (
+    .clk       (search_clk),
+    .rst_n     (rst_n),
+    .start     (pick_read),
+    .phase     (derotator_phase),
+    .sample    (whitened_read_data),
+    .derotated (pick_derotated),
+    .busy      (pick_derotator_busy)
+  );
+
+  always_ff @(posedge search_clk) begin
+    if (!rst_n) begin
+      pick_pipe <= '0;
+      pick_valid <= 1'b0;
+    end else begin
+      pick_pipe <= {pick_pipe[4:0], pick_read};
+      pick_valid <= pick_pipe[5];
+    end
+  end
+
+  always_ff @(posedge search_clk) begin
+    pick_pipe_first[0] <= pick_first;
+    for (int i = 1; i < 6; i++) begin
+      pick_pipe_first[i] <= pick_pipe_first[i-1];
+    end
+    pick_valid_first <= pick_pipe_first[5];
+    if (pick_pipe[4]) begin
+      pick_re <= pick_derotated;
+    end
+    if (pick_pipe[5]) begin
+      pick_a <= {pick_derotated, pick_re};
+      pick_b <= pick_a;
+      pick_b_negated_im <= -17'($signed(pick_a[31:16]));
+    end
+  end
+
+  // differential sample a conj(b): real part, then imaginary part; each
+  // product registered, then summed
+  logic               difference_step;
+  logic signed [16:0] factor_first;
+  logic signed [15:0] factor_second;
+  logic signed [32:0] difference_first;
+  logic signed [31:0] difference_second;
+  logic signed [20:0] difference_product;
   logic [15:0]        difference_re;
   logic [15:0]        difference_im;
   logic               difference_valid;
+  logic               difference_done;
+  logic               symbol_valid;
 
-  function automatic logic [15:0] saturate_shift(input logic [32:0] value);
-    logic [20:0] shifted;
-    shifted = value[32:12];
+  function automatic logic [15:0] saturate_shift(input logic [20:0] shifted);
     if (shifted[20:15] != {6{shifted[15]}}) begin
       saturate_shift = shifted[20] ? 16'h8000 : 16'h7fff;
     end else begin
@@ -471,31 +507,32 @@ module tsr_search #(
     end
   endfunction
 
-  assign product_first = pick_valid && !pick_first;
+  assign factor_first = difference_step ? pick_b_negated_im : 17'($signed(pick_b[15:0]));
+  assign factor_second = difference_step ? pick_b[15:0] : pick_b[31:16];
 
   always_ff @(posedge search_clk) begin
     if (!rst_n) begin
-      product_step <= '0;
+      difference_step <= 1'b0;
       difference_valid <= 1'b0;
+      difference_done <= 1'b0;
+      symbol_valid <= 1'b0;
     end else begin
-      product_step <= {product_step[2:0], product_first};
-      difference_valid <= product_step[3];
+      difference_step <= pick_valid && !pick_valid_first;
+      difference_valid <= difference_step;
+      difference_done <= difference_valid;
+      symbol_valid <= difference_done;
     end
   end
 
-  assign factor_a = (product_first || product_step[2]) ? pick_a[15:0] : pick_a[31:16];
-  assign factor_b = (product_first || product_step[1]) ? pick_b[15:0] : pick_b[31:16];
-
   always_ff @(posedge search_clk) begin
-    product <= factor_a * factor_b;
-    if (product_step[0] || product_step[2]) begin
-      partial <= product;
+    difference_first <= $signed(pick_a[15:0]) * factor_first;
+    difference_second <= $signed(pick_a[31:16]) * factor_second;
+    difference_product <= 21'((difference_first + 33'(difference_second)) >>> 12);
+    if (difference_valid) begin
+      difference_re <= saturate_shift(difference_product);
     end
-    if (product_step[1]) begin
-      difference_re <= saturate_shift(33'(partial) + 33'(product));
-    end
-    if (product_step[3]) begin
-      difference_im <= saturate_shift(33'(partial) - 33'(product));
+    if (difference_done) begin
+      difference_im <= saturate_shift(difference_product);
     end
   end
 
@@ -505,7 +542,7 @@ module tsr_search #(
     .clk          (search_clk),
     .rst_n        (rst_n),
     .start        (best_ready),
-    .symbol_valid (difference_valid),
+    .symbol_valid (symbol_valid),
     .symbol_re    (difference_re),
     .symbol_im    (difference_im),
     .llr_valid    (pass_llr_valid),
@@ -589,7 +626,7 @@ module tsr_search #(
       end else if (write_active) begin
         memory_enable <= 1'b1;
         memory_write <= 1'b1;
-        memory_address <= 9'(context_token.slot ? 9'd192 : 9'd0) + {1'b0, context_token.burst, 3'b000}
+        memory_address <= (context_token.slot ? 9'(8 * BURSTS) : 9'd0) + {1'b0, context_token.burst, 3'b000}
                           + 9'(write_hypothesis[4:2]);
         memory_write_data <= {4{lane_metric[write_lane]}};
         memory_write_mask <= 64'hffff << {write_hypothesis[1:0], 4'b0000};
@@ -618,10 +655,12 @@ module tsr_search #(
   );
 
   // clock gate of the search itself
-  assign search_enable = !rst_n || whitened_valid || sequence_active || stage1_valid || stage2_valid
-                         || stage3_valid || stage4_valid || whitened_release || passes_in_flight != 2'd0
-                         || token_valid || sova_busy || write_active || sw_request || sw_busy || sw_ack
-                         || memory_enable || memory_hold || read_pipe != 3'd0;
+  assign search_enable = !rst_n || whitened_valid || sequence_active || whitened_read || pick_wanted
+                         || pick_derotator_busy || pick_pipe != 6'd0 || pick_valid || difference_step
+                         || difference_valid || difference_done || symbol_valid || release_pipe != 2'd0
+                         || whitened_release || passes_in_flight != 2'd0 || token_valid || sova_busy
+                         || write_active || sw_request || sw_busy || sw_ack || memory_enable || memory_hold
+                         || read_pipe != 3'd0;
 
   tsr_clock_gate u_clock_gate (
     .clk         (clk),

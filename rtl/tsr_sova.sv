@@ -13,15 +13,13 @@ module tsr_sova (
 
   import tsr_pkg::*;
 
-  // Path metrics are kept modulo 2^24. Their spread never reaches 2^23 and
+  // path metrics are kept modulo 2^24: their spread stays below 2^23 and
   // every decision is taken on a difference, so the outcome is that of the
-  // 28-bit metrics; an unreached start state holds -2^22 instead of -2^26.
+  // 28-bit metrics, with -2^22 for an unreached start state instead of -2^26
   localparam logic [23:0] UNREACHED = 24'hc00000;
   localparam int STORED = SOVA_WINDOW - 2;
 
   // symbol and its multiples
-  logic               multiples_valid;
-  logic signed [23:0] x1;
   logic signed [23:0] x2;
   logic signed [23:0] x5;
   logic signed [23:0] x6;
@@ -33,7 +31,6 @@ module tsr_sova (
 
   always_ff @(posedge clk) begin
     if (symbol_valid) begin
-      x1 <= 24'($signed(symbol_re));
       x2 <= 24'($signed({symbol_re, 1'b0}));
       x5 <= 24'($signed({symbol_re, 2'b00})) + 24'($signed(symbol_re));
       x6 <= 24'($signed({symbol_re, 2'b00})) + 24'($signed({symbol_re, 1'b0}));
@@ -52,22 +49,33 @@ module tsr_sova (
   logic [STORED-1:0] bits [4];
   logic [5:0]        reliability [4][STORED];
 
-  // branch metrics of each new state from predecessors 2 beta1 and 2 beta1 + 1
-  logic [23:0] branch0 [4];
-  logic [23:0] branch1 [4];
+  // branch metrics of each new state from predecessors 2 beta1 and
+  // 2 beta1 + 1, as a term in x and a term in y
+  logic [23:0] branch0_x [4];
+  logic [23:0] branch0_y [4];
+  logic [23:0] branch1_x [4];
+  logic [23:0] branch1_y [4];
   logic [23:0] branch_step [4];
 
-  assign branch0[0] = -y8;
-  assign branch1[0] = x2 - y8;
+  assign branch0_x[0] = '0;
+  assign branch0_y[0] = -y8;
+  assign branch1_x[0] = x2;
+  assign branch1_y[0] = -y8;
   assign branch_step[0] = x2;
-  assign branch0[1] = x5 - y6;
-  assign branch1[1] = x6 - y5;
+  assign branch0_x[1] = x5;
+  assign branch0_y[1] = -y6;
+  assign branch1_x[1] = x6;
+  assign branch1_y[1] = -y5;
   assign branch_step[1] = sum_xy;
-  assign branch0[2] = x6 + y5;
-  assign branch1[2] = x5 + y6;
+  assign branch0_x[2] = x6;
+  assign branch0_y[2] = y5;
+  assign branch1_x[2] = x5;
+  assign branch1_y[2] = y6;
   assign branch_step[2] = difference_yx;
-  assign branch0[3] = x2 + y8;
-  assign branch1[3] = y8;
+  assign branch0_x[3] = x2;
+  assign branch0_y[3] = y8;
+  assign branch1_x[3] = '0;
+  assign branch1_y[3] = y8;
   assign branch_step[3] = -x2;
 
   // add, compare, select for the four states
@@ -84,18 +92,28 @@ module tsr_sova (
       logic [23:0] candidate0;
       logic [23:0] candidate1;
       logic [23:0] difference;
-      logic [23:0] magnitude;
+      logic [23-RELIABILITY_SHIFT:0] coarse;
+      logic        carry;
       logic [5:0]  delta;
       logic        take1;
 
       predecessor0 = {s[0], 1'b0};
       predecessor1 = {s[0], 1'b1};
-      candidate0 = metric[predecessor0] + branch0[s];
-      candidate1 = metric[predecessor1] + branch1[s];
+      candidate0 = metric[predecessor0] + branch0_x[s] + branch0_y[s];
+      candidate1 = metric[predecessor1] + branch1_x[s] + branch1_y[s];
       difference = (s[0] ? metric_step23 : metric_step01) + branch_step[s];
       take1 = !difference[23] && difference != 24'd0;
-      magnitude = difference[23] ? -difference : difference;
-      delta = magnitude[23:16] != 8'd0 ? 6'd63 : magnitude[15:10];
+
+      // |difference| >> 10 without a full negation: ~d >> 10, plus one where
+      // the bits shifted out are all zero
+      coarse = difference[23] ? ~difference[23:RELIABILITY_SHIFT] : difference[23:RELIABILITY_SHIFT];
+      carry = difference[23] && difference[RELIABILITY_SHIFT-1:0] == '0;
+      if (coarse[23-RELIABILITY_SHIFT:6] != '0 || (coarse[5:0] == 6'd63 && carry)) begin
+        delta = 6'd63;
+      end else begin
+        delta = coarse[5:0] + 6'(carry);
+      end
+
       winner = take1 ? predecessor1 : predecessor0;
       loser = take1 ? predecessor0 : predecessor1;
 
@@ -113,22 +131,23 @@ module tsr_sova (
     end
   end
 
-  // pipeline: symbol, add-compare-select, metric steps, decision
-  logic [5:0] symbol_count;
+  // pipeline: multiples, add-compare-select, metric steps, decision
   logic       select_valid;
-  logic [5:0] select_symbol;
+  logic       step_valid;
   logic       decide_valid;
+  logic [5:0] symbol_count;
+  logic [5:0] select_symbol;
   logic [5:0] decide_symbol;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      multiples_valid <= 1'b0;
       select_valid <= 1'b0;
+      step_valid <= 1'b0;
       decide_valid <= 1'b0;
     end else begin
-      multiples_valid <= symbol_valid;
-      select_valid <= multiples_valid;
-      decide_valid <= select_valid;
+      select_valid <= symbol_valid;
+      step_valid <= select_valid;
+      decide_valid <= step_valid;
     end
   end
 
@@ -148,14 +167,14 @@ module tsr_sova (
         end
       end
     end else begin
-      if (multiples_valid) begin
+      if (select_valid) begin
         symbol_count <= symbol_count + 6'd1;
         select_symbol <= symbol_count;
         metric <= new_metric;
         bits <= new_bits;
         reliability <= new_reliability;
       end
-      if (select_valid) begin
+      if (step_valid) begin
         metric_step01 <= metric[1] - metric[0];
         metric_step23 <= metric[3] - metric[2];
         decide_symbol <= select_symbol;
@@ -203,7 +222,11 @@ module tsr_sova (
         llr_index <= 6'(DATA_SYMBOLS) - 6'(tail_count);
         tail_count <= tail_count - 3'd1;
         if (tail_count >= 3'd3) begin
-          llr <= signed_llr(bits[tail_state][tail_count-3'd3], reliability[tail_state][tail_count-3'd3]);
+          for (int j = 0; j < STORED; j++) begin
+            if (3'(j) == tail_count - 3'd3) begin
+              llr <= signed_llr(bits[tail_state][j], reliability[tail_state][j]);
+            end
+          end
         end else if (tail_count == 3'd2) begin
           llr <= signed_llr(tail_state[0], 6'd63);
         end else begin
@@ -213,6 +236,12 @@ module tsr_sova (
     end
   end
 
-  assign busy = multiples_valid | select_valid | decide_valid | (tail_count != 3'd0) | llr_valid;
+  assign busy = select_valid | step_valid | decide_valid | (tail_count != 3'd0) | llr_valid;
+
+  // a symbol's metric steps are ready two cycles after it
+  property symbols_apart;
+    @(posedge clk) disable iff (!rst_n) symbol_valid |=> !symbol_valid;
+  endproperty
+  assert property (symbols_apart);
 
 endmodule
