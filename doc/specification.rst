@@ -83,15 +83,16 @@ four stages, each of which holds a ping-pong buffer or a slot:
      - weights, whitened A, B
      - 1 sample per 4 cycles
    * - search (``tsr_search``)
-     - passes of LANES hypotheses over the whitened window, sample broadcast,
-       metric writes
+     - passes of LANES hypotheses over the pilot part of the whitened window,
+       sample broadcast, metric writes, derotation of the best lane's data
+       symbols, differential samples and one shared 4-state SOVA
      - metrics
-     - 1 sample per cycle
+     - 1 sample per 2 cycles
    * - lane (``tsr_lane``, LANES of them)
-     - derotation, pilot correlation at 9 timings, SINR estimate, 4-state
-       SOVA over the 40 data symbols
+     - derotation, pilot correlation at 9 timings, energy sum, metric,
+       timing and SINR estimate
      -
-     - 1 sample per cycle
+     - 1 sample per 2 cycles
    * - combiner (``tsr_combiner``)
      - best hypothesis, SINR weight, saturating accumulation into the slot,
        LLR stream
@@ -214,8 +215,8 @@ it. Otherwise the four weights are written back at the window's end.
 Detection lanes
 ---------------
 
-The search unit runs passes of 256 cycles over a whitened window, one sample
-per cycle broadcast to every lane. In pass p, lane l takes hypothesis
+The search unit runs passes over a whitened window, one sample every two
+cycles broadcast to every lane. In pass p, lane l takes hypothesis
 h = p * LANES + l, and a lane whose h would be 32 or more is idle. A window
 takes ceil(32 / LANES) passes. Hypothesis h has the phase step
 sigma = 2 (h - 16) in units of 1/1024 of a cycle per sample.
@@ -250,9 +251,12 @@ a = y(tau* + 67 + 4k) and b = y(tau* + 63 + 4k)::
     d_k = (sat16(asr(a.re * b.re + a.im * b.im, 12)), sat16(asr(a.im * b.re - a.re * b.im, 12)))
 
 Because the detector works on differential samples, the carrier phase drops
-out and the lane estimates none. The lane keeps at least 12 samples in a delay
-line, since tau* is known only after sample tau + 63 and the first
-differential sample needs sample tau* + 63.
+out and no lane estimates it. Only the best hypothesis's LLRs are used, so the
+lanes compute the pilot search alone, over samples 4 to 87, and the search
+unit then reads the 41 samples tau* + 63 + 4k (k = 0 to 40) of each pass's
+best lane again, derotates them with that lane's hypothesis and runs one
+shared SOVA. No delay line is needed, since the data samples are read from
+the whitened buffer after tau* is known.
 
 SOVA. The detector is a register-exchange soft-output Viterbi algorithm over
 4 states and a window of 8 symbols. It models the phase change over symbol k
@@ -334,20 +338,21 @@ cycles), because the sample port carries two samples per beat.
      - Core cycles per window, 8 lanes
      - Holds
    * - capture and spectrum
-     - 630 + 100
+     - 630 + 129
      - a capture buffer
    * - whitening
-     - 1,024 + 16
+     - 1,024 + 13
      - a capture and a whitened buffer
    * - search
-     - 4 x 256 + 16
+     - 4 x 176 + 68 (772 measured)
      - a whitened buffer
 
-Each capture buffer is busy for about 1,770 cycles a window, so two accept a
-window every 885 cycles. The canceller and the search each need about 1,040
-cycles, so the block sustains one window per 1,100 cycles with about 5% to
-spare. Fewer than 8 lanes need more passes (7 lanes take 5 passes, 1,280
-cycles), and more lanes shorten nothing.
+Each capture buffer is busy for about 1,800 cycles a window (the picks are
+ready 129 cycles after the last sample), so two accept a window every 900
+cycles. The canceller needs 1,037 cycles a window and the search 772, so the
+canceller sets the rate, and the block sustains one window per 1,100 cycles
+with about 6% to spare. Fewer than 8 lanes need more passes (7 lanes take 5
+passes, 948 cycles, and 3 lanes 2,004), and more lanes shorten nothing.
 
 Memories
 --------
