@@ -392,12 +392,15 @@ module tsr_canceller (
     .read_data  (whitened_data_b)
   );
 
+  // checks start one edge after reset, because a random start state can reach
+  // the first edge before the reset synchronizer has cleared
+
   // the search reads only buffers that the engine has handed over
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(strobe[WHITENED_WRITE] && whitened_read && whitened_read_buffer == whitened_buffer));
-    end
-  end
+  property read_handed_over;
+    @(posedge clk) disable iff (!rst_n)
+      $past(rst_n) |-> !(strobe[WHITENED_WRITE] && whitened_read && whitened_read_buffer == whitened_buffer);
+  endproperty
+  assert property (read_handed_over);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

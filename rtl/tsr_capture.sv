@@ -284,9 +284,12 @@ module tsr_capture (
       .read_data  (buffer_read_data[b])
     );
 
+    // checks start one edge after reset, because a random start state can
+    // reach the first edge before the reset synchronizer has cleared
+
     // the canceller reads only a buffer that the capture has finished
     property read_not_written;
-      @(posedge clk) disable iff (!rst_n) !(writing && reading);
+      @(posedge clk) disable iff (!rst_n) $past(rst_n) |-> !(writing && reading);
     endproperty
     assert property (read_not_written);
   end
@@ -411,17 +414,17 @@ module tsr_capture (
   end
 
   property push_not_full;
-    @(posedge clk) disable iff (!rst_n) desc_push |-> (queue_level != 3'(QUEUE_DEPTH)) || pop;
+    @(posedge clk) disable iff (!rst_n) $past(rst_n) && desc_push |-> (queue_level != 3'(QUEUE_DEPTH)) || pop;
   endproperty
   assert property (push_not_full);
 
   property one_window_awaits;
-    @(posedge clk) disable iff (!rst_n) window_close |-> !await_valid || spectrum_done;
+    @(posedge clk) disable iff (!rst_n) $past(rst_n) && window_close |-> !await_valid || spectrum_done;
   endproperty
   assert property (one_window_awaits);
 
   property done_has_window;
-    @(posedge clk) disable iff (!rst_n) spectrum_done |-> await_valid;
+    @(posedge clk) disable iff (!rst_n) $past(rst_n) && spectrum_done |-> await_valid;
   endproperty
   assert property (done_has_window);
 

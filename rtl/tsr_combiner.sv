@@ -354,22 +354,25 @@ module tsr_combiner (
     .gated_clk   (combiner_clk)
   );
 
+  // checks start one edge after reset, because a random start state can reach
+  // the first edge before the reset synchronizer has cleared
+
   // the search takes a window's slot only while it is free or filling
   property token_into_open_slot;
     @(posedge combiner_clk) disable iff (!rst_n)
-      token_accept |-> state[token.slot] == FREE || state[token.slot] == FILLING;
+      $past(rst_n) && token_accept |-> state[token.slot] == FREE || state[token.slot] == FILLING;
   endproperty
   assert property (token_into_open_slot);
 
   // an LLR is a reliability of at most 63 with a sign, so 7 bits hold it
   property llr_in_range;
-    @(posedge combiner_clk) disable iff (!rst_n) pass_llr_valid |-> pass_llr[7] == pass_llr[6];
+    @(posedge combiner_clk) disable iff (!rst_n) $past(rst_n) && pass_llr_valid |-> pass_llr[7] == pass_llr[6];
   endproperty
   assert property (llr_in_range);
 
   // pass results never overlap the read-modify-write of the previous window
   property pass_after_combine;
-    @(posedge combiner_clk) disable iff (!rst_n) pass_valid |-> !combine_active && !init_busy;
+    @(posedge combiner_clk) disable iff (!rst_n) $past(rst_n) && pass_valid |-> !combine_active && !init_busy;
   endproperty
   assert property (pass_after_combine);
 

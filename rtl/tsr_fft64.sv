@@ -381,8 +381,10 @@ module tsr_fft64 (
   assign active = collected_full | transform_busy | operand_valid | product_valid | result_valid
                 | bin_valid | quarter_loaded;
 
+  // checks start one edge after reset, because a random start state can reach
+  // the first edge before the reset synchronizer has cleared
   property collection_not_overrun;
-    @(posedge clk) disable iff (!rst_n) sample_valid |-> !collected_full || load;
+    @(posedge clk) disable iff (!rst_n) $past(rst_n) && sample_valid |-> !collected_full || load;
   endproperty
   assert property (collection_not_overrun);
 

@@ -669,16 +669,26 @@ module tsr_search #(
     .gated_clk   (search_clk)
   );
 
+  // checks start one edge after reset, because a random start state can reach
+  // the first edge before the reset synchronizer has cleared
+
   // the pass context is taken while the pass is being read
   property context_in_pass;
-    @(posedge search_clk) disable iff (!rst_n) result_valid |-> sequence_active;
+    @(posedge search_clk) disable iff (!rst_n) $past(rst_n) && result_valid |-> sequence_active;
   endproperty
   assert property (context_in_pass);
 
   // results of a pass come after the previous pass's data has left
   property results_apart;
-    @(posedge search_clk) disable iff (!rst_n) result_valid |-> !sova_busy && picks_left == 6'd0;
+    @(posedge search_clk) disable iff (!rst_n) $past(rst_n) && result_valid |-> !sova_busy && picks_left == 6'd0;
   endproperty
   assert property (results_apart);
+
+  // the cycle after a metrics read is the macro's no-operation cycle
+  property read_holds_address;
+    @(posedge search_clk) disable iff (!rst_n)
+      $past(rst_n) && memory_enable && !memory_write |=> !memory_enable && $stable(memory_address);
+  endproperty
+  assert property (read_holds_address);
 
 endmodule

@@ -238,9 +238,12 @@ module tsr_sova (
 
   assign busy = select_valid | step_valid | decide_valid | (tail_count != 3'd0) | llr_valid;
 
+  // checks start one edge after reset, because a random start state can reach
+  // the first edge before the reset synchronizer has cleared
+
   // a symbol's metric steps are ready two cycles after it
   property symbols_apart;
-    @(posedge clk) disable iff (!rst_n) symbol_valid |=> !symbol_valid;
+    @(posedge clk) disable iff (!rst_n) $past(rst_n) && symbol_valid |=> !symbol_valid;
   endproperty
   assert property (symbols_apart);
 

@@ -81,9 +81,14 @@ module tsr_spectrum_pick (
     end
   end
 
+  // write each row through a constant slice, because a variable part-select
+  // as the target comes out of Yosys as a select at a negative offset, and
+  // that select reads as zero in Verilator for every row but the first
   always_ff @(posedge clk) begin
-    if (running && !pass) begin
-      candidate[{row, 3'b000} +: 8] <= row_candidate;
+    for (int r = 0; r < 8; r++) begin
+      if (running && !pass && row == 3'(r)) begin
+        candidate[8*r +: 8] <= row_candidate;
+      end
     end
   end
 

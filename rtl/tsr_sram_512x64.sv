@@ -46,10 +46,4 @@ module tsr_sram_512x64 (
     end
   end
 
-  // the cycle after a read is the macro's no-operation cycle
-  property read_holds_address;
-    @(posedge clk) (enable & ~write) |=> (!enable && $stable(address));
-  endproperty
-  assert property (read_holds_address);
-
 endmodule
