@@ -460,4 +460,13 @@ module tsr_spectrum (
               | load_request | store_pending | port_enable | (|tag_valid) | sw_busy | sw_ack
               | sw_ack_previous | pick_active | store_finished | pick_finished | done;
 
+  // the cycle after a history read is the macro's no-operation cycle; checks
+  // start one edge after reset, because a random start state can reach the
+  // first edge before the reset synchronizer has cleared
+  property read_holds_address;
+    @(posedge gated_clk) disable iff (!rst_n)
+      $past(rst_n) && port_enable && !port_write |=> !port_enable && $stable(port_address);
+  endproperty
+  assert property (read_holds_address);
+
 endmodule
