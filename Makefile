@@ -1,0 +1,119 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD ?= build
+THREADS ?= 8
+LANES ?= 8
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := constraints/tsr.sdc
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_KINDS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+# sign-off reads the open flow's copies of the kit's views where it has them
+view = $(firstword $(wildcard $(PLATFORM)/$(1)) $(KIT)/$(2))
+SLOW_LIBS := $(call view,lib/sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib) \
+  $(foreach kind,$(SRAM_KINDS),$(call view,lib/$(kind)_slow_1p08V_125C.lib,sg13g2_sram/lib/$(kind)_slow_1p08V_125C.lib))
+
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+REPORTS_DIR := $(FLOW_DIR)/reports
+LINT_DIR := $(BUILD)/lint
+STAMPS := $(BUILD)/stamps
+PLACED_DEF := $(FLOW_DIR)/4_3_detail.def
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place equiv early lint check-floorplan FORCE
+all: place
+
+# A stage runs again when the content of its inputs changes: each stamp
+# holds their sums and is rewritten only when a sum differs.
+define stamp
+$(STAMPS)/$(1).sum: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$(3)'; sha256sum $(2); } > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+STAGE_ENV = FLOW_DIR=$(FLOW_DIR) REPORTS_DIR=$(REPORTS_DIR) THREADS=$(THREADS) SDC=$(SDC)
+
+# synthesis
+SYNTH_INPUTS := $(RTL) $(SDC) tools/synth.tcl tools/tools.mk flow/settings.tcl
+$(eval $(call stamp,synth,$(SYNTH_INPUTS),lanes $(LANES)))
+synth: $(SYNTH_DIR)/tsr.v
+$(SYNTH_DIR)/tsr.v: $(STAMPS)/synth.sum
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[02]|SEQ-011' $(SYNTH_DIR)/synth.log || true
+	@cat $(SYNTH_DIR)/units.txt
+
+# floorplan, scan flops, grid
+$(eval $(call stamp,floorplan,$(SYNTH_DIR)/tsr.v $(SDC) flow/floorplan.tcl flow/settings.tcl))
+$(eval $(call stamp,scan,$(FLOW_DIR)/1_floorplan.odb flow/scan.tcl flow/settings.tcl))
+$(eval $(call stamp,pdn,$(FLOW_DIR)/2_scan.odb flow/pdn.tcl flow/settings.tcl))
+floorplan: $(FLOW_DIR)/3_pdn.odb
+$(FLOW_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sum
+	@mkdir -p $(FLOW_DIR)
+	$(STAGE_ENV) NETLIST=$(SYNTH_DIR)/tsr.v $(PNR_RUN) flow/floorplan.tcl > $(FLOW_DIR)/1_floorplan.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/1_floorplan.log; exit 1; }
+	@grep '^floorplan:' $(FLOW_DIR)/1_floorplan.log
+$(FLOW_DIR)/2_scan.odb: $(STAMPS)/scan.sum
+	$(STAGE_ENV) $(PNR_RUN) flow/scan.tcl > $(FLOW_DIR)/2_scan.log 2>&1 || { tail -20 $(FLOW_DIR)/2_scan.log; exit 1; }
+	@grep '^scan:' $(FLOW_DIR)/2_scan.log
+$(FLOW_DIR)/3_pdn.odb: $(STAMPS)/pdn.sum
+	$(STAGE_ENV) $(PNR_RUN) flow/pdn.tcl > $(FLOW_DIR)/3_pdn.log 2>&1 || { tail -20 $(FLOW_DIR)/3_pdn.log; exit 1; }
+
+# placement, with a picture of the result
+$(eval $(call stamp,place,$(FLOW_DIR)/3_pdn.odb $(SDC) flow/place.tcl flow/settings.tcl))
+place: $(REPORTS_DIR)/4_3_detail.png
+$(PLACED_DEF): $(STAMPS)/place.sum
+	@mkdir -p $(REPORTS_DIR)
+	$(STAGE_ENV) $(PNR_RUN) flow/place.tcl > $(FLOW_DIR)/4_place.log 2>&1 || { tail -20 $(FLOW_DIR)/4_place.log; exit 1; }
+	@cat $(REPORTS_DIR)/4_3_detail.txt
+$(REPORTS_DIR)/4_3_detail.png: $(PLACED_DEF) flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) IMAGE=$@ openroad -no_init -exit flow/image.tcl > $(FLOW_DIR)/image.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/image.log; exit 1; }
+
+# equivalence of the netlist with the RTL
+$(eval $(call stamp,equiv,$(SYNTH_DIR)/tsr.v $(RTL) tools/tools.mk))
+equiv: $(BUILD)/equiv/passed
+$(BUILD)/equiv/passed: $(STAMPS)/equiv.sum
+	$(EQ_RUN)
+	@touch $@
+
+# sign-off's early checks on the netlist and on the placed layout
+early: $(SYNTH_DIR)/tsr.v $(PLACED_DEF)
+	signoff run signoff/tsr.toml --early $(SYNTH_DIR)/tsr.v --out $(BUILD)/signoff/tsr.early.synth -j $(THREADS)
+	signoff run signoff/tsr.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/tsr.early -j $(THREADS)
+
+# lint at three lane counts against port-only models of the kit's cells, and
+# elaboration at the two lane counts that synthesis does not build
+lint:
+	@mkdir -p $(LINT_DIR)
+	@{ echo '/* verilator lint_off UNDRIVEN */'; echo '/* verilator lint_off UNUSEDSIGNAL */'; echo '/* verilator lint_off DECLFILENAME */'; \
+	  echo 'module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);'; echo 'endmodule'; \
+	  for kind in $(SRAM_KINDS); do \
+	    awk '/^module/ { keep = 1 } /^`ifdef/ { exit } keep' $(KIT)/sg13g2_sram/verilog/$$kind.v; echo 'endmodule'; \
+	  done; } > $(LINT_DIR)/kit_stubs.v
+	@for lanes in 3 8 10; do \
+	  echo "lint at LANES = $$lanes"; \
+	  verilator --lint-only -Wall -Wno-fatal --top-module tsr -GLANES=$$lanes $(LINT_DIR)/kit_stubs.v $(RTL) || exit 1; \
+	done
+	@for lanes in 3 10; do \
+	  echo "elaboration at LANES = $$lanes"; \
+	  $(call SYNTH_LINT,$$lanes) > $(LINT_DIR)/lint_$$lanes.log 2>&1 || { cat $(LINT_DIR)/lint_$$lanes.log; exit 1; }; \
+	  $(call SYNTH_ELAB,$$lanes) > $(LINT_DIR)/elab_$$lanes.log 2>&1 || { cat $(LINT_DIR)/elab_$$lanes.log; exit 1; }; \
+	done
+
+# floorplan and scan targets on the placed layout, and once on a layout with
+# a turned macro, which the check must refuse
+check-floorplan: $(PLACED_DEF)
+	DEF=$(PLACED_DEF) openroad -no_init -exit checks/floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(check|FAIL)' $(FLOW_DIR)/check_floorplan.log; exit $$status
+	python3 tests/floorplan/turn_macro.py $(PLACED_DEF) $(FLOW_DIR)/turned.def
+	! DEF=$(FLOW_DIR)/turned.def openroad -no_init -exit checks/floorplan.tcl > $(FLOW_DIR)/check_turned.log 2>&1
+	grep '^FAIL macros .* orientation .*, not ' $(FLOW_DIR)/check_turned.log
+	@echo "check-floorplan: the placed layout passes, and the turned SRAM is refused"
+
+FORCE:
