@@ -24,7 +24,7 @@ PLACED_DEF := $(FLOW_DIR)/4_3_detail.def
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place equiv early lint check-floorplan FORCE
+.PHONY: all synth floorplan place equiv early lint check-floorplan check-slack cases model-test function layout-checks ci FORCE
 all: place
 
 # A stage runs again when the content of its inputs changes: each stamp
@@ -80,7 +80,7 @@ $(eval $(call stamp,equiv,$(SYNTH_DIR)/tsr.v $(RTL) tools/tools.mk))
 equiv: $(BUILD)/equiv/passed
 $(BUILD)/equiv/passed: $(STAMPS)/equiv.sum
 	$(EQ_RUN)
-	@touch $@
+	@mkdir -p $(@D) && touch $@
 
 # sign-off's early checks on the netlist and on the placed layout
 early: $(SYNTH_DIR)/tsr.v $(PLACED_DEF)
@@ -115,5 +115,31 @@ check-floorplan: $(PLACED_DEF)
 	! DEF=$(FLOW_DIR)/turned.def openroad -no_init -exit checks/floorplan.tcl > $(FLOW_DIR)/check_turned.log 2>&1
 	grep '^FAIL macros .* orientation .*, not ' $(FLOW_DIR)/check_turned.log
 	@echo "check-floorplan: the placed layout passes, and the turned SRAM is refused"
+
+# placed slack against the pending list, and once on reports that it must refuse
+check-slack: $(PLACED_DEF)
+	python3 checks/slack.py $(REPORTS_DIR)/4_3_detail.txt signoff/pending
+	! python3 checks/slack.py tests/slack/negative.txt /dev/null > /dev/null 2>&1
+	! python3 checks/slack.py tests/slack/missing.txt /dev/null > /dev/null 2>&1
+	@echo "check-slack: negative and missing slack are refused"
+
+# reference model and its cases
+cases:
+	python3 model/generate.py
+
+model-test:
+	python3 -m pytest -q model/test_model.py
+
+# sign-off's function checks on the RTL and bench
+function:
+	signoff run signoff/tsr.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/tsr.function -j $(THREADS)
+
+# sign-off's checks of the placed layout that need no routing
+layout-checks: $(PLACED_DEF)
+	signoff run signoff/tsr.toml --only placement,macros,grid,size,structure,crossings --out $(BUILD)/signoff/tsr.layout -j $(THREADS)
+
+# everything that CI runs on a landing
+ci: model-test function lint place check-slack early layout-checks equiv check-floorplan
+	@echo "ci: passed"
 
 FORCE:
