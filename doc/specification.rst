@@ -484,8 +484,8 @@ between neighbours and a 20 um placement halo.
      - capture B, weights, whitened A, whitened B, then the test and core
        clock pins
    * - east
-     - slot B (MX) below and slot A (R0) above the LLR pins, about 550 and
-       1,000 um from the south edge
+     - slot B (MXR90) below and slot A (R270) above the LLR pins, about 550
+       and 1,000 um from the south edge, turned so that their pins face west
    * - west
      - radio pins between capture A and capture B
 
@@ -499,9 +499,11 @@ window beside the metrics, and the combiner between the slots. Pins on the
 north and south edges are on Metal4, those on the west and east on Metal3.
 Soft blockages keep logic out of the mouths of the channels between SRAMs.
 
-The grid has Metal1 rails, Metal5 stripes (horizontal) and TopMetal1 stripes
-(vertical, the block's supply pins). Metal5 crosses the Metal4 supply pins of
-every SRAM. TopMetal2 is left to the chip, whose straps land on the TopMetal1
+The grid has Metal1 rails and TopMetal1 stripes (vertical, the block's
+supply pins), joined by via stacks. Metal5 stripes cross the Metal4 supply
+pins of every SRAM and join them to TopMetal1. Horizontal Metal5 stripes over
+the standard cells were left out, because they would cross no Metal1 rail
+that TopMetal1 does not already reach. TopMetal2 is left to the chip, whose straps land on the TopMetal1
 pins, and the IR analysis feeds the grid at those crossings. The drop budget
 is 3% of each rail.
 
