@@ -502,8 +502,8 @@ Soft blockages keep logic out of the mouths of the channels between SRAMs.
 The grid has Metal1 rails and TopMetal1 stripes (vertical, the block's
 supply pins), joined by via stacks. Metal5 stripes cross the Metal4 supply
 pins of every SRAM and join them to TopMetal1. Horizontal Metal5 stripes over
-the standard cells were left out, because they would cross no Metal1 rail
-that TopMetal1 does not already reach. TopMetal2 is left to the chip, whose straps land on the TopMetal1
+the standard cells were left out, because they run parallel to the Metal1
+rails and would join nothing that TopMetal1 does not already join. TopMetal2 is left to the chip, whose straps land on the TopMetal1
 pins, and the IR analysis feeds the grid at those crossings. The drop budget
 is 3% of each rail.
 
