@@ -1,0 +1,45 @@
+Runs
+====
+
+Every figure below is at the slow corner (1.08 V, 125 C) with 5% OCV and
+the 0.25 ns setup uncertainty, with scan flops and clock gates in. Before the
+clock tree, clocks are ideal. Area is standard-cell area without the SRAMs
+(0.647 mm2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - core_clk WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (mm2)
+   * - place-1
+     - RTL of about 08:00, not committed
+     - detailed placement
+     - +0.973
+     - 0
+     - not run
+     - not run
+     - not run
+     - 194,506 synthesized, 208,251 placed
+     - 3.23
+   * - place-2
+     - 76549b3
+     - detailed placement
+     - +1.102
+     - 0
+     - not run
+     - not run
+     - not run
+     - 173,379 synthesized, 185,605 placed
+     - 3.08
+
+Records: place-1 and place-2 (``place-1.rst``, ``place-2.rst``), and the
+mutant check that failed on the RTL as its reader took it
+(``mutants-1.rst``).
