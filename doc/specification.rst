@@ -354,6 +354,46 @@ canceller sets the rate, and the block sustains one window per 1,100 cycles
 with about 6% to spare. Fewer than 8 lanes need more passes (7 lanes take 5
 passes, 948 cycles, and 3 lanes 2,004), and more lanes shorten nothing.
 
+Sizing
+------
+
+LANES is a parameter of the top, 3 to 10, and is 8: eight is the only value
+in the range that searches 32 hypotheses in four passes with no idle lane.
+Every LANES from 3 to 10 elaborates and lints. The planned size was about
+90,000 synthesized and 105,000 placed cells. The first synthesis at full size
+gave 193,598 cells, and after the lanes were reduced to the pilot search and
+enabled register banks got clock gates, 173,379 cells synthesize and 185,605
+are placed (run place-2). The planned size is corrected to these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Synthesized cells
+   * - capture with spectrum
+     - 55,032 (spectrum 52,284)
+   * - canceller with both notches
+     - 40,004 (each notch about 6,990)
+   * - search with 8 lanes and the shared SOVA
+     - 69,251 (each lane about 6,800)
+   * - combiner
+     - 3,681
+   * - radio input
+     - 2,207
+   * - registers
+     - 2,963
+
+The spectrum is the largest departure from the plan, because the quarter
+being collected, the quarter being transformed and the 64 power sums alone
+take about 5,800 flops. The count stays under the ceiling of 210,000 cells.
+It is over the 150,000 synthesized cells that sign-off is known to handle in
+one level at 130 nm, and the lane count is lowered only if the whole sign-off
+run does not fit.
+
+The outline is computed from the synthesized area (2.64 mm2 of cells and
+0.65 mm2 of SRAMs) at 55%, which gives a core of 2,993.8 by 1,995.8 um. That
+is wider than the 2,425.6 um that the north row needs.
+
 Memories
 --------
 
