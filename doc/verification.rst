@@ -89,3 +89,43 @@ Cases
      - preloaded weights that make the canceller saturate, so that the
        weights are not written back
 
+
+Testbench runs
+--------------
+
+The testbench (module ``tsr_tb``) drives only the block's ports and has one
+run for each ``+test=NAME``. Every run has a watchdog and ends with
+``BENCH PASS`` or ``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - workload
+     - every LLR beat, report and metrics word of the workload case, no late
+       or dropped window, and ``FIGURE burst_cycles N``: the core cycles
+       between the last beats of the two telegrams divided by 24
+   * - idle
+     - nothing comes out and no interrupt is raised while samples stream
+   * - jammers, late, drop_last, backpressure, saturation
+     - the case's LLR beats, reports, metrics words and counters
+   * - reset_core, reset_radio, reset_axi
+     - each reset alone in mid-traffic, at its minimum length, swept over
+       every cycle of a transfer between clocks, and an access in the first
+       cycle after it ends
+   * - reset_all
+     - all three resets together at random offsets, then initialization and
+       a short case
+   * - sram_windows
+     - first and last word of each memory window, byte strobes, SLVERR cases,
+       a push into a full queue, and software against the engine
+
+Protocol monitors run in every run: AXI4-Lite valid held until ready,
+response codes, one transfer at a time, no acceptance during a core reset,
+LLR beats held until accepted and 240 beats a telegram, and no unknown value
+on an output that the testbench reads.
+
+Assertions in the RTL check the two-cycle reads of the 512x64 memories, the
+FFT schedule, the canceller's buffer hand-over, and the order of the search
+unit's passes.
