@@ -264,7 +264,7 @@ module tsr_search #(
   always_comb begin
     for (int i = 0; i < TREE; i++) begin
       if (i < LANES) begin
-        leaf_valid[i] = 6'(sequence_base) + 6'(i) < 6'(HYPOTHESES);
+        leaf_valid[i] = 7'(sequence_base) + 7'(i) < 7'(HYPOTHESES);
         leaf_metric[i] = lane_metric[i];
       end else begin
         leaf_valid[i] = 1'b0;
