@@ -61,6 +61,7 @@ class Case:
     scales: tuple = (0.8, 1.0, 1.25)
     extra_bursts: list = field(default_factory=list)
     tail_margin: float = 1.25
+    accept: object = None
 
 
 def start_of(case, position):
@@ -507,6 +508,10 @@ def backpressure(rng):
     return case
 
 
+def error_clamps(window):
+    return any(not -32767 <= value <= 32766 for sample in window.whitened for value in sample)
+
+
 def saturation(rng):
     case = Case("saturation", count=0x00400000)
     channel = 9
@@ -514,11 +519,23 @@ def saturation(rng):
     case.preload = [(WEIGHTS_BASE + 4 * (4 * channel + k), big) for k in range(tm.LMS_TAPS)]
     history_word = 8 * 10 + 30 // 8
     case.preload.append((HISTORY_BASE + 8 * history_word + 4, 200 << 16))
+
+    # channel 11 starts with a first tap just under 2 on the real axis, so that a strong burst pushes that
+    # weight past full scale while e stays inside 16 bits, and only the weight clamp marks the window
+    weight_channel = 11
+    case.preload.append((WEIGHTS_BASE + 4 * 4 * weight_channel, tm.pack_complex((0x7FFF, 0))))
     plan = [(channel, 0, 0, False, plain_scene(rng, amplitude=4000.0), 0),
             (10, 0, 1, False, plain_scene(rng), 1),
-            (channel, 0, 2, True, plain_scene(rng, amplitude=4000.0), 0)]
+            (weight_channel, 0, 2, False, plain_scene(rng, amplitude=7000.0), 0),
+            (channel, 0, 3, True, plain_scene(rng, amplitude=4000.0), 0)]
     windows_case(case, plan, 110, 300)
-    case.expect = dict(late=0, dropped=0, overflow=0, saturated=2)
+    case.expect = dict(late=0, dropped=0, overflow=0, saturated=3)
+
+    def weight_clamp_alone(expected):
+        return any(d.channel == weight_channel and w.saturated and not error_clamps(w)
+                   for d, w in expected["windows"])
+
+    case.accept = weight_clamp_alone
     return case
 
 
@@ -542,6 +559,8 @@ def build(make, out):
     result = robust_schedule(case)
     stream = synthesize(case, rng)
     expected = run_model(case, stream, result)
+    if case.accept is not None and not case.accept(expected):
+        raise SystemExit(f"{case.name}: the stream lacks the property that the case is for")
     last_beat = case.beats * BEAT_CYCLES
     tail = max(64, math.ceil((result["end_slow"] - last_beat) / BEAT_CYCLES * case.tail_margin) + 32)
     names = ("late", "dropped", "overflow", "saturated")

@@ -504,6 +504,106 @@ module tsr_tb;
     axi_release();
   endtask
 
+  // the next transfer is offered before the last response is taken, and that response is held back for `hold`
+  // cycles, so the slave must leave the new one waiting until the handshake
+  task automatic overlapped_transfers(input bit write_first, input logic [15:0] offset, input logic [31:0] value,
+                                      input int hold, output logic [31:0] read_value,
+                                      output logic [1:0] write_response, output logic [1:0] read_response);
+    bit first_taken;
+    bit first_answered;
+    bit second_taken;
+    bit second_answered;
+    bit second_early;
+    bit write_handshake;
+    bit read_handshake;
+    int waited;
+    int cycles;
+
+    axi_acquire();
+    write_response = NO_RESPONSE;
+    read_response = NO_RESPONSE;
+    read_value = '0;
+    first_taken = 1'b0;
+    first_answered = 1'b0;
+    second_taken = 1'b0;
+    second_answered = 1'b0;
+    second_early = 1'b0;
+    waited = 0;
+    leave_edge();
+    s_axi_awaddr = offset;
+    s_axi_wdata = value;
+    s_axi_wstrb = 4'hF;
+    s_axi_araddr = offset;
+    if (write_first) begin
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+    end else begin
+      s_axi_arvalid = 1'b1;
+    end
+
+    cycles = 0;
+    while (!second_answered && cycles < AXI_TIMEOUT) begin
+      @(posedge s_axi_aclk);
+      cycles++;
+
+      // handshakes at this edge
+      write_handshake = s_axi_awvalid && s_axi_awready;
+      read_handshake = s_axi_arvalid && s_axi_arready;
+      if (!first_taken && (write_first ? write_handshake : read_handshake))
+        first_taken = 1'b1;
+      else if (first_taken && (write_first ? read_handshake : write_handshake)) begin
+        second_taken = 1'b1;
+        if (!first_answered) second_early = 1'b1;
+      end
+      if (s_axi_bvalid && s_axi_bready) begin
+        write_response = s_axi_bresp;
+        if (write_first) first_answered = 1'b1;
+        else second_answered = 1'b1;
+      end
+      if (s_axi_rvalid && s_axi_rready) begin
+        read_response = s_axi_rresp;
+        read_value = s_axi_rdata;
+        if (write_first) second_answered = 1'b1;
+        else first_answered = 1'b1;
+      end
+      if (first_taken && !first_answered && (write_first ? s_axi_bvalid : s_axi_rvalid)) waited++;
+
+      leave_edge();
+      if (write_first) begin
+        if (write_handshake) begin
+          s_axi_awvalid = 1'b0;
+          s_axi_wvalid = 1'b0;
+        end
+        if (first_taken && !second_taken && !read_handshake) s_axi_arvalid = 1'b1;
+        if (read_handshake) s_axi_arvalid = 1'b0;
+        s_axi_bready = !first_answered && waited > hold;
+        s_axi_rready = !second_answered;
+      end else begin
+        if (read_handshake) s_axi_arvalid = 1'b0;
+        if (first_taken && !second_taken && !write_handshake) begin
+          s_axi_awvalid = 1'b1;
+          s_axi_wvalid = 1'b1;
+        end
+        if (write_handshake) begin
+          s_axi_awvalid = 1'b0;
+          s_axi_wvalid = 1'b0;
+        end
+        s_axi_rready = !first_answered && waited > hold;
+        s_axi_bready = !second_answered;
+      end
+    end
+    if (!second_answered)
+      score.fail("axi_timeout", "overlapped transfers did not both complete");
+    if (write_first)
+      score.check("next_transfer_waits_for_response", !second_early,
+                  "a read was accepted while the write response waited for BREADY");
+    else
+      score.check("next_transfer_waits_for_response", !second_early,
+                  "a write was accepted while the read response waited for RREADY");
+    axi_drop_signals();
+    axi_release();
+  endtask
+
   // AXI4-Lite monitor
 
   bit          axi_checks_on = 1'b0;
@@ -1237,6 +1337,41 @@ module tsr_tb;
             $sformatf("METRICS offset %h reads %h, expected %h", metrics_offset(i), word, metrics_expected[i][63:0]));
     end
 
+    // preloaded weights of a channel whose every window saturated are never written back
+    for (int p = 0; p < case_preloads; p++) begin
+      logic [15:0] offset;
+      int          channel;
+      int          windows;
+      int          saturated;
+      int          found;
+      int          window_channel;
+      bit          known;
+      offset = preloads[p][47:32];
+      if (offset < WEIGHTS_FIRST || offset > WEIGHTS_LAST) continue;
+      channel = int'(offset - WEIGHTS_FIRST) / 16;
+      windows = 0;
+      saturated = 0;
+      known = 1'b1;
+      for (int r = 0; r < case_reports; r++) begin
+        if (reports_expected[r][REPORT_LATE] || reports_expected[r][REPORT_DROPPED]) continue;
+        found = 0;
+        window_channel = -1;
+        for (int i = 0; i < case_descriptors; i++)
+          if (descriptors[i][16] == reports_expected[r][REPORT_SLOT] && descriptors[i][12:8] == reports_expected[r][26:22]) begin
+            found++;
+            window_channel = int'(descriptors[i][5:0]);
+          end
+        if (found != 1) begin
+          known = 1'b0;
+        end else if (window_channel == channel) begin
+          windows++;
+          if (reports_expected[r][REPORT_SATURATED]) saturated++;
+        end
+      end
+      if (known && windows > 0 && saturated == windows)
+        read_expect(offset, preloads[p][31:0], 32'hFFFF_FFFF, "saturated_weights_kept");
+    end
+
     // the review's cases, named where a case holds them
     dropped_last = 1'b0;
     for (int r = 0; r < reports_received && r < MAX_REPORTS; r++)
@@ -1620,6 +1755,78 @@ module tsr_tb;
     end
   endtask
 
+  // a transfer offered from the first s_axi_aclk edge after an AXI reset ends. The release reaches the slave
+  // through a synchronizer of at least two flops, so no ready may rise before the third edge
+  task automatic access_after_axi_reset(input bit write, input bit between_axi_edges);
+    logic [31:0] value;
+    logic [1:0]  response;
+    int          taken_edge;
+    int          edge_count;
+    bit          answered;
+    string       kind;
+
+    kind = write ? "write" : "read";
+    axi_acquire();
+    @(posedge s_axi_aclk);
+    if (between_axi_edges) @(posedge core_clk);
+    #(period_ns / 4.0);
+    axi_reset_pulse();
+
+    @(posedge s_axi_aclk);
+    edge_count = 1;
+    leave_edge();
+    if (write) begin
+      s_axi_awaddr = OFFSET_IRQ_ENABLE;
+      s_axi_wdata = 32'h0000_005A;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      s_axi_bready = 1'b1;
+    end else begin
+      s_axi_araddr = OFFSET_ID;
+      s_axi_arvalid = 1'b1;
+      s_axi_rready = 1'b1;
+    end
+    taken_edge = 0;
+    answered = 1'b0;
+    value = '0;
+    response = NO_RESPONSE;
+    while (!answered && edge_count < 64) begin
+      @(posedge s_axi_aclk);
+      edge_count++;
+      if (taken_edge == 0 && (write ? s_axi_awvalid && s_axi_awready : s_axi_arvalid && s_axi_arready))
+        taken_edge = edge_count;
+      if (write && s_axi_bvalid && s_axi_bready) begin
+        answered = 1'b1;
+        response = s_axi_bresp;
+      end
+      if (!write && s_axi_rvalid && s_axi_rready) begin
+        answered = 1'b1;
+        response = s_axi_rresp;
+        value = s_axi_rdata;
+      end
+      leave_edge();
+      if (taken_edge != 0) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+      end
+    end
+    axi_drop_signals();
+    axi_release();
+    score.check("axi_reset_release", taken_edge >= 4,
+          $sformatf("the %s offered after the first edge out of an AXI reset was accepted at edge %0d", kind,
+                    taken_edge));
+    if (write) begin
+      score.check("axi_reset_release", answered && response === OKAY,
+            $sformatf("the first write after an AXI reset answered %b", response));
+      read_expect(OFFSET_IRQ_ENABLE, 32'h0000_005A, 32'hFFFF_FFFF, "axi_reset_release");
+    end else begin
+      score.check("axi_reset_release", answered && response === OKAY && value === ID_VALUE,
+            $sformatf("the first read after an AXI reset answered %b with %h", response, value));
+    end
+  endtask
+
   // pushes wait because the reset clears DESC_START, and the master's queue is held through the reset
   task automatic inject_axi_reset();
     axi_paused = 1'b1;
@@ -1669,6 +1876,12 @@ module tsr_tb;
     score.check("axi_reset_spares_engine", reports_late == late_pushes,
           $sformatf("%0d late reports of %0d", reports_late, late_pushes));
     stop_noise();
+
+    // the first access after an AXI reset, with the release on either phase of s_axi_aclk
+    for (int phase = 0; phase < 2; phase++) begin
+      access_after_axi_reset(1'b0, phase[0]);
+      access_after_axi_reset(1'b1, phase[0]);
+    end
 
     // the engine runs a case through two AXI resets
     load_case(short_case);
@@ -1884,6 +2097,22 @@ module tsr_tb;
     score.check("write_first", response === OKAY && read_response === OKAY && value === 32'h3C3C_C3C3,
           $sformatf("read beside a write returned %h (%b, %b)", value, response, read_response));
     axi_data_skew = 1'b0;
+
+    // the next transfer offered while a response is held back, on a register and on a memory word
+    overlapped_transfers(1'b1, OFFSET_DESC_START, 32'h5A5A_0F0F, 6, value, response, read_response);
+    score.check("overlapped_transfers", response === OKAY && read_response === OKAY && value === 32'h5A5A_0F0F,
+          $sformatf("read after a held write response returned %h (%b, %b)", value, response, read_response));
+    overlapped_transfers(1'b0, OFFSET_DESC_START, 32'h0F0F_A5A5, 6, value, response, read_response);
+    score.check("overlapped_transfers", response === OKAY && read_response === OKAY && value === 32'h5A5A_0F0F,
+          $sformatf("read before a held write returned %h (%b, %b)", value, response, read_response));
+    read_expect(OFFSET_DESC_START, 32'h0F0F_A5A5, 32'hFFFF_FFFF, "overlapped_transfers");
+    overlapped_transfers(1'b1, WEIGHTS_FIRST + 16'h0020, 32'h2222_D00D, 5, value, response, read_response);
+    score.check("overlapped_transfers", response === OKAY && read_response === OKAY && value === 32'h2222_D00D,
+          $sformatf("read after a held write response returned %h (%b, %b)", value, response, read_response));
+    overlapped_transfers(1'b0, WEIGHTS_FIRST + 16'h0020, 32'h3333_E00E, 5, value, response, read_response);
+    score.check("overlapped_transfers", response === OKAY && read_response === OKAY && value === 32'h2222_D00D,
+          $sformatf("read before a held write returned %h (%b, %b)", value, response, read_response));
+    read_expect(WEIGHTS_FIRST + 16'h0020, 32'h3333_E00E, 32'hFFFF_FFFF, "overlapped_transfers");
 
     // one queue entry a push, refusals counted
     for (int i = 0; i < 3; i++) begin
