@@ -21,10 +21,12 @@ REPORTS_DIR := $(FLOW_DIR)/reports
 LINT_DIR := $(BUILD)/lint
 STAMPS := $(BUILD)/stamps
 PLACED_DEF := $(FLOW_DIR)/4_3_detail.def
+ROUTED_DEF := $(FLOW_DIR)/8_final.def
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place equiv early lint check-floorplan check-slack cases model-test function layout-checks ci FORCE
+.PHONY: all synth floorplan place stitch cts grt route gds equiv early lint check-floorplan check-slack cases model-test function \
+  layout-checks routed-checks check-scan ci FORCE
 all: place
 
 # A stage runs again when the content of its inputs changes: each stamp
@@ -74,6 +76,39 @@ $(PLACED_DEF): $(STAMPS)/place.sum
 $(REPORTS_DIR)/4_3_detail.png: $(PLACED_DEF) flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) IMAGE=$@ openroad -no_init -exit flow/image.tcl > $(FLOW_DIR)/image.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/image.log; exit 1; }
+
+# scan chains, clock trees, global and detailed route, each from the previous
+# checkpoint; a stage prints its report
+LAYOUT_SCRIPTS := flow/settings.tcl flow/report.tcl flow/corners.tcl $(SDC)
+$(eval $(call stamp,stitch,$(PLACED_DEF) flow/stitch.tcl flow/settings.tcl $(SDC)))
+$(eval $(call stamp,cts,$(FLOW_DIR)/5_stitch.def flow/cts.tcl $(LAYOUT_SCRIPTS)))
+$(eval $(call stamp,grt,$(FLOW_DIR)/6_2_repair.def flow/grt.tcl $(LAYOUT_SCRIPTS)))
+$(eval $(call stamp,drt,$(FLOW_DIR)/7_route.def flow/drt.tcl $(LAYOUT_SCRIPTS)))
+stitch: $(FLOW_DIR)/5_stitch.def
+cts: $(FLOW_DIR)/6_2_repair.def
+grt: $(FLOW_DIR)/7_route.def
+route: $(ROUTED_DEF)
+$(FLOW_DIR)/5_stitch.def: $(STAMPS)/stitch.sum
+	$(STAGE_ENV) $(PNR_RUN) flow/stitch.tcl > $(FLOW_DIR)/5_stitch.log 2>&1 || { tail -20 $(FLOW_DIR)/5_stitch.log; exit 1; }
+	@cat $(REPORTS_DIR)/5_stitch.txt
+$(FLOW_DIR)/6_2_repair.def: $(STAMPS)/cts.sum
+	$(STAGE_ENV) $(PNR_RUN) flow/cts.tcl > $(FLOW_DIR)/6_cts.log 2>&1 || { tail -20 $(FLOW_DIR)/6_cts.log; exit 1; }
+	@grep -E '^(cells|utilization|setup slow core_clk|hold fast)' $(REPORTS_DIR)/6_2_repair.txt
+$(FLOW_DIR)/7_route.def: $(STAMPS)/grt.sum
+	$(STAGE_ENV) $(PNR_RUN) flow/grt.tcl > $(FLOW_DIR)/7_grt.log 2>&1 || { tail -20 $(FLOW_DIR)/7_grt.log; exit 1; }
+	@grep -E '^(cells|utilization|setup slow core_clk|hold fast|gcells)' $(REPORTS_DIR)/7_route.txt
+$(ROUTED_DEF): $(STAMPS)/drt.sum
+	$(STAGE_ENV) $(PNR_RUN) flow/drt.tcl > $(FLOW_DIR)/8_drt.log 2>&1 || { tail -20 $(FLOW_DIR)/8_drt.log; exit 1; }
+	@grep -E '^(cells|utilization|setup slow core_clk|hold fast|router)' $(REPORTS_DIR)/8_final.txt
+
+# stream of the routed layout with the kit's cells, and its picture
+gds: $(FLOW_DIR)/8_final.gds $(REPORTS_DIR)/8_final.png
+$(FLOW_DIR)/8_final.gds: $(ROUTED_DEF) flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(ROUTED_DEF) $@ > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	@grep '^gds:' $(FLOW_DIR)/gds.log
+$(REPORTS_DIR)/8_final.png: $(ROUTED_DEF) flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(ROUTED_DEF) IMAGE=$@ openroad -no_init -exit flow/image.tcl > $(FLOW_DIR)/image_final.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/image_final.log; exit 1; }
 
 # equivalence of the netlist with the RTL
 $(eval $(call stamp,equiv,$(SYNTH_DIR)/tsr.v $(RTL) tools/tools.mk))
@@ -137,6 +172,34 @@ function:
 # sign-off's checks of the placed layout that need no routing
 layout-checks: $(PLACED_DEF)
 	signoff run signoff/tsr.toml --only placement,macros,grid,size,structure,crossings --out $(BUILD)/signoff/tsr.layout -j $(THREADS)
+
+# a shift through every scan chain of the routed netlist, in Verilator with
+# cells from Liberty; once more with one flop's scan input cut, which must fail
+SCAN_DIR := $(BUILD)/scan
+SCAN_LENGTHS = $$(awk '$$1 == "chain" { print $$5 }' $(REPORTS_DIR)/5_stitch.txt)
+define SCAN_BUILD
+verilator --cc --exe --build -j $(THREADS) -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --top-module tsr \
+  -Mdir $(SCAN_DIR)/$(1) $(SCAN_DIR)/cells.v checks/scan/clock_gate.v $(SCAN_DIR)/sram_stubs.v $(SCAN_DIR)/$(1).v \
+  $(abspath checks/scan/shift.cpp) > $(SCAN_DIR)/$(1).log 2>&1 || { tail -20 $(SCAN_DIR)/$(1).log; exit 1; }
+endef
+check-scan: $(ROUTED_DEF)
+	@mkdir -p $(SCAN_DIR)
+	DEF=$(ROUTED_DEF) NETLIST=$(SCAN_DIR)/tsr.v openroad -no_init -exit checks/scan/netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
+	  || { tail -20 $(SCAN_DIR)/netlist.log; exit 1; }
+	yosys -q -p "read_liberty -ignore_miss_func $(firstword $(SLOW_LIBS)); write_verilog -noattr $(SCAN_DIR)/cells.v"
+	@for kind in $(SRAM_KINDS); do \
+	  awk '/^module/ { keep = 1 } /^`ifdef/ { exit } keep' $(KIT)/sg13g2_sram/verilog/$$kind.v; echo 'endmodule'; \
+	done > $(SCAN_DIR)/sram_stubs.v
+	python3 checks/scan/cut.py $(SCAN_DIR)/tsr.v $(SCAN_DIR)/cut.v
+	$(call SCAN_BUILD,tsr)
+	$(SCAN_DIR)/tsr/Vtsr $(SCAN_LENGTHS)
+	$(call SCAN_BUILD,cut)
+	! $(SCAN_DIR)/cut/Vtsr $(SCAN_LENGTHS)
+	@echo "check-scan: every chain shifts its pattern, and the cut chain is refused"
+
+# sign-off's checks of the routed layout
+routed-checks: gds
+	signoff run signoff/tsr.toml --only slack,electrical,clocks,routing,antenna --out $(BUILD)/signoff/tsr.routed -j $(THREADS)
 
 # everything that CI runs on a landing
 ci: model-test function lint place check-slack early layout-checks equiv check-floorplan

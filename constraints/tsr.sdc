@@ -81,21 +81,10 @@ if {$mode ne "shift"} {
   set_output_delay {*}$outside -max 8.6 $axi_outputs
   set_output_delay {*}$outside -min 0.0 $axi_outputs
 
-  # until the chains are stitched the scan outputs are tied low, and no
-  # register reaches them
-  set scan_launched 0
-  foreach pin [get_fanin -to [get_ports scan_out*] -startpoints_only] {
-    if {[get_property $pin is_register_clock]} {
-      set scan_launched 1
-    }
-  }
-  if {$scan_launched} {
-    # the scan outputs are observed only by the tester, in shift
-    set_false_path -to [get_ports scan_out*]
-  }
+  # the scan outputs are observed only by the tester, in shift
+  set_false_path -to [get_ports scan_out*]
 } else {
-  # every port at 8 ns in shift; a scan port counts against every clock
-  # until the chains are stitched, since a chain takes its own domain's clock
+  # every port at 8 ns in shift
   foreach {clock inputs outputs} [list \
       radio_clk $radio_inputs {} \
       core_clk $llr_inputs $llr_outputs \
@@ -108,12 +97,21 @@ if {$mode ne "shift"} {
       set_output_delay {*}$outside -min 0.0 $outputs
     }
   }
-  foreach clock {core_clk axi_clk radio_clk} {
+
+  # scan ports against their chain's clock: chains 0 to 13 shift on
+  # core_clk, 14 on axi_clk and 15 on radio_clk
+  foreach {clock first last} {core_clk 0 13 axi_clk 14 14 radio_clk 15 15} {
+    set scan_inputs {}
+    set scan_outputs {}
+    for {set index $first} {$index <= $last} {incr index} {
+      lappend scan_inputs [get_ports "scan_in\[$index\]"]
+      lappend scan_outputs [get_ports "scan_out\[$index\]"]
+    }
     set outside [at_mean_arrival $clock]
-    set_input_delay {*}$outside -max 8.0 -add_delay [get_ports scan_in*]
-    set_input_delay {*}$outside -min 0.1 -add_delay [get_ports scan_in*]
-    set_output_delay {*}$outside -max 8.0 -add_delay [get_ports scan_out*]
-    set_output_delay {*}$outside -min 0.0 -add_delay [get_ports scan_out*]
+    set_input_delay {*}$outside -max 8.0 $scan_inputs
+    set_input_delay {*}$outside -min 0.1 $scan_inputs
+    set_output_delay {*}$outside -max 8.0 $scan_outputs
+    set_output_delay {*}$outside -min 0.0 $scan_outputs
   }
 }
 

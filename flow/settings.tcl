@@ -14,6 +14,11 @@ set slow_libs [list [kit_view $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 foreach kind $sram_kinds {
   lappend slow_libs [kit_view $platform/lib/${kind}_slow_1p08V_125C.lib $kit/sg13g2_sram/lib/${kind}_slow_1p08V_125C.lib]
 }
+set fast_libs [list [kit_view $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]]
+foreach kind $sram_kinds {
+  lappend fast_libs [kit_view $platform/lib/${kind}_fast_1p32V_m55C.lib $kit/sg13g2_sram/lib/${kind}_fast_1p32V_m55C.lib]
+}
 set site CoreSite
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*}
 
@@ -61,6 +66,19 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # scan chains, stitched after the first global placement
 set chain_limit 1500
+
+# clock tree: one leaf size serves the whole die, since the canceller,
+# combiner and register unit keep room for two more sinks a leaf
+set leaf_sinks 6
+set clock_skew 0.3
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root sg13g2_buf_16
+set hold_margin 0.1
+
+# detailed route; decap cells stay out of the fill, since they break Metal1 spacing
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_iterations 64
+set routed_hold_margin 0.05
 
 # grid
 set rail_width 0.44

@@ -48,26 +48,17 @@ names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[
 reason = "every register and memory-window access is a whole 32-bit word, so the byte offset inside it is not decoded"
 
 [[allow]]
-what = "unread_input"
-names = ["scan_in"]
-reason = "the scan inputs reach the chains only once they are stitched after the first global placement"
-
-[[allow]]
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers only OKAY (0) or SLVERR (2), so the low bit of each response is always 0"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "the scan outputs are tied low in the RTL until the chains are stitched after the first global placement"
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after the first global placement"
+reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after placement"
 
 [files]
 synth = "build/synth/tsr.v"
-def = "build/flow/4_3_detail.def"
+def = "build/flow/8_final.def"
+gds = "build/flow/8_final.gds"

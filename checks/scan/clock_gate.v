@@ -1,0 +1,7 @@
+// read_liberty gives no model for an integrated clock gate
+module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);
+  reg enable;
+  always @(CLK or GATE or SCE)
+    if (!CLK) enable = GATE | SCE;
+  assign GCLK = CLK & enable;
+endmodule

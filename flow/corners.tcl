@@ -1,0 +1,8 @@
+# both corners in one session: setup at the slow one, hold at the fast one
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
