@@ -202,7 +202,7 @@ routed-checks: gds
 	signoff run signoff/tsr.toml --only slack,electrical,clocks,routing,antenna --out $(BUILD)/signoff/tsr.routed -j $(THREADS)
 
 # everything that CI runs on a landing
-ci: model-test function lint place check-slack early layout-checks equiv check-floorplan
+ci: model-test function lint place check-slack early route layout-checks routed-checks equiv check-floorplan
 	@echo "ci: passed"
 
 FORCE:
