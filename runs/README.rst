@@ -40,6 +40,17 @@ clock tree, clocks are ideal. Area is standard-cell area without the SRAMs
      - 173,379 synthesized, 185,605 placed
      - 3.08
 
-Records: place-1 and place-2 (``place-1.rst``, ``place-2.rst``), and the
+   * - route-1
+     - 94ba13c flow on the RTL of 76549b3
+     - GDS
+     - +0.762 (sign-off, slow)
+     - 0
+     - +0.077 (fast)
+     - 0
+     - 0
+     - 195,316 routed
+     - about 3.2
+
+Records: route-1 (``route-1.rst``), place-1 and place-2 (``place-1.rst``, ``place-2.rst``), and the
 mutant check that failed on the RTL as its reader took it
 (``mutants-1.rst``).
