@@ -81,8 +81,18 @@ if {$mode ne "shift"} {
   set_output_delay {*}$outside -max 8.6 $axi_outputs
   set_output_delay {*}$outside -min 0.0 $axi_outputs
 
-  # the scan outputs are observed only by the tester, in shift
-  set_false_path -to [get_ports scan_out*]
+  # before the chains are stitched no register reaches the scan outputs,
+  # which are then tied low and need no exception
+  set scan_launched 0
+  foreach pin [get_fanin -to [get_ports scan_out*] -startpoints_only] {
+    if {[get_property $pin is_register_clock]} {
+      set scan_launched 1
+    }
+  }
+  if {$scan_launched} {
+    # the scan outputs are observed only by the tester, in shift
+    set_false_path -to [get_ports scan_out*]
+  }
 } else {
   # every port at 8 ns in shift
   foreach {clock inputs outputs} [list \
