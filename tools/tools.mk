@@ -42,3 +42,8 @@ endef
 
 # one run of the bench on the RTL, with its plusargs
 SIM_RUN = poppy sim -f tb/files.f --top tsr_tb --cache $(BUILD)/sim $(1)
+
+# four-state run of the reset bench on the RTL or a netlist, with the kit's
+# cell and memory models
+RESET_X_RUN = poppy sim --timescale 1ns/1ps -f checks/reset_x/kit.f $(1) checks/reset_x/tsr_reset_x_tb.sv --top tsr_reset_x_tb \
+  --threads 4 --build-threads 4 --cache $(BUILD)/reset_x/cache $(2)
