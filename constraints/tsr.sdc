@@ -80,19 +80,6 @@ if {$mode ne "shift"} {
   set_input_delay {*}$outside -min 0.1 $axi_inputs
   set_output_delay {*}$outside -max 8.6 $axi_outputs
   set_output_delay {*}$outside -min 0.0 $axi_outputs
-
-  # before the chains are stitched no register reaches the scan outputs,
-  # which are then tied low and need no exception
-  set scan_launched 0
-  foreach pin [get_fanin -to [get_ports scan_out*] -startpoints_only] {
-    if {[get_property $pin is_register_clock]} {
-      set scan_launched 1
-    }
-  }
-  if {$scan_launched} {
-    # the scan outputs are observed only by the tester, in shift
-    set_false_path -to [get_ports scan_out*]
-  }
 } else {
   # every port at 8 ns in shift
   foreach {clock inputs outputs} [list \
@@ -107,21 +94,47 @@ if {$mode ne "shift"} {
       set_output_delay {*}$outside -min 0.0 $outputs
     }
   }
+}
 
-  # scan ports against their chain's clock: chains 0 to 13 shift on
-  # core_clk, 14 on axi_clk and 15 on radio_clk
-  foreach {clock first last} {core_clk 0 13 axi_clk 14 14 radio_clk 15 15} {
-    set scan_inputs {}
-    set scan_outputs {}
-    for {set index $first} {$index <= $last} {incr index} {
-      lappend scan_inputs [get_ports "scan_in\[$index\]"]
-      lappend scan_outputs [get_ports "scan_out\[$index\]"]
+# scan ports against their chain's clock: the last two chains shift on
+# axi_clk and radio_clk and the others on core_clk; 8 ns outside in shift,
+# and in func the same budget as the LLR link, so that every port has a delay
+# in every mode
+if {$mode eq "shift"} {
+  set scan_budget 8.0
+} else {
+  set scan_budget 3.1
+}
+set chain_count [llength [get_ports scan_in*]]
+set axi_chain [expr {$chain_count - 2}]
+set radio_chain [expr {$chain_count - 1}]
+foreach {clock first last} [list core_clk 0 [expr {$axi_chain - 1}] axi_clk $axi_chain $axi_chain \
+    radio_clk $radio_chain $radio_chain] {
+  set scan_inputs {}
+  set scan_outputs {}
+  for {set index $first} {$index <= $last} {incr index} {
+    lappend scan_inputs [get_ports "scan_in\[$index\]"]
+    lappend scan_outputs [get_ports "scan_out\[$index\]"]
+  }
+  set outside [at_mean_arrival $clock]
+  set_input_delay {*}$outside -max $scan_budget $scan_inputs
+  set_input_delay {*}$outside -min 0.1 $scan_inputs
+  set_output_delay {*}$outside -max $scan_budget $scan_outputs
+  set_output_delay {*}$outside -min 0.0 $scan_outputs
+}
+if {$mode ne "shift"} {
+  # before the chains are stitched no register reaches the scan outputs,
+  # which are then tied low and need no exception
+  set scan_launched 0
+  foreach pin [get_fanin -to [get_ports scan_out*] -startpoints_only] {
+    if {[get_property $pin is_register_clock]} {
+      set scan_launched 1
     }
-    set outside [at_mean_arrival $clock]
-    set_input_delay {*}$outside -max 8.0 $scan_inputs
-    set_input_delay {*}$outside -min 0.1 $scan_inputs
-    set_output_delay {*}$outside -max 8.0 $scan_outputs
-    set_output_delay {*}$outside -min 0.0 $scan_outputs
+  }
+  if {$scan_launched} {
+    # the scan outputs are observed only by the tester, in shift; in func the
+    # last flop of each chain serves the design and the port is not read
+    set_false_path -to [get_ports scan_out*]
   }
 }
 

@@ -106,7 +106,7 @@ Ports
      - test mode: reset synchronizers bypassed, SRAMs disabled
    * - scan_in, scan_out
      - in, out
-     - 16 each
+     - 20 each
      - the chain's clock
      - scan chains
 
@@ -329,6 +329,9 @@ least 8 cycles of s_axi_aclk (core_rst_n and s_axi_aresetn) or 8 cycles of
 radio_clk (radio_rst_n), so that every synchronizer, handshake and pipeline
 that it clears has seen it. No port accepts a transfer while the logic behind
 it is in reset.
+From the end of a reset's minimum length, no control output of its domain
+(llr_valid, llr_last, irq and the AXI4-Lite valid and ready outputs) is
+unknown, and llr_valid and llr_last stay low until the first beat.
 
 .. list-table::
    :header-rows: 1

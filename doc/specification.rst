@@ -498,7 +498,7 @@ synchronizers and keeps the SRAMs disabled.
 Clock gates are ``tsr_clock_gate`` wrappers around sg13g2_slgcp_1 with
 scan_en on the test enable, and each gate drives a buffer, not flops. Scan
 chains never mix clock domains, so they need no lockup latches, and no chain
-is longer than about 1,500 flops. The 16 scan ports are declared in the RTL,
+is longer than about 1,500 flops. The 20 scan ports are declared in the RTL,
 with outputs tied low until the chains are stitched. All three resets are
 applied after test mode ends.
 

@@ -147,20 +147,23 @@ proc chain_order {flops band} {
     [serpentine [lrange $flops $half end] $band 0]]
 }
 
+proc second_stage {inst} {
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    set next [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "D" && [string match sg13g2_sdfrbp* [[$next getMaster] getName]]} {
+      return $next
+    }
+  }
+  error "stitch: [$inst getName] has no second stage"
+}
+
 # a synchronizer's second stage follows its first, so that no chain ends
 # on a first stage and the first stage feeds nothing outside its synchronizer
 proc keep_synchronizers {order} {
   set seconds {}
   foreach inst $order {
-    if {![string match *first_stage* [$inst getName]]} continue
-    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-      set next [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "D" && [string match sg13g2_sdfrbp* [[$next getMaster] getName]]} {
-        dict set seconds $inst $next
-      }
-    }
-    if {![dict exists $seconds $inst]} {
-      error "stitch: [$inst getName] has no second stage"
+    if {[string match *first_stage* [$inst getName]]} {
+      dict set seconds $inst [second_stage $inst]
     }
   }
   set moved [dict values $seconds]
@@ -178,14 +181,47 @@ proc keep_synchronizers {order} {
   return $result
 }
 
-# core_clk takes 14 strips of equal count from west to east; the AXI and
-# radio domains get a chain each
-set core_chains 14
+# core_clk takes the strips of equal count from west to east that the scan
+# ports leave after the AXI and radio domains' own chains
+set scan_ports 0
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_in*} [$bterm getName]]} {
+    incr scan_ports
+  }
+}
+set core_chains [expr {$scan_ports - 2}]
 set core [lsort -integer -index 1 [dict get $domains core_clk]]
 set per_chain [expr {int(ceil([llength $core] / double($core_chains)))}]
-set chains {}
+set strips {}
 for {set index 0} {$index < $core_chains} {incr index} {
-  set strip [lrange $core [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
+  lappend strips [lrange $core [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
+}
+
+# a second stage that falls into the next strip joins its first stage's
+set moves 0
+for {set index 0} {$index < $core_chains} {incr index} {
+  foreach flop [lindex $strips $index] {
+    set inst [lindex $flop 0]
+    if {![string match *first_stage* [$inst getName]]} continue
+    set second [second_stage $inst]
+    if {[lsearch -exact -index 0 [lindex $strips $index] $second] >= 0} continue
+    for {set other 0} {$other < $core_chains} {incr other} {
+      set position [lsearch -exact -index 0 [lindex $strips $other] $second]
+      if {$position >= 0} break
+    }
+    if {$position < 0} {
+      error "stitch: the second stage of [$inst getName] is not on core_clk"
+    }
+    set moved [lindex $strips $other $position]
+    lset strips $other [lreplace [lindex $strips $other] $position $position]
+    lset strips $index [concat [lindex $strips $index] [list $moved]]
+    incr moves
+  }
+}
+puts "stitch: $moves second stages moved to their first stage's chain"
+
+set chains {}
+foreach strip $strips {
   lappend chains [list core_clk [keep_synchronizers [chain_order $strip $band]]]
 }
 lappend chains [list axi_clk [keep_synchronizers [chain_order [dict get $domains s_axi_aclk] $band]]]

@@ -1,6 +1,6 @@
 module tsr #(
   parameter int LANES = 8,
-  parameter int SCAN_CHAINS = 16
+  parameter int SCAN_CHAINS = 20
 ) (
   // core clock and reset
   input  logic                   core_clk,

@@ -282,6 +282,7 @@ module tsr_combiner (
       buffer_count <= '0;
       buffer_head <= 1'b0;
       llr_valid <= 1'b0;
+      llr_last <= 1'b0;
     end else begin
       buffer_count <= buffer_count + 2'(buffer_push) - 2'(buffer_pop);
       if (buffer_pop) begin

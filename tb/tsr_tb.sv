@@ -77,8 +77,8 @@ module tsr_tb;
   logic        s_axi_aresetn;
   logic        scan_en = 1'b0;
   logic        test_mode = 1'b0;
-  logic [15:0] scan_in = '0;
-  wire  [15:0] scan_out;
+  logic [19:0] scan_in = '0;
+  wire  [19:0] scan_out;
 
   // sample port
   logic        rx_valid = 1'b0;
