@@ -26,7 +26,8 @@ ROUTED_DEF := $(FLOW_DIR)/8_final.def
 include tools/tools.mk
 
 .PHONY: all synth floorplan place stitch cts grt route gds equiv early lint check-floorplan check-slack cases model-test function \
-  layout-checks routed-checks check-scan ci FORCE
+  layout-checks routed-checks check-scan check-utilization check-topmetal2 check-idle-power check-clock-tree check-reset-x \
+  signoff ci FORCE
 all: place
 
 # A stage runs again when the content of its inputs changes: each stamp
@@ -143,19 +144,21 @@ lint:
 
 # floorplan and scan targets on the placed layout, and once on a layout with
 # a turned macro, which the check must refuse
-check-floorplan: $(PLACED_DEF)
+check-floorplan: $(PLACED_DEF) $(ROUTED_DEF)
 	DEF=$(PLACED_DEF) openroad -no_init -exit checks/floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(check|FAIL)' $(FLOW_DIR)/check_floorplan.log; exit $$status
 	python3 tests/floorplan/turn_macro.py $(PLACED_DEF) $(FLOW_DIR)/turned.def
 	! DEF=$(FLOW_DIR)/turned.def openroad -no_init -exit checks/floorplan.tcl > $(FLOW_DIR)/check_turned.log 2>&1
 	grep '^FAIL macros .* orientation .*, not ' $(FLOW_DIR)/check_turned.log
-	@echo "check-floorplan: the placed layout passes, and the turned SRAM is refused"
+	DEF=$(ROUTED_DEF) openroad -no_init -exit checks/floorplan.tcl > $(FLOW_DIR)/check_routed.log 2>&1; \
+	  status=$$?; grep -E '^(check|FAIL)' $(FLOW_DIR)/check_routed.log; exit $$status
+	@echo "check-floorplan: the placed and routed layouts pass, and the turned SRAM is refused"
 
 # placed slack against the pending list, and once on reports that it must refuse
 check-slack: $(PLACED_DEF)
 	python3 checks/slack.py $(REPORTS_DIR)/4_3_detail.txt signoff/pending
-	! python3 checks/slack.py tests/slack/negative.txt /dev/null > /dev/null 2>&1
-	! python3 checks/slack.py tests/slack/missing.txt /dev/null > /dev/null 2>&1
+	! python3 checks/slack.py tests/cases/slack/negative.txt /dev/null > /dev/null 2>&1
+	! python3 checks/slack.py tests/cases/slack/missing.txt /dev/null > /dev/null 2>&1
 	@echo "check-slack: negative and missing slack are refused"
 
 # reference model and its cases
@@ -196,6 +199,71 @@ check-scan: $(ROUTED_DEF)
 	$(call SCAN_BUILD,cut)
 	! $(SCAN_DIR)/cut/Vtsr $(SCAN_LENGTHS)
 	@echo "check-scan: every chain shifts its pattern, and the cut chain is refused"
+
+# utilization at the floorplan and after routing, and once on the placed
+# layout, which is not at the start utilization and must be refused
+check-utilization: $(ROUTED_DEF)
+	START_DEF=$(FLOW_DIR)/1_floorplan.def FINAL_DEF=$(ROUTED_DEF) openroad -no_init -exit checks/utilization.tcl \
+	  > $(FLOW_DIR)/check_utilization.log 2>&1; status=$$?; grep -E '^(utilization|FAIL)' $(FLOW_DIR)/check_utilization.log; \
+	  exit $$status
+	! START_DEF=$(PLACED_DEF) openroad -no_init -exit checks/utilization.tcl > $(FLOW_DIR)/check_utilization_placed.log 2>&1
+	grep '^FAIL utilization start' $(FLOW_DIR)/check_utilization_placed.log
+	@echo "check-utilization: the floorplan is at its start utilization, and the placed layout is refused"
+
+# TopMetal2 spacing of the GDS, and once on small drawn cases, of which only
+# the close wide lines must be refused
+TM2_DIR := $(BUILD)/topmetal2
+check-topmetal2: gds
+	$(PYTHON_EXE) checks/topmetal2.py $(FLOW_DIR)/8_final.gds tsr
+	$(PYTHON_EXE) tests/topmetal2/make_cases.py $(TM2_DIR)
+	for name in spaced short_run narrow; do $(PYTHON_EXE) checks/topmetal2.py $(TM2_DIR)/$$name.gds || exit 1; done
+	$(PYTHON_EXE) checks/topmetal2.py $(TM2_DIR)/close.gds > $(TM2_DIR)/close.log; test $$? -eq 1
+	grep -x 'violation space 4.000 run 60.000 box 6.000 0.000 10.000 60.000' $(TM2_DIR)/close.log
+	$(PYTHON_EXE) checks/topmetal2.py $(TM2_DIR)/missing.gds > $(TM2_DIR)/missing.log; test $$? -eq 2
+	@echo "check-topmetal2: the layout passes, and the close wide lines are refused"
+
+# idle standard-cell power against full load at the typical corner, from the
+# whole sign-off run's power and a power run on the idle run's activity
+IDLE_OUT := $(BUILD)/signoff/tsr_idle
+check-idle-power: $(SIGNOFF_OUT)/report.json
+	signoff run signoff/tsr_idle.toml --only power --out $(IDLE_OUT) -j $(THREADS) -D build=$(BUILD) > $(BUILD)/idle_power.log 2>&1 \
+	  || { tail -20 $(BUILD)/idle_power.log; exit 1; }
+	python3 checks/idle_power.py $(SIGNOFF_OUT)/report.json $(IDLE_OUT)/report.json
+	! python3 checks/idle_power.py tests/cases/idle_power/workload.json tests/cases/idle_power/idle_high.json > /dev/null
+	! python3 checks/idle_power.py tests/cases/idle_power/workload.json tests/cases/idle_power/idle_missing.json > /dev/null
+	@echo "check-idle-power: too high an idle power and a missing figure are refused"
+
+# no control output unknown after reset, in four states on the RTL and the
+# routed netlist, and once on a netlist whose s_axi_bvalid has lost its reset
+RESET_X_DIR := $(BUILD)/reset_x
+check-reset-x: $(ROUTED_DEF)
+	@mkdir -p $(RESET_X_DIR)
+	DEF=$(ROUTED_DEF) NETLIST=$(RESET_X_DIR)/tsr.v openroad -no_init -exit checks/scan/netlist.tcl > $(RESET_X_DIR)/netlist_write.log 2>&1 \
+	  || { tail -20 $(RESET_X_DIR)/netlist_write.log; exit 1; }
+	$(call RESET_X_RUN,$(RTL)) > $(RESET_X_DIR)/rtl.log 2>&1 || { tail -20 $(RESET_X_DIR)/rtl.log; exit 1; }
+	grep '^RESET X PASS' $(RESET_X_DIR)/rtl.log
+	$(call RESET_X_RUN,$(RESET_X_DIR)/tsr.v,-nospecify) > $(RESET_X_DIR)/netlist.log 2>&1 || { tail -20 $(RESET_X_DIR)/netlist.log; exit 1; }
+	grep '^RESET X PASS' $(RESET_X_DIR)/netlist.log
+	python3 checks/reset_x/break_reset.py $(RESET_X_DIR)/tsr.v $(RESET_X_DIR)/broken.v s_axi_bvalid
+	! $(call RESET_X_RUN,$(RESET_X_DIR)/broken.v,-nospecify) > $(RESET_X_DIR)/broken.log 2>&1
+	grep '^ERROR: .*s_axi_bvalid is unknown' $(RESET_X_DIR)/broken.log
+	@echo "check-reset-x: no control output is unknown after reset, and the lost reset is refused"
+
+# the whole sign-off: every stage from the RTL to GDS, the sign-off command,
+# then the project's own checks, each of which runs even when one before it
+# failed; RECORD=--record renews runs/signoff.csv
+SIGNOFF_OUT := $(BUILD)/signoff/tsr
+OWN_CHECKS := check-floorplan check-utilization check-scan check-clock-tree check-reset-x check-idle-power check-topmetal2
+RECORD ?=
+signoff: gds
+	signoff run signoff/tsr.toml --out $(SIGNOFF_OUT) -j $(THREADS) -D build=$(BUILD) $(RECORD) > $(BUILD)/signoff.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff.status; tail -3 $(BUILD)/signoff.log
+	$(MAKE) -k $(OWN_CHECKS); echo $$? > $(BUILD)/own_checks.status
+	@test "$$(cat $(BUILD)/signoff.status)" = 0 || { echo "signoff: the sign-off command failed"; exit 1; }
+	@test "$$(cat $(BUILD)/own_checks.status)" = 0 || { echo "signoff: an own check failed"; exit 1; }
+	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff.log || echo "signoff: not signed off, see signoff/pending"
+$(SIGNOFF_OUT)/report.json:
+	@echo "no whole sign-off run in $(SIGNOFF_OUT): run make signoff first"; exit 1
 
 # sign-off's checks of the routed layout
 routed-checks: gds

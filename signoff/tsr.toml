@@ -2,6 +2,9 @@ include = "signoff/tsr.limits.toml"
 design = "design.json"
 related_clocks = [["core_clk", "axi_clk"]]
 
+[vars]
+build = "build"
+
 [timing]
 # one core_clk period bounds every crossing and asynchronous input
 max_delay_ns = 7.8125
@@ -13,6 +16,16 @@ sdc = ["constraints/tsr.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/tsr.sdc"]
+
+# scan ports in the functional mode, where the chip holds them quiet: the
+# LLR link's budget, so that every port is timed in every mode
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.1, 3.1]
+output_ns = [0.0, 3.1]
+driver = "sg13g2_buf_4"
+load_ff = 10
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -58,7 +71,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after placement"
 
+[[retimed]]
+registers = ["u_search.quarter_valid*", "u_search.best_lane*"]
+reason = "synthesis folds the selection tree's valid flags, because the pass base only takes multiples of LANES below 32 from reset on; the equivalence check proves the netlist equal to the RTL from reset"
+
 [files]
-synth = "build/synth/tsr.v"
-def = "build/flow/8_final.def"
-gds = "build/flow/8_final.gds"
+synth = "$build/synth/tsr.v"
+def = "$build/flow/8_final.def"
+gds = "$build/flow/8_final.gds"
+
+# the decks as at a release: the kit's extra rules run on one core and take
+# over an hour on a die of this size
+[decks]
+extra_rules = false
