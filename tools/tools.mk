@@ -6,38 +6,60 @@ SYNTH_ELAB = gatesyn elab --top tsr -G LANES=$(1) $(foreach lib,$(SLOW_LIBS),--l
 # layout: one session a stage, from the previous checkpoint
 PNR_RUN = laypnr -threads $(THREADS) -no_splash -exit
 
-# equivalence of the synthesized netlist with the RTL; eqcheck wants its
-# inputs one folder below its working folder, by real paths
+# equivalence in two proofs, each in functional mode with scan_en held low and
+# the scan outputs taken off both designs: the synthesized netlist against the
+# RTL, guided by synthesis's hints, and the routed netlist against the
+# synthesized one register by register; eqcheck wants its inputs one folder
+# below its working folder, by real paths
 EQ_DIR = $(realpath $(BUILD))/eqcheck
 EQ_LIBS = $(SLOW_LIBS)
 EQ_WALL = 3600
 comma := ,
+EQ_LIB_LIST = [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]
 
 define EQ_RUN
-rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-cp $(SYNTH_DIR)/tsr.v $(EQ_DIR)/in/net.v
-cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/hints
+rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/rtl/in $(EQ_DIR)/routed/in
+python3 tools/remove_ports.py $(SYNTH_DIR)/tsr.v $(EQ_DIR)/rtl/in/net.v tsr scan_out
+cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/rtl/in/hints
 gatesyn ref --top tsr -G LANES=$(LANES) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --ignore-assertions --hierarchical \
-  --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(abspath $(RTL)) > $(EQ_DIR)/ref.log 2>&1
+  --remove-port scan_out --findings $(EQ_DIR)/rtl/in/ref.found -o $(EQ_DIR)/rtl/in/ref.v $(abspath $(RTL)) \
+  > $(EQ_DIR)/rtl/ref.log 2>&1
 printf '%s\n' \
   "input_paths:" \
   "  - ['in/ref.v', 'in/ref.v.boxes']" \
   "  - ['in/net.v', 'in/ref.v.boxes']" \
   "verilog_design1_top: 'tsr'" \
   "verilog_design2_top: 'tsr'" \
-  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]" \
+  "liberty_files: $(EQ_LIB_LIST)" \
   "mode: replace" \
   "golden_x: free" \
   "coarse_cells: true" \
   "clock: ['core_clk', 's_axi_aclk', 'radio_clk']" \
   "control_rule: off" \
   "clock_gates: as_enables" \
+  "constants: {scan_en: 0}" \
   "hints: ['in/hints']" \
   "threads: $(THREADS)" \
   "budget_wall_s: $(EQ_WALL)" \
   "report_json: report.json" \
-  "log_file: eqcheck.log" > $(EQ_DIR)/job.yaml
-cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+  "log_file: eqcheck.log" > $(EQ_DIR)/rtl/job.yaml
+cd $(EQ_DIR)/rtl && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -2 run.log; exit $$status
+python3 tools/remove_ports.py $(SYNTH_DIR)/tsr.v $(EQ_DIR)/routed/in/synth.v tsr scan_out
+python3 tools/remove_ports.py $(1) $(EQ_DIR)/routed/in/net.v tsr scan_out
+printf '%s\n' \
+  "input_paths: ['in/synth.v', 'in/net.v']" \
+  "verilog_design1_top: 'tsr'" \
+  "verilog_design2_top: 'tsr'" \
+  "liberty_files: $(EQ_LIB_LIST)" \
+  "registers: paired" \
+  "clock: ['core_clk', 's_axi_aclk', 'radio_clk']" \
+  "control_rule: off" \
+  "constants: {scan_en: 0}" \
+  "threads: $(THREADS)" \
+  "budget_wall_s: $(EQ_WALL)" \
+  "report_json: report.json" \
+  "log_file: eqcheck.log" > $(EQ_DIR)/routed/job.yaml
+cd $(EQ_DIR)/routed && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -2 run.log; exit $$status
 endef
 
 # one run of the bench on the RTL, with its plusargs
