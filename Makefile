@@ -111,12 +111,16 @@ $(REPORTS_DIR)/8_final.png: $(ROUTED_DEF) flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(ROUTED_DEF) IMAGE=$@ openroad -no_init -exit flow/image.tcl > $(FLOW_DIR)/image_final.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/image_final.log; exit 1; }
 
-# equivalence of the netlist with the RTL
-$(eval $(call stamp,equiv,$(SYNTH_DIR)/tsr.v $(RTL) tools/tools.mk))
+# equivalence of the routed netlist with the RTL, through the synthesized one
+EQ_NETLIST := $(BUILD)/equiv/tsr.v
+$(eval $(call stamp,equiv,$(SYNTH_DIR)/tsr.v $(ROUTED_DEF) $(RTL) tools/tools.mk tools/remove_ports.py))
 equiv: $(BUILD)/equiv/passed
 $(BUILD)/equiv/passed: $(STAMPS)/equiv.sum
-	$(EQ_RUN)
-	@mkdir -p $(@D) && touch $@
+	@mkdir -p $(@D)
+	DEF=$(ROUTED_DEF) NETLIST=$(EQ_NETLIST) openroad -no_init -exit checks/scan/netlist.tcl > $(BUILD)/equiv/netlist.log 2>&1 \
+	  || { tail -20 $(BUILD)/equiv/netlist.log; exit 1; }
+	$(call EQ_RUN,$(EQ_NETLIST))
+	@touch $@
 
 # sign-off's early checks on the netlist and on the placed layout
 early: $(SYNTH_DIR)/tsr.v $(PLACED_DEF)
@@ -222,6 +226,8 @@ check-topmetal2: gds
 	$(PYTHON_EXE) checks/topmetal2.py $(TM2_DIR)/missing.gds > $(TM2_DIR)/missing.log; test $$? -eq 2
 	@echo "check-topmetal2: the layout passes, and the close wide lines are refused"
 
+SIGNOFF_OUT ?= $(BUILD)/signoff/tsr
+
 # idle standard-cell power against full load at the typical corner, from the
 # whole sign-off run's power and a power run on the idle run's activity
 IDLE_OUT := $(BUILD)/signoff/tsr_idle
@@ -249,10 +255,20 @@ check-reset-x: $(ROUTED_DEF)
 	grep '^ERROR: .*s_axi_bvalid is unknown' $(RESET_X_DIR)/broken.log
 	@echo "check-reset-x: no control output is unknown after reset, and the lost reset is refused"
 
+# insertion and skew per domain and the leaves of the routed layout at the
+# slow corner, from the whole sign-off run's parasitics, and once on the
+# stitched layout, which has no clock tree and must be refused
+CLOCK_DIR := $(BUILD)/clock_tree
+check-clock-tree: $(ROUTED_DEF) $(SIGNOFF_OUT)/report.json
+	@mkdir -p $(CLOCK_DIR)
+	DEF=$(ROUTED_DEF) SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef THREADS=$(THREADS) openroad -no_init -exit \
+	  checks/clock_tree.tcl > $(CLOCK_DIR)/routed.log 2>&1; status=$$?; \
+	  grep -E '^(domain|leaves|change|FAIL|check)' $(CLOCK_DIR)/routed.log; exit $$status
+	THREADS=$(THREADS) tests/clock_tree/no_tree.sh $(FLOW_DIR)/5_stitch.def $(CLOCK_DIR)/no_tree.log
+
 # the whole sign-off: every stage from the RTL to GDS, the sign-off command,
 # then the project's own checks, each of which runs even when one before it
 # failed; RECORD=--record renews runs/signoff.csv
-SIGNOFF_OUT := $(BUILD)/signoff/tsr
 OWN_CHECKS := check-floorplan check-utilization check-scan check-clock-tree check-reset-x check-idle-power check-topmetal2
 RECORD ?=
 signoff: gds

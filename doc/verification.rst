@@ -129,3 +129,49 @@ on an output that the testbench reads.
 Assertions in the RTL check the two-cycle reads of the 512x64 memories, the
 FFT schedule, the canceller's buffer hand-over, and the order of the search
 unit's passes.
+
+Netlist and layout checks
+-------------------------
+
+The sign-off command judges the bench on the netlists, equivalence, timing,
+power and the decks. The checks below cover the targets that it does not
+measure. ``make signoff`` runs all of them after the command, and each make
+target also runs its check once on an input that must be refused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checks
+     - Refused input
+   * - check-scan
+     - a pattern shifts through every scan chain of the routed netlist, with
+       cells from Liberty
+     - a netlist with one flop's scan input cut
+   * - check-reset-x
+     - after each reset's minimum length, no control output is unknown for
+       800 core_clk cycles, in four states on the RTL and on the routed
+       netlist
+     - a netlist in which the register of s_axi_bvalid has lost its reset
+   * - check-clock-tree
+     - insertion delay and skew per domain on the routed layout at the slow
+       corner (at most 2.7 ns core_clk insertion and 0.6 ns skew), sinks per
+       leaf, and the free leaf slots within 50 um of each functional change
+     - the stitched layout before clock tree synthesis
+   * - check-utilization
+     - utilization of the floorplan at 55% within half a point, and the
+       routed figure
+     - the placed layout taken as a start
+   * - check-idle-power
+     - idle standard-cell power at most 15% of full load at the typical
+       corner, from the idle and workload runs on the routed netlist
+     - an idle figure of 17.5%, and a report without figures
+   * - check-topmetal2
+     - TopMetal2 lines wider than 5 um keep 5 um from their neighbours where
+       they run side by side for over 50 um (TM2.bR)
+     - two 6 um lines 4 um apart over 60 um
+   * - check-floorplan
+     - utilization, macro edges and orientation, channel blockages, pin
+       edges and layers, routing layers, and scan chains of one domain and
+       at most 1,500 flops, on the placed and the routed layout
+     - a layout with one SRAM turned
