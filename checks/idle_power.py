@@ -12,9 +12,9 @@ def cell_power(path):
     if power.get("status") not in ("pass", "fail"):
         raise ValueError(f"{path}: the power check has status {power.get('status')}")
     figures = power["figures"]
-    total = float(figures["power_mw"])
-    macros = float(figures["macro_power_mw"])
-    pads = float(figures.get("pad_power_mw", 0.0))
+    total = float(figures["power_mw"]["value"])
+    macros = float(figures["macro_power_mw"]["value"])
+    pads = float(figures["pad_power_mw"]["value"])
     cells = total - macros - pads
     if total <= 0 or cells <= 0:
         raise ValueError(f"{path}: power {total} mW with {macros} mW in macros")
