@@ -77,8 +77,11 @@ Ports and budgets
    * - test (scan_*, test_mode)
      - south, Metal4
      - the chain's clock
-     - 8 ns in scan shift at 25 MHz
+     - 8 ns in scan shift at 25 MHz; 3.1 ns in the functional mode, where
+       the chip holds them quiet
 
 Budgets count from the mean clock arrival at the block's port registers.
+Scan chains 0 to 17 shift on core_clk, chain 18 on s_axi_aclk and chain 19
+on radio_clk.
 Every output comes from a flop beside its edge, and every input goes to a
 flop or a skid buffer with no combinational path to an output.

@@ -50,7 +50,18 @@ clock tree, clocks are ideal. Area is standard-cell area without the SRAMs
      - 0
      - 195,316 routed
      - about 3.2
+   * - route-2
+     - 915760d
+     - GDS and the whole sign-off (signoff-1)
+     - +0.826 (sign-off, slow)
+     - 0
+     - +0.089 (fast)
+     - 0
+     - 0
+     - 173,762 synthesized, 195,624 routed
+     - 3.20
 
-Records: route-1 (``route-1.rst``), place-1 and place-2 (``place-1.rst``, ``place-2.rst``), and the
+Records: route-2 with the first whole sign-off run (``route-2.rst``, picture
+``route-2.png``), route-1 (``route-1.rst``), place-1 and place-2 (``place-1.rst``, ``place-2.rst``), and the
 mutant check that failed on the RTL as its reader took it
 (``mutants-1.rst``).
