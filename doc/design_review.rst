@@ -95,13 +95,13 @@ Serious findings
      - Leaves in the canceller, combiner and register unit hold at most 6
        sinks, and the free slots near each change are counted at netlist
        freeze.
-     - leaf report of the clock tree (after clock tree synthesis)
+     - leaf report of check-clock-tree on the routed layout (route-2)
    * - R12
      - An internal divider put axi_clk sinks about 1 ns after core_clk sinks,
        which needed about 1 ns of hold padding on every crossing path.
      - Removed with R1. Both trees start at their own ports, and their
        insertion is matched.
-     - skew and insertion report per domain (after clock tree synthesis)
+     - insertion and skew per domain in check-clock-tree (route-2)
    * - R13
      - axi_clk was 80 ns in shift mode against scan shift at 25 MHz, and the
        cell ceiling looked too loose to fire.

@@ -387,12 +387,15 @@ The spectrum is the largest departure from the plan, because the quarter
 being collected, the quarter being transformed and the 64 power sums alone
 take about 5,800 flops. The count stays under the ceiling of 210,000 cells.
 It is over the 150,000 synthesized cells that sign-off is known to handle in
-one level at 130 nm, and the lane count is lowered only if the whole sign-off
-run does not fit.
+one level at 130 nm, but the whole sign-off run fits (about 35 minutes on 8
+threads, run signoff-1), so LANES stays at 8. With the 20 scan ports and the
+llr_last reset, 173,762 cells synthesize and 195,624 are routed (run
+route-2).
 
 The outline is computed from the synthesized area (2.64 mm2 of cells and
-0.65 mm2 of SRAMs) at 55%, which gives a core of 2,993.8 by 1,995.8 um. That
-is wider than the 2,425.6 um that the north row needs.
+0.65 mm2 of SRAMs) at 55%, which gives a core of 2,995.2 by 1,999.6 um and a
+die of 3,035.5 by 2,045.0 um (6,207,578 um2). That is wider than the
+2,425.6 um that the north row needs.
 
 Memories
 --------
