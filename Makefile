@@ -27,7 +27,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan place stitch cts grt route gds equiv early lint check-floorplan check-slack cases model-test function \
   layout-checks routed-checks check-scan check-utilization check-topmetal2 check-idle-power check-clock-tree check-reset-x \
-  signoff ci FORCE
+  signoff ci ci-function ci-layout FORCE
 all: place
 
 # A stage runs again when the content of its inputs changes: each stamp
@@ -177,7 +177,7 @@ function:
 	signoff run signoff/tsr.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/tsr.function -j $(THREADS)
 
 # sign-off's checks of the placed layout that need no routing
-layout-checks: $(PLACED_DEF)
+layout-checks: $(ROUTED_DEF)
 	signoff run signoff/tsr.toml --only placement,macros,grid,size,structure,crossings --out $(BUILD)/signoff/tsr.layout -j $(THREADS)
 
 # a shift through every scan chain of the routed netlist, in Verilator with
@@ -186,6 +186,7 @@ SCAN_DIR := $(BUILD)/scan
 SCAN_LENGTHS = $$(awk '$$1 == "chain" { print $$5 }' $(REPORTS_DIR)/5_stitch.txt)
 define SCAN_BUILD
 verilator --cc --exe --build -j $(THREADS) -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --top-module tsr \
+  -CFLAGS -DSCAN_CHAINS=$$(awk '$$1 == "input" && $$NF == "scan_in;" { split($$2, range, /[\[:]/); print range[2] + 1 }' $(SCAN_DIR)/$(1).v) \
   -Mdir $(SCAN_DIR)/$(1) $(SCAN_DIR)/cells.v checks/scan/clock_gate.v $(SCAN_DIR)/sram_stubs.v $(SCAN_DIR)/$(1).v \
   $(abspath checks/scan/shift.cpp) > $(SCAN_DIR)/$(1).log 2>&1 || { tail -20 $(SCAN_DIR)/$(1).log; exit 1; }
 endef
@@ -286,7 +287,11 @@ routed-checks: gds
 	signoff run signoff/tsr.toml --only slack,electrical,clocks,routing,antenna --out $(BUILD)/signoff/tsr.routed -j $(THREADS)
 
 # everything that CI runs on a landing
-ci: model-test function lint place check-slack early route layout-checks routed-checks equiv check-floorplan
+# the function checks and the layout go side by side, each on THREADS
+ci:
+	$(MAKE) -j 2 ci-function ci-layout
 	@echo "ci: passed"
+ci-function: model-test function lint
+ci-layout: place check-slack early route layout-checks routed-checks equiv check-floorplan
 
 FORCE:

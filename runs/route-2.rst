@@ -120,7 +120,10 @@ violations.
      - not run
      - 125.6 mW (2.9 mW in the SRAMs)
 
-Own checks on route-2: every chain shifts its pattern (check-scan); no
+Own checks on route-2: the scan shift check first stopped before shifting
+(``scan: 20 chain lengths given, 16 wanted``), because its harness had the
+chain count built in; it now takes the count from the netlist's scan ports,
+and every one of the 20 chains shifts its pattern; no
 control output is unknown after reset on the RTL and the routed netlist;
 core_clk insertion 1.772 to 2.085 ns with 0.312 ns skew, axi_clk 2.115 to
 2.132 ns, radio_clk 0.601 to 0.614 ns, leaves of at most 6 sinks, and 688
@@ -133,3 +136,16 @@ The IR drop is taken with ideal supplies at the 150 TopMetal1 pin shapes of
 each rail, so it leaves out the chip's grid above the block. The idle power
 comes from the whole idle run, which includes the register writes at its
 start.
+
+Sign-off record and verdict
+---------------------------
+
+``make signoff RECORD=--record`` in a clean checkout of commit 12768c3
+rebuilt every stage with the same figures and wrote runs/signoff.csv. Its
+only failing check was the pending row of the record itself, and its only
+failing own check was the scan harness above. With the record committed and
+the pending list empty, the whole run signoff-2 on route-2's layout (commit
+bbcd060's configuration) ended::
+
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS tsr: 30 passed; not applicable: frozen, rebuilt, levels, faults

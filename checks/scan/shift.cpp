@@ -7,7 +7,12 @@
 #include "Vtsr.h"
 #include "verilated.h"
 
-static const int chains = 16;
+// the make rule counts the scan ports of the netlist
+#ifndef SCAN_CHAINS
+#error "SCAN_CHAINS must give the number of scan ports"
+#endif
+static const int chains = SCAN_CHAINS;
+static_assert(chains <= 32, "the scan ports are driven as one 32-bit word");
 
 int main(int argc, char **argv) {
   auto context = std::make_unique<VerilatedContext>();
