@@ -52,7 +52,7 @@ clock tree, clocks are ideal. Area is standard-cell area without the SRAMs
      - about 3.2
    * - route-2
      - 915760d
-     - GDS and the whole sign-off (signoff-1)
+     - GDS and the whole sign-off (signoff-1 to signoff-3, SIGNOFF PASS)
      - +0.826 (sign-off, slow)
      - 0
      - +0.089 (fast)

@@ -149,3 +149,9 @@ bbcd060's configuration) ended::
 
   PASS  record       17 of 17 items passed
   SIGNOFF PASS tsr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make signoff`` on a clean checkout of commit 85fbaba (run signoff-3) took
+3,644 s on 8 threads: every stage from synthesis to GDS with the same
+figures, ``SIGNOFF PASS tsr: 30 passed; not applicable: frozen, rebuilt,
+levels, faults``, and every own check passed, each refusing its bad input.
+``.ci/run`` on a clean checkout of the same commit passed in 1,459 s.
