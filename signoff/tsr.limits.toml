@@ -83,3 +83,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_burst_cycles"
 max = 1100
+
+# die outline: the 3:2 outline at 55% starting utilization of the netlist
+# frozen at LANES = 8 (3,035.52 x 2,044.98 um); a smaller netlist lies inside it
+[[goal]]
+figure = "die_area_um2"
+max = 6207578
