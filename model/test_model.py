@@ -311,6 +311,53 @@ def test_canceller_delay_keeps_the_burst():
     assert far_errors == 0.0
 
 
+def picked(metrics):
+    best = 0
+    for h, metric in enumerate(metrics):
+        if metric > metrics[best]:
+            best = h
+    return best
+
+
+def shared_sova(whitened, h, tau):
+    """The search's SOVA: the 41 samples tau + 63 + 4k read again and derotated at their own index."""
+    sigma = tm.phase_step(h)
+    y = []
+    for k in range(tm.DATA_SYMBOLS + 1):
+        n = tau + 63 + 4 * k
+        e_re, e_im = whitened[n]
+        theta = (sigma * n) % tm.DEROTATION_POINTS
+        c = tm.DEROTATION_COS[theta]
+        s = tm.DEROTATION_SIN[theta]
+        y.append((tm.sat(tm.asr(e_re * c + e_im * s, tm.DEROTATION_SHIFT), tm.WIDE_BITS),
+                  tm.sat(tm.asr(e_im * c - e_re * s, tm.DEROTATION_SHIFT), tm.WIDE_BITS)))
+    d = []
+    for k in range(tm.DATA_SYMBOLS):
+        (a_re, a_im), (b_re, b_im) = y[k + 1], y[k]
+        d.append((tm.sat(tm.asr(a_re * b_re + a_im * b_im, tm.DIFF_SHIFT), tm.WIDE_BITS),
+                  tm.sat(tm.asr(a_im * b_re - a_re * b_im, tm.DIFF_SHIFT), tm.WIDE_BITS)))
+    return tm.sova(d)
+
+
+def test_shared_sova_equals_a_sova_in_every_lane(tmp_path):
+    import generate
+
+    windows = ties = 0
+    for make in generate.CASES:
+        _, _, expected, _ = generate.build(make, tmp_path)
+        for _, window in expected["windows"]:
+            lanes = [tm.lane(window.whitened, h) for h in range(tm.HYPOTHESES)]
+            metrics = [lane.metric for lane in lanes]
+            best = picked(metrics)
+            tau = lanes[best].timing + tm.TIMING_FIRST
+            assert best == window.best
+            assert shared_sova(window.whitened, best, tau) == lanes[best].llrs
+            ties += metrics.count(metrics[best]) > 1
+            windows += 1
+    assert windows > 60
+    assert ties > 0
+
+
 # combiner and words
 
 def test_best_hypothesis_ties_go_low():
