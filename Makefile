@@ -4,7 +4,7 @@ SHELL := /bin/bash
 
 BUILD ?= build
 THREADS ?= 8
-LANES ?= 8
+LANES ?= 3
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := constraints/tsr.sdc
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref

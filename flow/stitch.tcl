@@ -40,10 +40,30 @@ proc clock_root {net} {
   return $root
 }
 
-# flops that drive a reset pin stay out of the chains, together with their
-# synchronizer's first stage: shifting through them would reset their
-# neighbours in the chain (radio_reset, for one, clears the write pointer's
-# synchronizer and has no test-mode bypass)
+# level of a net in shift, where test_mode is 1, if it follows test_mode
+# through buffers and inverters
+proc test_mode_level {net} {
+  foreach bterm [$net getBTerms] {
+    return [expr {[$bterm getName] eq "test_mode" ? 1 : {}}]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set kind [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_buf_} $kind]} {
+      return [test_mode_level [[$inst findITerm A] getNet]]
+    } elseif {[regexp {^sg13g2_inv_} $kind]} {
+      set level [test_mode_level [[$inst findITerm A] getNet]]
+      return [expr {$level eq {} ? {} : 1 - $level}]
+    }
+  }
+  return {}
+}
+
+# Flops that drive a reset pin in shift stay out of the chains, together with
+# their synchronizer's first stage, because shifting through them would reset
+# their neighbours in the chain. A multiplexer selected by test_mode passes
+# only its test input, so the reset bypasses end the search there.
 set reset_sources {}
 set pending {}
 foreach inst [$block getInsts] {
@@ -65,6 +85,9 @@ while {[llength $pending]} {
     set master [$inst getMaster]
     if {[string match sg13g2_sdfrbp* [$master getName]]} {
       dict set reset_sources $inst 1
+    } elseif {[string match sg13g2_mux2_* [$master getName]]
+              && [set level [test_mode_level [[$inst findITerm S] getNet]]] ne {}} {
+      lappend pending [[$inst findITerm [expr {$level ? "A1" : "A0"}]] getNet]
     } elseif {![$master isBlock]} {
       foreach input [$inst getITerms] {
         if {[$input isInputSignal] && [$input getNet] ne "NULL"} {

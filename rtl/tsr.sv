@@ -1,5 +1,5 @@
 module tsr #(
-  parameter int LANES = 8,
+  parameter int LANES = 3,
   parameter int SCAN_CHAINS = 20
 ) (
   // core clock and reset
@@ -165,7 +165,9 @@ module tsr #(
     .sync_out (radio_rst_on_core_n)
   );
 
-  assign radio_reset = ~radio_rst_on_core_n;
+  // the tester drives the radio reset into the core domain directly, as it
+  // does every reset, so that its synchronizer can sit in a scan chain
+  assign radio_reset = test_mode ? ~radio_rst_n : ~radio_rst_on_core_n;
 
   tsr_sync u_core_reset_axi (
     .clk      (s_axi_aclk),

@@ -2,13 +2,13 @@ module tsr_lane (
   input  logic        clk,
   input  logic        rst_n,
 
-  // one pilot-region sample every second cycle, announced with its read
-  input  logic        advance,
-  input  logic        advance_first,
+  // one pilot-region sample a cycle, samples 4 to 75 back to back
+  input  logic        sample_valid,
+  input  logic        sample_first,
   input  logic [4:0]  hypothesis,
   input  logic [31:0] sample,
 
-  // pilot search result, held until the next pass's search
+  // pilot search result, held until the next pass's compare
   output logic        result_valid,
   output logic [15:0] result_metric,
   output logic [3:0]  result_timing,
@@ -20,324 +20,393 @@ module tsr_lane (
 
   import tsr_pkg::*;
 
-  // the pilot reference turns by exactly a quarter cycle over each symbol,
-  // so the correlation is a sum over the pilot symbols of four-sample group
-  // sums, each rotated by the quarter at the symbol's start (two bits a
-  // symbol in ROTATION)
-  function automatic logic [31:0] rotation_table();
+  // The pilot reference turns by exactly a quarter cycle over each symbol,
+  // so a timing's correlation is a sum over the pilot symbols of four-sample
+  // group terms, A - jB for a rising symbol and A + jB for a falling one,
+  // each turned back by the quarter reached before the symbol.
+  function automatic logic [31:0] quarter_table();
     logic [1:0] quarter;
     quarter = 2'd0;
     for (int k = 0; k < PILOT_SYMBOLS; k++) begin
-      rotation_table[2*k +: 2] = quarter;
+      quarter_table[2*k +: 2] = quarter;
       quarter = PILOT[PILOT_SYMBOLS-1-k] ? quarter + 2'd1 : quarter - 2'd1;
     end
   endfunction
 
-  localparam logic [31:0] ROTATION = rotation_table();
+  localparam logic [31:0] QUARTER = quarter_table();
+  localparam logic [6:0]  LAST_SAMPLE = 7'(TIMING_FIRST + TIMINGS - 1 + 4 * PILOT_SYMBOLS - 1);
 
-  // a negated group sum is added as its ones' complement, so the
-  // accumulator starts from the number of such terms instead of zero
-  function automatic logic [23:0] negation_count(input logic imaginary);
-    logic [1:0] quarter;
-    negation_count = '0;
-    for (int k = 0; k < PILOT_SYMBOLS; k++) begin
-      quarter = ROTATION[2*k +: 2];
-      if (imaginary ? (quarter[1] ^ quarter[0]) : quarter[1]) begin
-        negation_count = negation_count + 24'd1;
-      end
-    end
-  endfunction
-
-  localparam logic [23:0] OFFSET_RE = negation_count(1'b0);
-  localparam logic [23:0] OFFSET_IM = negation_count(1'b1);
-
-  // The schedule counts cycles from the real part of sample 4 at the
-  // derotator output, real parts at even counts. The group sum that starts
-  // at sample s enters the rings at counts 2s + 1 and 2s + 2, timing tau
-  // leaves its ring at 2 tau + 122, and its peak meets its energy at
-  // 2 tau + 126.
-  localparam logic [7:0] LAST_CYCLE = 8'd151;
-
-  // phase accumulator
-  logic [8:0] step;
-  logic [8:0] phase;
-  logic [4:0] offset;
+  // input registers and phase
+  logic               input_valid;
+  logic [6:0]         input_index;
+  logic signed [15:0] input_re;
+  logic signed [15:0] input_im;
+  logic [8:0]         step;
+  logic [8:0]         phase;
+  logic [4:0]         offset;
 
   assign offset = {~hypothesis[4], hypothesis[3:0]};
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      if (advance_first) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= sample_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    input_re <= sample[15:0];
+    input_im <= sample[31:16];
+    if (sample_valid) begin
+      if (sample_first) begin
+        input_index <= 7'(TIMING_FIRST);
         step <= {{4{offset[4]}}, offset};
         phase <= {offset[4], offset[4], offset, 2'b00};
       end else begin
+        input_index <= input_index + 7'd1;
         phase <= phase + step;
       end
     end
   end
 
-  logic [15:0] derotated;
-  logic        derotator_busy;
+  // derotation: quarter-wave table, products, sum
+  localparam logic [10:0] SINE [129] = '{
+    11'd0,    11'd25,   11'd50,   11'd75,   11'd100,  11'd126,  11'd151,  11'd176,
+    11'd201,  11'd226,  11'd251,  11'd275,  11'd300,  11'd325,  11'd350,  11'd375,
+    11'd399,  11'd424,  11'd449,  11'd473,  11'd497,  11'd522,  11'd546,  11'd570,
+    11'd594,  11'd618,  11'd642,  11'd666,  11'd690,  11'd713,  11'd737,  11'd760,
+    11'd783,  11'd807,  11'd830,  11'd852,  11'd875,  11'd898,  11'd920,  11'd943,
+    11'd965,  11'd987,  11'd1009, 11'd1031, 11'd1052, 11'd1074, 11'd1095, 11'd1116,
+    11'd1137, 11'd1158, 11'd1179, 11'd1199, 11'd1219, 11'd1239, 11'd1259, 11'd1279,
+    11'd1299, 11'd1318, 11'd1337, 11'd1356, 11'd1375, 11'd1393, 11'd1411, 11'd1430,
+    11'd1447, 11'd1465, 11'd1483, 11'd1500, 11'd1517, 11'd1533, 11'd1550, 11'd1566,
+    11'd1582, 11'd1598, 11'd1614, 11'd1629, 11'd1644, 11'd1659, 11'd1674, 11'd1688,
+    11'd1702, 11'd1716, 11'd1729, 11'd1743, 11'd1756, 11'd1769, 11'd1781, 11'd1793,
+    11'd1805, 11'd1817, 11'd1828, 11'd1840, 11'd1850, 11'd1861, 11'd1871, 11'd1881,
+    11'd1891, 11'd1901, 11'd1910, 11'd1919, 11'd1927, 11'd1936, 11'd1944, 11'd1951,
+    11'd1959, 11'd1966, 11'd1973, 11'd1979, 11'd1986, 11'd1992, 11'd1997, 11'd2003,
+    11'd2008, 11'd2012, 11'd2017, 11'd2021, 11'd2025, 11'd2028, 11'd2032, 11'd2035,
+    11'd2037, 11'd2039, 11'd2041, 11'd2043, 11'd2045, 11'd2046, 11'd2046, 11'd2047,
+    11'd2047
+  };
 
-  tsr_lane_derotator u_derotator (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .start     (advance),
-    .phase     (phase),
-    .sample    (sample),
-    .derotated (derotated),
-    .busy      (derotator_busy)
-  );
+  function automatic logic signed [11:0] sine_of(input logic [8:0] angle);
+    logic [7:0]  index;
+    logic [10:0] value;
+    index = angle[7] ? 8'd128 - {1'b0, angle[6:0]} : {1'b0, angle[6:0]};
+    value = SINE[index];
+    sine_of = angle[8] ? -{1'b0, value} : {1'b0, value};
+  endfunction
 
-  // cycle count, and the controls of each cycle decoded one cycle ahead
-  logic [3:0] first_delay;
-  logic [7:0] count;
-  logic [7:0] count_next;
-  logic       counting;
-  logic       counting_next;
+  logic                valid_1;
+  logic [6:0]          index_1;
+  logic signed [11:0]  sine;
+  logic signed [11:0]  cosine;
+  logic signed [15:0]  re_1;
+  logic signed [15:0]  im_1;
+  logic                valid_2;
+  logic [6:0]          index_2;
+  logic signed [27:0]  re_cosine;
+  logic signed [27:0]  im_sine;
+  logic signed [27:0]  im_cosine;
+  logic signed [27:0]  re_sine;
+  logic                valid_3;
+  logic [6:0]          index_3;
+  logic signed [15:0]  y_re;
+  logic signed [15:0]  y_im;
 
-  assign count_next = first_delay[3] ? 8'd0 : count + 8'd1;
-  assign counting_next = first_delay[3] || (counting && count != LAST_CYCLE);
+  function automatic logic signed [15:0] saturate(input logic signed [28:0] sum);
+    logic signed [17:0] shifted;
+    shifted = 18'(sum >>> 11);
+    if (shifted > 18'sd32767) begin
+      saturate = 16'sh7fff;
+    end else if (shifted < -18'sd32768) begin
+      saturate = 16'sh8000;
+    end else begin
+      saturate = shifted[15:0];
+    end
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      first_delay <= '0;
-      counting <= 1'b0;
-      count <= '0;
+      valid_1 <= 1'b0;
+      valid_2 <= 1'b0;
+      valid_3 <= 1'b0;
     end else begin
-      first_delay <= {first_delay[2:0], advance & advance_first};
-      counting <= counting_next;
-      if (counting_next) begin
-        count <= count_next;
-      end
+      valid_1 <= input_valid;
+      valid_2 <= valid_1;
+      valid_3 <= valid_2;
     end
   end
-
-  // group sums over four samples, one part a cycle
-  logic signed [15:0] value_history [4];
-  logic signed [16:0] pair;
-  logic signed [16:0] pair_history [4];
-  logic signed [17:0] first_sum [3];
-  logic signed [17:0] first_last;
-  logic signed [18:0] second_sum;
-  logic signed [18:0] second_last;
-
-  assign pair = 17'(value_history[1]) + 17'($signed(derotated));
 
   always_ff @(posedge clk) begin
-    value_history[0] <= derotated;
-    pair_history[0] <= pair;
-    for (int i = 1; i < 4; i++) begin
-      value_history[i] <= value_history[i-1];
-      pair_history[i] <= pair_history[i-1];
-    end
-    first_sum[0] <= 18'(pair_history[1]) + 18'(value_history[3]) + 18'($signed(derotated));
-    first_sum[1] <= first_sum[0];
-    first_sum[2] <= first_sum[1];
-    second_sum <= 19'(pair_history[3]) + 19'($signed({pair, 1'b0}));
-    first_last <= first_sum[2];
-    second_last <= second_sum;
+    index_1 <= input_index;
+    sine <= sine_of(phase);
+    cosine <= sine_of(phase + 9'd128);
+    re_1 <= input_re;
+    im_1 <= input_im;
+
+    index_2 <= index_1;
+    re_cosine <= re_1 * cosine;
+    im_sine <= im_1 * sine;
+    im_cosine <= im_1 * cosine;
+    re_sine <= re_1 * sine;
+
+    index_3 <= index_2;
+    y_re <= saturate(29'(re_cosine) + 29'(im_sine));
+    y_im <= saturate(29'(im_cosine) - 29'(re_sine));
   end
 
-  // rising and falling group sums, first -/+ j second, at even cycles
+  // group sums of the four samples from s: A = 2y(s) + y(s+1) + y(s+2) and
+  // B = y(s) + y(s+1) + 2y(s+2) + 2y(s+3)
+  logic signed [15:0] history_re [3];
+  logic signed [15:0] history_im [3];
+  logic               group_valid;
+  logic [6:0]         group_start;
+  logic signed [17:0] a_re;
+  logic signed [17:0] a_im;
+  logic signed [18:0] b_re;
+  logic signed [18:0] b_im;
+
+  always_ff @(posedge clk) begin
+    history_re[0] <= y_re;
+    history_im[0] <= y_im;
+    for (int i = 1; i < 3; i++) begin
+      history_re[i] <= history_re[i-1];
+      history_im[i] <= history_im[i-1];
+    end
+    a_re <= 18'(history_re[2]) + 18'(history_re[2]) + 18'(history_re[1]) + 18'(history_re[0]);
+    a_im <= 18'(history_im[2]) + 18'(history_im[2]) + 18'(history_im[1]) + 18'(history_im[0]);
+    b_re <= 19'(history_re[2]) + 19'(history_re[1]) + 19'(history_re[0]) + 19'(history_re[0])
+            + 19'(y_re) + 19'(y_re);
+    b_im <= 19'(history_im[2]) + 19'(history_im[1]) + 19'(history_im[0]) + 19'(history_im[0])
+            + 19'(y_im) + 19'(y_im);
+    group_start <= index_3 - 7'd3;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_valid <= 1'b0;
+    end else begin
+      group_valid <= valid_3 && index_3 >= 7'(TIMING_FIRST + 3);
+    end
+  end
+
+  // terms into three rings: timings 4 to 7, 8 to 11, and 12
   logic signed [19:0] rising_re;
   logic signed [19:0] rising_im;
   logic signed [19:0] falling_re;
   logic signed [19:0] falling_im;
 
-  always_ff @(posedge clk) begin
-    if (!count[0]) begin
-      rising_re <= 20'(first_last) + 20'(second_sum);
-      rising_im <= 20'(first_sum[2]) - 20'(second_last);
-      falling_re <= 20'(first_last) - 20'(second_sum);
-      falling_im <= 20'(first_sum[2]) + 20'(second_last);
-    end
-  end
+  assign rising_re = 20'(a_re) + 20'(b_im);
+  assign rising_im = 20'(a_im) - 20'(b_re);
+  assign falling_re = 20'(a_re) - 20'(b_im);
+  assign falling_im = 20'(a_im) + 20'(b_re);
 
-  // ring controls: update, start, and which group sum enters, swapped and
-  // negated
-  logic [6:0] group_next;
-  logic [4:0] symbol_next;
-  logic       imaginary;
-  logic [2:0] update;
-  logic [2:0] start;
-  logic [2:0] rising;
-  logic [2:0] swap;
-  logic [2:0] negate;
-
-  assign group_next = 7'((count_next - 8'd1) >> 1);
-  assign symbol_next = group_next[6:2];
-
-  always_ff @(posedge clk) begin
-    imaginary <= !count_next[0];
-    update[0] <= counting_next && group_next >= 7'd4 && group_next <= 7'd67;
-    update[1] <= counting_next && group_next >= 7'd8 && group_next <= 7'd71;
-    update[2] <= counting_next && group_next >= 7'd12 && group_next <= 7'd72 && group_next[1:0] == 2'd0;
-    start[0] <= group_next <= 7'd7;
-    start[1] <= group_next <= 7'd11;
-    start[2] <= group_next == 7'd12;
-    for (int r = 0; r < 3; r++) begin
-      logic [3:0] symbol;
-      logic [1:0] quarter;
-      symbol = 4'(symbol_next - 5'(r + 1));
-      quarter = ROTATION[2*symbol +: 2];
-      rising[r] <= PILOT[PILOT_SYMBOLS-1-int'(symbol)];
-      swap[r] <= quarter[0] ^ !count_next[0];
-      negate[r] <= !count_next[0] ? quarter[1] ^ quarter[0] : quarter[1];
-    end
-  end
-
-  function automatic logic [23:0] rotated_term(input logic rising_sum, input logic swap_parts,
-                                               input logic negate_term);
-    logic [19:0] term;
-    if (rising_sum) begin
-      term = swap_parts ? rising_im : rising_re;
-    end else begin
-      term = swap_parts ? falling_im : falling_re;
-    end
-    rotated_term = {{4{term[19]}}, term} ^ {24{negate_term}};
+  function automatic logic signed [39:0] turned_term(input logic [6:0] symbol,
+                                                     input logic signed [19:0] up_re, input logic signed [19:0] up_im,
+                                                     input logic signed [19:0] down_re, input logic signed [19:0] down_im);
+    logic               rising;
+    logic [1:0]         quarter;
+    logic signed [19:0] re;
+    logic signed [19:0] im;
+    rising = PILOT[PILOT_SYMBOLS-1-int'(symbol[3:0])];
+    quarter = QUARTER[2*symbol[3:0] +: 2];
+    re = rising ? up_re : down_re;
+    im = rising ? up_im : down_im;
+    case (quarter)
+      2'd0: turned_term = {im, re};
+      2'd1: turned_term = {-re, im};
+      2'd2: turned_term = {-im, -re};
+      default: turned_term = {re, -im};
+    endcase
   endfunction
 
-  // correlation rings, real and imaginary entries in turn: timings 4 to 7,
-  // 8 to 11, and 12
-  logic [23:0] ring_a [8];
-  logic [23:0] ring_b [8];
-  logic [23:0] ring_c [2];
-  logic [23:0] term_a;
-  logic [23:0] term_b;
-  logic [23:0] term_c;
-  logic [23:0] offset_start;
-  logic [23:0] sum_a;
-  logic [23:0] sum_b;
-  logic [23:0] sum_c;
-
-  always_comb begin
-    term_a = update[0] ? rotated_term(rising[0], swap[0], negate[0]) : '0;
-    term_b = update[1] ? rotated_term(rising[1], swap[1], negate[1]) : '0;
-    term_c = update[2] ? rotated_term(rising[2], swap[2], negate[2]) : '0;
-  end
-
-  assign offset_start = imaginary ? OFFSET_IM : OFFSET_RE;
-  assign sum_a = (start[0] ? offset_start : ring_a[0]) + term_a;
-  assign sum_b = (start[1] ? offset_start : ring_b[0]) + term_b;
-  assign sum_c = (start[2] ? offset_start : ring_c[0]) + term_c;
+  logic               update [3];
+  logic               start [3];
+  logic signed [19:0] term_re [3];
+  logic signed [19:0] term_im [3];
+  logic               tail_start;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 7; i++) begin
-      ring_a[i] <= ring_a[i+1];
-      ring_b[i] <= ring_b[i+1];
-    end
-    ring_a[7] <= sum_a;
-    ring_b[7] <= sum_b;
-    ring_c[0] <= ring_c[1];
-    ring_c[1] <= sum_c;
-  end
-
-  // correlation magnitude: real part, then imaginary part, of timings 4 to 12
-  logic signed [23:0] correlation;
-  logic [1:0]         correlation_ring;
-  logic [22:0]        absolute;
-  logic [22:0]        absolute_last;
-  logic [22:0]        peak_larger;
-  logic [21:0]        peak_half;
-  logic [23:0]        peak;
-
-  always_ff @(posedge clk) begin
-    if (count_next <= 8'd137) begin
-      correlation_ring <= 2'd0;
-    end else if (count_next <= 8'd145) begin
-      correlation_ring <= 2'd1;
+    if (!rst_n) begin
+      for (int r = 0; r < 3; r++) begin
+        update[r] <= 1'b0;
+      end
+      tail_start <= 1'b0;
     end else begin
-      correlation_ring <= 2'd2;
+      update[0] <= group_valid && group_start <= 7'd67;
+      update[1] <= group_valid && group_start >= 7'd8 && group_start <= 7'd71;
+      update[2] <= group_valid && group_start >= 7'd12 && group_start[1:0] == 2'd0;
+      tail_start <= group_valid && group_start == 7'd67;
     end
   end
 
-  always_comb begin
-    case (correlation_ring)
-      2'd0: correlation = ring_a[7];
-      2'd1: correlation = ring_b[7];
-      default: correlation = ring_c[1];
-    endcase
-  end
-
   always_ff @(posedge clk) begin
-    absolute <= 23'(correlation[23] ? -correlation : correlation);
-    absolute_last <= absolute;
-    if (absolute >= absolute_last) begin
-      peak_larger <= absolute;
-      peak_half <= absolute_last[22:1];
-    end else begin
-      peak_larger <= absolute_last;
-      peak_half <= absolute[22:1];
+    logic [6:0] symbol [3];
+    symbol[0] = 7'((group_start - 7'd4) >> 2);
+    symbol[1] = 7'((group_start - 7'd8) >> 2);
+    symbol[2] = 7'((group_start - 7'd12) >> 2);
+    for (int r = 0; r < 3; r++) begin
+      start[r] <= symbol[r] == 7'd0;
+      {term_im[r], term_re[r]} <= turned_term(symbol[r], rising_re, rising_im, falling_re, falling_im);
     end
-    peak <= 24'(peak_larger) + 24'(peak_half);
   end
 
-  // energy over the 64 samples of each timing, from samples two parts behind
-  logic signed [15:0] energy_input;
-  logic [15:0]        sample_abs;
-  logic [15:0]        sample_abs_last;
-  logic [15:0]        sample_larger;
-  logic [14:0]        sample_half;
-  logic [15:0]        sample_magnitude;
-  logic [15:0]        energy_delay [8];
-  logic [21:0]        energy;
-  logic [6:0]         energy_sample_next;
-  logic               energy_update;
-  logic               energy_first;
-  logic               energy_push;
-  logic               energy_pop;
-
-  assign energy_input = value_history[1];
-  assign energy_sample_next = 7'((count_next + 8'd2) >> 1);
+  logic signed [23:0] ring_a_re [4];
+  logic signed [23:0] ring_a_im [4];
+  logic signed [23:0] ring_b_re [4];
+  logic signed [23:0] ring_b_im [4];
+  logic signed [23:0] ring_c_re;
+  logic signed [23:0] ring_c_im;
 
   always_ff @(posedge clk) begin
-    energy_update <= counting_next && !count_next[0]
-                     && energy_sample_next >= 7'd4 && energy_sample_next <= 7'd75;
-    energy_first <= energy_sample_next == 7'd4;
-    energy_push <= energy_sample_next <= 7'd11;
-    energy_pop <= energy_sample_next >= 7'd68;
-  end
-
-  always_ff @(posedge clk) begin
-    sample_abs <= 16'(energy_input[15] ? -17'(energy_input) : 17'(energy_input));
-    sample_abs_last <= sample_abs;
-    if (sample_abs >= sample_abs_last) begin
-      sample_larger <= sample_abs;
-      sample_half <= sample_abs_last[15:1];
-    end else begin
-      sample_larger <= sample_abs_last;
-      sample_half <= sample_abs[15:1];
+    for (int i = 0; i < 3; i++) begin
+      ring_a_re[i] <= ring_a_re[i+1];
+      ring_a_im[i] <= ring_a_im[i+1];
+      ring_b_re[i] <= ring_b_re[i+1];
+      ring_b_im[i] <= ring_b_im[i+1];
     end
-    sample_magnitude <= sample_larger + {1'b0, sample_half};
-    if (energy_update && (energy_push || energy_pop)) begin
-      energy_delay[0] <= sample_magnitude;
-      for (int i = 1; i < 8; i++) begin
-        energy_delay[i] <= energy_delay[i-1];
+    ring_a_re[3] <= (start[0] ? 24'sd0 : ring_a_re[0]) + (update[0] ? 24'(term_re[0]) : 24'sd0);
+    ring_a_im[3] <= (start[0] ? 24'sd0 : ring_a_im[0]) + (update[0] ? 24'(term_im[0]) : 24'sd0);
+    ring_b_re[3] <= (start[1] ? 24'sd0 : ring_b_re[0]) + (update[1] ? 24'(term_re[1]) : 24'sd0);
+    ring_b_im[3] <= (start[1] ? 24'sd0 : ring_b_im[0]) + (update[1] ? 24'(term_im[1]) : 24'sd0);
+    if (update[2]) begin
+      ring_c_re <= (start[2] ? 24'sd0 : ring_c_re) + 24'(term_re[2]);
+      ring_c_im <= (start[2] ? 24'sd0 : ring_c_im) + 24'(term_im[2]);
+    end
+  end
+
+  // After the last term of the first ring, its head holds timings 4 to 7 in
+  // turn, then the second ring's head 8 to 11, then the third ring 12.
+  logic [3:0] tail_count;
+  logic       tail_active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_active <= 1'b0;
+      tail_count <= '0;
+    end else if (tail_start) begin
+      tail_active <= 1'b1;
+      tail_count <= '0;
+    end else if (tail_active) begin
+      tail_count <= tail_count + 4'd1;
+      if (tail_count == 4'(TIMINGS - 1)) begin
+        tail_active <= 1'b0;
       end
     end
-    if (energy_update) begin
-      energy <= (energy_first ? 22'd0 : energy) + 22'(sample_magnitude)
-                - (energy_pop ? 22'(energy_delay[7]) : 22'd0);
+  end
+
+  // correlation magnitude, larger part plus half the smaller
+  logic signed [23:0] correlation_re;
+  logic signed [23:0] correlation_im;
+  logic               absolute_valid;
+  logic [3:0]         absolute_timing;
+  logic [23:0]        absolute_re;
+  logic [23:0]        absolute_im;
+  logic               peak_valid;
+  logic [3:0]         peak_timing;
+  logic [23:0]        peak;
+
+  always_comb begin
+    if (tail_count < 4'd4) begin
+      correlation_re = ring_a_re[0];
+      correlation_im = ring_a_im[0];
+    end else if (tail_count < 4'd8) begin
+      correlation_re = ring_b_re[0];
+      correlation_im = ring_b_im[0];
+    end else begin
+      correlation_re = ring_c_re;
+      correlation_im = ring_c_im;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      absolute_valid <= 1'b0;
+      peak_valid <= 1'b0;
+    end else begin
+      absolute_valid <= tail_active;
+      peak_valid <= absolute_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    absolute_timing <= tail_count;
+    absolute_re <= 24'(correlation_re[23] ? -25'(correlation_re) : 25'(correlation_re));
+    absolute_im <= 24'(correlation_im[23] ? -25'(correlation_im) : 25'(correlation_im));
+    peak_timing <= absolute_timing;
+    if (absolute_re >= absolute_im) begin
+      peak <= absolute_re + {1'b0, absolute_im[23:1]};
+    end else begin
+      peak <= absolute_im + {1'b0, absolute_re[23:1]};
+    end
+  end
+
+  // energy over the 64 samples of each timing, delayed to meet its peak
+  logic [15:0] sample_abs_re;
+  logic [15:0] sample_abs_im;
+  logic [6:0]  magnitude_index;
+  logic        magnitude_valid;
+  logic [16:0] magnitude;
+  logic [16:0] magnitude_delay [8];
+  logic [21:0] energy;
+  logic [21:0] energy_delay [5];
+  logic        abs_valid;
+  logic [6:0]  abs_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      abs_valid <= 1'b0;
+      magnitude_valid <= 1'b0;
+    end else begin
+      abs_valid <= valid_3;
+      magnitude_valid <= abs_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    abs_index <= index_3;
+    sample_abs_re <= 16'(y_re[15] ? -17'(y_re) : 17'(y_re));
+    sample_abs_im <= 16'(y_im[15] ? -17'(y_im) : 17'(y_im));
+    magnitude_index <= abs_index;
+    if (sample_abs_re >= sample_abs_im) begin
+      magnitude <= 17'(sample_abs_re) + 17'(sample_abs_im[15:1]);
+    end else begin
+      magnitude <= 17'(sample_abs_im) + 17'(sample_abs_re[15:1]);
+    end
+  end
+
+  logic energy_push;
+  logic energy_pop;
+
+  assign energy_push = magnitude_index < 7'(TIMING_FIRST + TIMINGS - 1);
+  assign energy_pop = magnitude_index >= 7'(TIMING_FIRST + 4 * PILOT_SYMBOLS);
+
+  always_ff @(posedge clk) begin
+    if (magnitude_valid && (energy_push || energy_pop)) begin
+      magnitude_delay[0] <= magnitude;
+      for (int i = 1; i < 8; i++) begin
+        magnitude_delay[i] <= magnitude_delay[i-1];
+      end
+    end
+    if (magnitude_valid) begin
+      energy <= (magnitude_index == 7'(TIMING_FIRST) ? 22'd0 : energy) + 22'(magnitude)
+                - (energy_pop ? 22'(magnitude_delay[7]) : 22'd0);
+    end
+    energy_delay[0] <= energy;
+    for (int i = 1; i < 5; i++) begin
+      energy_delay[i] <= energy_delay[i-1];
     end
   end
 
   // best timing, lowest on ties
-  logic       compare;
-  logic       compare_first;
-  logic [3:0] compare_timing;
-
   always_ff @(posedge clk) begin
-    compare <= counting_next && !count_next[0] && count_next >= 8'd134 && count_next <= 8'd150;
-    compare_first <= count_next == 8'd134;
-    compare_timing <= 4'((count_next - 8'd134) >> 1);
-  end
-
-  always_ff @(posedge clk) begin
-    if (compare && (compare_first || peak > result_peak)) begin
-      result_timing <= compare_timing;
+    if (peak_valid && (peak_timing == 4'd0 || peak > result_peak)) begin
+      result_timing <= peak_timing;
       result_peak <= peak;
-      result_energy <= energy;
+      result_energy <= energy_delay[4];
       result_metric <= peak[23:20] != 4'd0 ? 16'hffff : peak[19:4];
     end
   end
@@ -346,10 +415,22 @@ module tsr_lane (
     if (!rst_n) begin
       result_valid <= 1'b0;
     end else begin
-      result_valid <= counting && count == LAST_CYCLE - 8'd1;
+      result_valid <= peak_valid && peak_timing == 4'(TIMINGS - 1);
     end
   end
 
-  assign busy = derotator_busy | counting | (first_delay != 4'd0);
+  assign busy = input_valid | valid_1 | valid_2 | valid_3 | group_valid | abs_valid | magnitude_valid
+                | update[0] | update[1] | update[2] | tail_start | tail_active | absolute_valid | peak_valid
+                | result_valid;
+
+  // checks start one edge after reset, because a random start state can reach
+  // the first edge before the reset synchronizer has cleared
+
+  // the group sums need the pass's samples on consecutive cycles
+  property samples_back_to_back;
+    @(posedge clk) disable iff (!rst_n)
+      $past(rst_n) && input_valid && input_index != LAST_SAMPLE |-> sample_valid && !sample_first;
+  endproperty
+  assert property (samples_back_to_back);
 
 endmodule

@@ -1,5 +1,5 @@
 module tsr_search #(
-  parameter int LANES = 8
+  parameter int LANES = 3
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -42,20 +42,153 @@ module tsr_search #(
 
   localparam int PASSES = (HYPOTHESES + LANES - 1) / LANES;
   localparam int LANE_BITS = $clog2(LANES);
-
-  // a pass reads the pilot region, samples 4 to 75, on every second cycle;
-  // the cycles between carry the data samples of the previous pass's best lane
-  localparam logic [7:0] PASS_CYCLES = 8'd176;
-  localparam logic [7:0] PILOT_CYCLES = 8'd144;
+  localparam int PASS_BITS = $clog2(PASSES + 1);
   localparam logic [7:0] FIRST_SAMPLE = 8'(TIMING_FIRST);
+  localparam logic [7:0] LAST_SAMPLE = 8'(TIMING_FIRST + TIMINGS - 1 + 4 * PILOT_SYMBOLS - 1);
   localparam int PICKS = DATA_SYMBOLS + 1;
 
   logic search_clk;
   logic search_enable;
 
-  // lane interface
-  logic        lane_advance [LANES];
-  logic [4:0]  lane_hypothesis [LANES];
+  // The search holds one window from its start check to its last data read.
+  // The SOVA and the token of that window then run on their own registers,
+  // while the next window's passes go on.
+  logic        window_busy;
+  logic        result_busy;
+  token_t      window_token;
+  logic [1:0]  slot_closing;
+  logic        slot_open;
+  logic        accept_window;
+  logic        accept_empty;
+
+  assign slot_open = slot_state[2*whitened_token.slot +: 2] <= 2'd1 && !slot_closing[whitened_token.slot];
+  assign accept_window = whitened_valid && !whitened_token.empty && !window_busy && slot_open;
+  assign accept_empty = whitened_valid && whitened_token.empty && !window_busy && !result_busy && !token_valid
+                        && slot_open;
+  assign whitened_ready = accept_window || accept_empty;
+
+  // a slot closes when its last burst passes the start check, and opens again
+  // only once the combiner has taken the last token and streamed the slot
+  always_ff @(posedge search_clk) begin
+    if (!rst_n) begin
+      slot_closing <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (whitened_ready && whitened_token.last && whitened_token.slot == s[0]) begin
+          slot_closing[s] <= 1'b1;
+        end else if (token_valid && token_ready && token.last && token.slot == s[0]) begin
+          slot_closing[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // pilot reads: samples 4 to 75 for each pass, passes back to back
+  logic                 sequence_active;
+  logic [PASS_BITS-1:0] sequence_pass;
+  logic [5:0]           sequence_base;
+  logic [7:0]           sequence_address;
+  logic                 sequence_pass_end;
+  logic                 sequence_end;
+  logic                 pilot_read;
+  logic                 pilot_first;
+  logic                 pilot_last;
+  logic                 pilot_final;
+  logic [5:0]           pilot_base;
+  logic                 pick_read;
+  logic                 pick_wanted;
+  logic                 pass_done;
+  logic [7:0]           pick_address;
+
+  assign sequence_pass_end = sequence_address == LAST_SAMPLE;
+  assign sequence_end = sequence_pass_end && sequence_pass == PASS_BITS'(PASSES - 1);
+
+  always_ff @(posedge search_clk) begin
+    if (!rst_n) begin
+      sequence_active <= 1'b0;
+    end else if (accept_window) begin
+      sequence_active <= 1'b1;
+      sequence_pass <= '0;
+      sequence_base <= '0;
+      sequence_address <= FIRST_SAMPLE;
+    end else if (sequence_active) begin
+      sequence_address <= sequence_pass_end ? FIRST_SAMPLE : sequence_address + 8'd1;
+      if (sequence_pass_end) begin
+        sequence_pass <= sequence_pass + 1'b1;
+        sequence_base <= sequence_base + 6'(LANES);
+      end
+      if (sequence_end) begin
+        sequence_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge search_clk) begin
+    if (accept_window) begin
+      window_token <= whitened_token;
+    end
+  end
+
+  // read port, data picks only after the last pass
+  always_ff @(posedge search_clk) begin
+    if (!rst_n) begin
+      whitened_read <= 1'b0;
+      pilot_read <= 1'b0;
+      pick_read <= 1'b0;
+    end else begin
+      whitened_read <= sequence_active || (pick_wanted && !pick_read);
+      pilot_read <= sequence_active;
+      pick_read <= !sequence_active && pick_wanted && !pick_read;
+    end
+  end
+
+  always_ff @(posedge search_clk) begin
+    whitened_read_buffer <= window_token.buffer;
+    whitened_read_address <= sequence_active ? sequence_address : pick_address;
+    pilot_first <= sequence_address == FIRST_SAMPLE;
+    pilot_last <= sequence_pass_end;
+    pilot_final <= sequence_end;
+    pilot_base <= sequence_base;
+  end
+
+  // the read data comes two cycles after the read and is registered once
+  // more before it reaches the lanes
+  logic [1:0]  pilot_pipe;
+  logic [1:0]  first_pipe;
+  logic [1:0]  last_pipe;
+  logic [1:0]  final_pipe;
+  logic [5:0]  base_pipe [2];
+  logic        broadcast_valid;
+  logic        broadcast_first;
+  logic        broadcast_last;
+  logic        broadcast_final;
+  logic [5:0]  broadcast_base;
+  logic [31:0] broadcast_sample;
+
+  always_ff @(posedge search_clk) begin
+    if (!rst_n) begin
+      pilot_pipe <= '0;
+      broadcast_valid <= 1'b0;
+    end else begin
+      pilot_pipe <= {pilot_pipe[0], pilot_read};
+      broadcast_valid <= pilot_pipe[1];
+    end
+  end
+
+  always_ff @(posedge search_clk) begin
+    first_pipe <= {first_pipe[0], pilot_first};
+    last_pipe <= {last_pipe[0], pilot_last};
+    final_pipe <= {final_pipe[0], pilot_final};
+    base_pipe[0] <= pilot_base;
+    base_pipe[1] <= base_pipe[0];
+    broadcast_first <= first_pipe[1];
+    broadcast_last <= last_pipe[1];
+    broadcast_final <= final_pipe[1];
+    broadcast_base <= base_pipe[1];
+    broadcast_sample <= whitened_read_data;
+  end
+
+  // lanes, each behind its own clock gate
   logic        lane_result_valid [LANES];
   logic [15:0] lane_metric [LANES];
   logic [3:0]  lane_timing [LANES];
@@ -63,112 +196,218 @@ module tsr_search #(
   logic [21:0] lane_energy [LANES];
   logic        lane_busy [LANES];
 
-  // pass context, taken while the pass is still being read
-  logic        result_valid;
-  token_t      context_token;
-  logic [5:0]  context_base;
-  logic        context_last;
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic [5:0] hypothesis;
+    logic       sample_valid;
+    logic       lane_clk;
+    logic       lane_enable;
 
-  // sequencer
-  logic        sequence_active;
-  token_t      sequence_token;
-  logic [3:0]  sequence_pass;
-  logic [5:0]  sequence_base;
-  logic [7:0]  sequence_cycle;
-  logic [7:0]  next_cycle;
-  logic        next_pilot;
-  logic        next_pass_end;
-  logic [1:0]  passes_in_flight;
-  logic [1:0]  last_pending;
-  logic        slot_open;
-  logic        accept_window;
-  logic        accept_empty;
-  logic        pass_start;
-  logic        pass_done;
-  logic        pilot_read;
-  logic        pilot_first;
-  logic        pick_read;
-  logic        pick_wanted;
-  logic        pick_last_read;
-  logic [7:0]  pick_address;
+    assign hypothesis = broadcast_base + 6'(l);
+    assign sample_valid = broadcast_valid && hypothesis < 6'(HYPOTHESES);
+    assign lane_enable = !rst_n || sample_valid || lane_busy[l];
 
-  assign slot_open = slot_state[2*whitened_token.slot +: 2] <= 2'd1 && !last_pending[whitened_token.slot];
-  assign accept_window = whitened_valid && !whitened_token.empty && !sequence_active && slot_open;
-  assign accept_empty = whitened_valid && whitened_token.empty && !sequence_active && slot_open
-                        && passes_in_flight == 2'd0 && !token_valid;
-  assign whitened_ready = accept_window || accept_empty;
+    tsr_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (lane_enable),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
 
-  assign next_pass_end = sequence_cycle == PASS_CYCLES - 8'd1;
-  assign next_cycle = next_pass_end ? 8'd0 : sequence_cycle + 8'd1;
-  assign pass_start = accept_window || (sequence_active && next_pass_end && sequence_pass != 4'(PASSES - 1));
-  assign next_pilot = accept_window
-                      || (sequence_active && !next_cycle[0] && next_cycle < PILOT_CYCLES
-                          && !(next_pass_end && sequence_pass == 4'(PASSES - 1)));
+    tsr_lane u_lane (
+      .clk           (lane_clk),
+      .rst_n         (rst_n),
+      .sample_valid  (sample_valid),
+      .sample_first  (broadcast_first),
+      .hypothesis    (hypothesis[4:0]),
+      .sample        (broadcast_sample),
+      .result_valid  (lane_result_valid[l]),
+      .result_metric (lane_metric[l]),
+      .result_timing (lane_timing[l]),
+      .result_peak   (lane_peak[l]),
+      .result_energy (lane_energy[l]),
+      .busy          (lane_busy[l])
+    );
+  end
+
+  // pass context, taken with the pass's last sample; its results follow
+  // before the next pass's last sample
+  logic [5:0] result_base;
+  logic       result_final;
+
+  always_ff @(posedge search_clk) begin
+    if (broadcast_valid && broadcast_last) begin
+      result_base <= broadcast_base;
+      result_final <= broadcast_final;
+    end
+  end
+
+  // Scan of a pass's lanes, one a cycle: each lane's metric is written to the
+  // metrics memory and compared with the window's best so far (largest
+  // metric, lowest hypothesis on ties).
+  logic                 scan_active;
+  logic                 scan_final;
+  logic                 scan_first;
+  logic [LANE_BITS-1:0] scan_lane;
+  logic [5:0]           scan_hypothesis;
+  logic                 scan_step;
+  logic                 scan_end;
+  logic                 write_grant;
+  logic                 window_first_pass;
+
+  assign scan_hypothesis = result_base + 6'(scan_lane);
+  assign scan_step = scan_active && write_grant;
+  assign scan_end = scan_step && (scan_lane == LANE_BITS'(LANES - 1) || scan_hypothesis == 6'(HYPOTHESES - 1));
 
   always_ff @(posedge search_clk) begin
     if (!rst_n) begin
-      sequence_active <= 1'b0;
+      scan_active <= 1'b0;
+    end else if (lane_result_valid[0]) begin
+      scan_active <= 1'b1;
+      scan_lane <= '0;
+      scan_final <= result_final;
+      scan_first <= result_base == 6'd0;
+    end else if (scan_step) begin
+      scan_lane <= scan_lane + 1'b1;
+      scan_first <= 1'b0;
+      if (scan_end) begin
+        scan_active <= 1'b0;
+      end
+    end
+  end
+
+  logic        best_take;
+  logic [4:0]  best_hypothesis;
+  logic [15:0] best_metric;
+  logic [3:0]  best_timing;
+  logic [23:0] best_peak;
+  logic [21:0] best_energy;
+
+  assign window_first_pass = scan_first;
+  assign best_take = scan_step && (window_first_pass || lane_metric[scan_lane] > best_metric);
+
+  always_ff @(posedge search_clk) begin
+    if (best_take) begin
+      best_hypothesis <= scan_hypothesis[4:0];
+      best_metric <= lane_metric[scan_lane];
+      best_timing <= lane_timing[scan_lane];
+      best_peak <= lane_peak[scan_lane];
+      best_energy <= lane_energy[scan_lane];
+    end
+  end
+
+  // SINR code of the window's best hypothesis
+  logic        noise_ready;
+  logic        level_ready;
+  logic        best_ready;
+  logic [23:0] noise;
+  logic [7:0]  peak_level;
+  logic [7:0]  noise_level;
+  logic [9:0]  level_difference;
+  logic [7:0]  best_sinr;
+  logic signed [24:0] noise_difference;
+
+  function automatic logic [7:0] log8(input logic [23:0] value);
+    logic [4:0]  leading;
+    logic [26:0] extended;
+    leading = '0;
+    for (int i = 0; i < 24; i++) begin
+      if (value[i]) begin
+        leading = 5'(i);
+      end
+    end
+    extended = {value, 3'b000};
+    log8 = value == 24'd0 ? 8'd0 : {leading, extended[leading +: 3]};
+  endfunction
+
+  assign noise_difference = $signed({2'b00, best_energy, 1'b0}) - $signed({1'b0, best_peak});
+  assign level_difference = 10'(peak_level) - 10'(noise_level) + 10'(SINR_OFFSET);
+
+  always_ff @(posedge search_clk) begin
+    if (!rst_n) begin
+      noise_ready <= 1'b0;
+      level_ready <= 1'b0;
+    end else begin
+      noise_ready <= scan_end && scan_final;
+      level_ready <= noise_ready;
+    end
+  end
+
+  always_ff @(posedge search_clk) begin
+    if (noise_ready) begin
+      noise <= noise_difference < 25'sd1 ? 24'd1 : noise_difference[23:0];
+    end
+    if (level_ready) begin
+      peak_level <= log8(best_peak);
+      noise_level <= log8(noise);
+    end
+  end
+
+  // The window's best, its SINR and the first data read's address and phase
+  // are copied at the end of the last pass into registers of the SOVA's side,
+  // so that the next window's first pass cannot overwrite them.
+  logic       copy_waiting;
+  logic       window_copy;
+  logic [4:0] best_offset;
+  logic [7:0] best_first_pick;
+
+  assign best_offset = {~best_hypothesis[4], best_hypothesis[3:0]};
+  assign best_first_pick = 8'(best_timing) + 8'(TIMING_FIRST + 4 * PILOT_SYMBOLS - 1);
+  assign best_sinr = level_difference[9] ? 8'd0 : level_difference[8] ? 8'd255 : level_difference[7:0];
+  assign window_copy = copy_waiting && !result_busy && token_ready;
+
+  always_ff @(posedge search_clk) begin
+    if (!rst_n) begin
+      best_ready <= 1'b0;
+      copy_waiting <= 1'b0;
+    end else begin
+      best_ready <= level_ready;
+      if (best_ready) begin
+        copy_waiting <= 1'b1;
+      end else if (window_copy) begin
+        copy_waiting <= 1'b0;
+      end
+    end
+  end
+
+  token_t     result_token;
+  logic [7:0] result_sinr;
+
+  always_ff @(posedge search_clk) begin
+    if (best_ready) begin
+      result_sinr <= best_sinr;
+    end
+    if (window_copy) begin
+      result_token <= window_token;
+    end
+  end
+
+  always_ff @(posedge search_clk) begin
+    if (!rst_n) begin
+      pass_valid <= 1'b0;
+    end else begin
+      pass_valid <= window_copy;
+    end
+  end
+
+  always_ff @(posedge search_clk) begin
+    if (window_copy) begin
+      pass_hypothesis <= best_hypothesis;
+      pass_metric <= best_metric;
+      pass_timing <= best_timing;
+      pass_sinr <= result_sinr;
+    end
+  end
+
+  // the window is busy from its start check to its last data read
+  logic pick_last_read;
+
+  always_ff @(posedge search_clk) begin
+    if (!rst_n) begin
+      window_busy <= 1'b0;
     end else if (accept_window) begin
-      sequence_active <= 1'b1;
-      sequence_token <= whitened_token;
-      sequence_pass <= '0;
-      sequence_base <= '0;
-      sequence_cycle <= '0;
-    end else if (sequence_active) begin
-      sequence_cycle <= next_cycle;
-      if (next_pass_end) begin
-        sequence_pass <= sequence_pass + 4'd1;
-        sequence_base <= sequence_base + 6'(LANES);
-        if (sequence_pass == 4'(PASSES - 1)) begin
-          sequence_active <= 1'b0;
-        end
-      end
-    end
-  end
-
-  // read port: pilot reads first, data picks in the cycles between
-  always_ff @(posedge search_clk) begin
-    if (!rst_n) begin
-      whitened_read <= 1'b0;
-      pilot_read <= 1'b0;
-      pilot_first <= 1'b0;
-      pick_read <= 1'b0;
-    end else begin
-      whitened_read <= next_pilot || (pick_wanted && !pick_read);
-      pilot_read <= next_pilot;
-      pick_read <= !next_pilot && pick_wanted && !pick_read;
-      if (next_pilot) begin
-        pilot_first <= accept_window || next_pass_end;
-        whitened_read_buffer <= accept_window ? whitened_token.buffer : sequence_token.buffer;
-        whitened_read_address <= accept_window ? FIRST_SAMPLE : FIRST_SAMPLE + 8'(next_cycle >> 1);
-      end else begin
-        pilot_first <= 1'b0;
-        whitened_read_buffer <= context_token.buffer;
-        whitened_read_address <= pick_address;
-      end
-    end
-  end
-
-  // slots whose last token is on its way to the combiner
-  always_ff @(posedge search_clk) begin
-    if (!rst_n) begin
-      last_pending <= '0;
-    end else begin
-      for (int s = 0; s < 2; s++) begin
-        if (whitened_ready && whitened_token.last && whitened_token.slot == s[0]) begin
-          last_pending[s] <= 1'b1;
-        end else if (token_valid && token_ready && token.last && token.slot == s[0]) begin
-          last_pending[s] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge search_clk) begin
-    if (!rst_n) begin
-      passes_in_flight <= '0;
-    end else begin
-      passes_in_flight <= passes_in_flight + 2'(pass_start) - 2'(pass_done);
+      window_busy <= 1'b1;
+    end else if (pick_read && pick_last_read) begin
+      window_busy <= 1'b0;
     end
   end
 
@@ -191,219 +430,11 @@ module tsr_search #(
     whitened_release_buffer <= release_buffer_pipe[1];
   end
 
-  // lanes, each behind its own clock gate
-  logic [5:0] pilot_base;
-
-  always_ff @(posedge search_clk) begin
-    if (next_pilot) begin
-      pilot_base <= accept_window ? 6'd0 : next_pass_end ? sequence_base + 6'(LANES) : sequence_base;
-    end
-  end
-
-  for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic [5:0] hypothesis;
-    logic       lane_clk;
-    logic       lane_enable;
-
-    assign hypothesis = pilot_base + 6'(l);
-    assign lane_advance[l] = pilot_read && hypothesis < 6'(HYPOTHESES);
-    assign lane_hypothesis[l] = hypothesis[4:0];
-    assign lane_enable = !rst_n || lane_advance[l] || lane_busy[l];
-
-    tsr_clock_gate u_clock_gate (
-      .clk         (clk),
-      .enable      (lane_enable),
-      .test_enable (scan_en),
-      .gated_clk   (lane_clk)
-    );
-
-    tsr_lane u_lane (
-      .clk            (lane_clk),
-      .rst_n          (rst_n),
-      .advance        (lane_advance[l]),
-      .advance_first  (pilot_first),
-      .hypothesis     (lane_hypothesis[l]),
-      .sample         (whitened_read_data),
-      .result_valid   (lane_result_valid[l]),
-      .result_metric  (lane_metric[l]),
-      .result_timing  (lane_timing[l]),
-      .result_peak    (lane_peak[l]),
-      .result_energy  (lane_energy[l]),
-      .busy           (lane_busy[l])
-    );
-  end
-
-  assign result_valid = lane_result_valid[0];
-
-  always_ff @(posedge search_clk) begin
-    if (result_valid) begin
-      context_token <= sequence_token;
-      context_base <= sequence_base;
-      context_last <= sequence_pass == 4'(PASSES - 1);
-    end
-  end
-
-  // best lane of the pass: largest metric, lowest lane on ties
-  localparam int TREE = 16;
-
-  logic        leaf_valid [TREE];
-  logic [15:0] leaf_metric [TREE];
-  logic        pair_valid [TREE/2];
-  logic [15:0] pair_metric [TREE/2];
-  logic [3:0]  pair_lane [TREE/2];
-  logic        four_valid [TREE/4];
-  logic [15:0] four_metric [TREE/4];
-  logic [3:0]  four_lane [TREE/4];
-  logic        quarter_valid [4];
-  logic [15:0] quarter_metric [4];
-  logic [3:0]  quarter_lane [4];
-  logic        quarter_ready;
-  logic        best_ready;
-  logic [LANE_BITS-1:0] best_lane;
-
-  always_comb begin
-    for (int i = 0; i < TREE; i++) begin
-      if (i < LANES) begin
-        leaf_valid[i] = 7'(sequence_base) + 7'(i) < 7'(HYPOTHESES);
-        leaf_metric[i] = lane_metric[i];
-      end else begin
-        leaf_valid[i] = 1'b0;
-        leaf_metric[i] = '0;
-      end
-    end
-    for (int i = 0; i < TREE / 2; i++) begin
-      if (leaf_valid[2*i+1] && (!leaf_valid[2*i] || leaf_metric[2*i+1] > leaf_metric[2*i])) begin
-        pair_valid[i] = 1'b1;
-        pair_metric[i] = leaf_metric[2*i+1];
-        pair_lane[i] = 4'(2 * i + 1);
-      end else begin
-        pair_valid[i] = leaf_valid[2*i];
-        pair_metric[i] = leaf_metric[2*i];
-        pair_lane[i] = 4'(2 * i);
-      end
-    end
-    for (int i = 0; i < TREE / 4; i++) begin
-      if (pair_valid[2*i+1] && (!pair_valid[2*i] || pair_metric[2*i+1] > pair_metric[2*i])) begin
-        four_valid[i] = 1'b1;
-        four_metric[i] = pair_metric[2*i+1];
-        four_lane[i] = pair_lane[2*i+1];
-      end else begin
-        four_valid[i] = pair_valid[2*i];
-        four_metric[i] = pair_metric[2*i];
-        four_lane[i] = pair_lane[2*i];
-      end
-    end
-  end
-
-  always_ff @(posedge search_clk) begin
-    quarter_valid <= four_valid;
-    quarter_metric <= four_metric;
-    quarter_lane <= four_lane;
-  end
-
-  logic        half_valid [2];
-  logic [15:0] half_metric [2];
-  logic [3:0]  half_lane [2];
-
-  always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      if (quarter_valid[2*i+1] && (!quarter_valid[2*i] || quarter_metric[2*i+1] > quarter_metric[2*i])) begin
-        half_valid[i] = 1'b1;
-        half_metric[i] = quarter_metric[2*i+1];
-        half_lane[i] = quarter_lane[2*i+1];
-      end else begin
-        half_valid[i] = quarter_valid[2*i];
-        half_metric[i] = quarter_metric[2*i];
-        half_lane[i] = quarter_lane[2*i];
-      end
-    end
-  end
-
-  always_ff @(posedge search_clk) begin
-    if (!rst_n) begin
-      quarter_ready <= 1'b0;
-      best_ready <= 1'b0;
-    end else begin
-      quarter_ready <= result_valid;
-      best_ready <= quarter_ready;
-    end
-  end
-
-  always_ff @(posedge search_clk) begin
-    if (quarter_ready) begin
-      if (half_valid[1] && half_metric[1] > half_metric[0]) begin
-        best_lane <= LANE_BITS'(half_lane[1]);
-      end else begin
-        best_lane <= LANE_BITS'(half_lane[0]);
-      end
-    end
-  end
-
-  // SINR code of the best lane
-  logic [23:0] selected_peak;
-  logic [21:0] selected_energy;
-  logic [23:0] noise;
-  logic [7:0]  peak_level;
-  logic [7:0]  noise_level;
-  logic [9:0]  level_difference;
-  logic        noise_ready;
-  logic        level_ready;
-
-  function automatic logic [7:0] log8(input logic [23:0] value);
-    logic [4:0]  leading;
-    logic [26:0] extended;
-    leading = '0;
-    for (int i = 0; i < 24; i++) begin
-      if (value[i]) begin
-        leading = 5'(i);
-      end
-    end
-    extended = {value, 3'b000};
-    log8 = value == 24'd0 ? 8'd0 : {leading, extended[leading +: 3]};
-  endfunction
-
-  assign selected_peak = lane_peak[best_lane];
-  assign selected_energy = lane_energy[best_lane];
-
-  always_ff @(posedge search_clk) begin
-    if (!rst_n) begin
-      noise_ready <= 1'b0;
-      level_ready <= 1'b0;
-      pass_valid <= 1'b0;
-    end else begin
-      noise_ready <= best_ready;
-      level_ready <= noise_ready;
-      pass_valid <= level_ready;
-    end
-  end
-
-  logic signed [24:0] noise_difference;
-
-  assign noise_difference = $signed({2'b00, selected_energy, 1'b0}) - $signed({1'b0, selected_peak});
-  assign level_difference = 10'(peak_level) - 10'(noise_level) + 10'(SINR_OFFSET);
-
-  always_ff @(posedge search_clk) begin
-    if (best_ready) begin
-      noise <= noise_difference < 25'sd1 ? 24'd1 : noise_difference[23:0];
-    end
-    if (noise_ready) begin
-      peak_level <= log8(selected_peak);
-      noise_level <= log8(noise);
-    end
-    if (level_ready) begin
-      pass_sinr <= level_difference[9] ? 8'd0 : level_difference[8] ? 8'd255 : level_difference[7:0];
-      pass_hypothesis <= 5'(context_base + 6'(best_lane));
-      pass_metric <= lane_metric[best_lane];
-      pass_timing <= lane_timing[best_lane];
-    end
-  end
-
-  // data samples of the best lane, every fourth from tau* + 63, read and
-  // derotated here
+  // data samples of the window's best hypothesis, every fourth from tau* + 63,
+  // read and derotated for the shared SOVA
   logic [5:0]  picks_left;
   logic [8:0]  pick_phase;
   logic [8:0]  pick_step;
-  logic [4:0]  best_offset;
   logic [15:0] pick_derotated;
   logic        pick_derotator_busy;
   logic [5:0]  pick_pipe;
@@ -416,20 +447,15 @@ module tsr_search #(
   logic        pick_valid;
   logic        pick_valid_first;
 
-  logic [4:0]  best_hypothesis;
-  logic [7:0]  best_first_pick;
   logic [8:0]  derotator_phase;
 
-  assign best_hypothesis = 5'(context_base + 6'(best_lane));
-  assign best_offset = {~best_hypothesis[4], best_hypothesis[3:0]};
-  assign best_first_pick = 8'(lane_timing[best_lane]) + 8'(TIMING_FIRST + 4 * PILOT_SYMBOLS - 1);
   assign pick_wanted = picks_left != 6'd0;
-  assign pick_last_read = picks_left == 6'd1 && context_last;
+  assign pick_last_read = picks_left == 6'd1;
 
   always_ff @(posedge search_clk) begin
     if (!rst_n) begin
       picks_left <= '0;
-    end else if (best_ready) begin
+    end else if (window_copy) begin
       picks_left <= 6'(PICKS);
       pick_first <= 1'b1;
       pick_address <= best_first_pick;
@@ -541,7 +567,7 @@ module tsr_search #(
   tsr_sova u_sova (
     .clk          (search_clk),
     .rst_n        (rst_n),
-    .start        (best_ready),
+    .start        (window_copy),
     .symbol_valid (symbol_valid),
     .symbol_re    (difference_re),
     .symbol_im    (difference_im),
@@ -553,6 +579,17 @@ module tsr_search #(
 
   assign pass_done = pass_llr_valid && pass_llr_index == 6'(DATA_SYMBOLS - 1);
 
+  // the window's result is owned by the SOVA's side until its token is taken
+  always_ff @(posedge search_clk) begin
+    if (!rst_n) begin
+      result_busy <= 1'b0;
+    end else if (window_copy) begin
+      result_busy <= 1'b1;
+    end else if (token_valid && token_ready && !token.empty) begin
+      result_busy <= 1'b0;
+    end
+  end
+
   // tokens to the combiner, in order
   always_ff @(posedge search_clk) begin
     if (!rst_n) begin
@@ -560,33 +597,11 @@ module tsr_search #(
     end else if (accept_empty) begin
       token_valid <= 1'b1;
       token <= whitened_token;
-    end else if (pass_done && context_last) begin
+    end else if (pass_done) begin
       token_valid <= 1'b1;
-      token <= context_token;
+      token <= result_token;
     end else if (token_ready) begin
       token_valid <= 1'b0;
-    end
-  end
-
-  // metric writes, one lane a cycle
-  logic       write_active;
-  logic [LANE_BITS-1:0] write_lane;
-  logic [5:0] write_hypothesis;
-  logic       write_grant;
-
-  assign write_hypothesis = context_base + 6'(write_lane);
-
-  always_ff @(posedge search_clk) begin
-    if (!rst_n) begin
-      write_active <= 1'b0;
-    end else if (quarter_ready) begin
-      write_active <= 1'b1;
-      write_lane <= '0;
-    end else if (write_grant) begin
-      write_lane <= write_lane + 1'b1;
-      if (write_lane == LANE_BITS'(LANES - 1) || write_hypothesis == 6'(HYPOTHESES - 1)) begin
-        write_active <= 1'b0;
-      end
     end
   end
 
@@ -602,7 +617,7 @@ module tsr_search #(
   logic        sw_busy;
   logic        sw_release;
 
-  assign write_grant = write_active && !memory_hold;
+  assign write_grant = !memory_hold;
 
   always_ff @(posedge search_clk) begin
     if (!rst_n) begin
@@ -623,13 +638,13 @@ module tsr_search #(
       end
       if (memory_hold) begin
         memory_enable <= 1'b0;
-      end else if (write_active) begin
+      end else if (scan_active) begin
         memory_enable <= 1'b1;
         memory_write <= 1'b1;
-        memory_address <= (context_token.slot ? 9'(8 * BURSTS) : 9'd0) + {1'b0, context_token.burst, 3'b000}
-                          + 9'(write_hypothesis[4:2]);
-        memory_write_data <= {4{lane_metric[write_lane]}};
-        memory_write_mask <= 64'hffff << {write_hypothesis[1:0], 4'b0000};
+        memory_address <= (window_token.slot ? 9'(8 * BURSTS) : 9'd0) + {1'b0, window_token.burst, 3'b000}
+                          + 9'(scan_hypothesis[4:2]);
+        memory_write_data <= {4{lane_metric[scan_lane]}};
+        memory_write_mask <= 64'hffff << {scan_hypothesis[1:0], 4'b0000};
       end else if (sw_request && !sw_busy) begin
         memory_enable <= 1'b1;
         memory_write <= 1'b0;
@@ -655,12 +670,13 @@ module tsr_search #(
   );
 
   // clock gate of the search itself
-  assign search_enable = !rst_n || whitened_valid || sequence_active || whitened_read || pick_wanted
+  assign search_enable = !rst_n || whitened_valid || window_busy || result_busy || sequence_active || whitened_read
+                         || pilot_read || pilot_pipe != 2'd0 || broadcast_valid || scan_active || noise_ready
+                         || level_ready || best_ready || copy_waiting || pass_valid || pick_wanted
                          || pick_derotator_busy || pick_pipe != 6'd0 || pick_valid || difference_step
                          || difference_valid || difference_done || symbol_valid || release_pipe != 2'd0
-                         || whitened_release || passes_in_flight != 2'd0 || token_valid || sova_busy
-                         || write_active || sw_request || sw_busy || sw_ack || memory_enable || memory_hold
-                         || read_pipe != 3'd0;
+                         || whitened_release || token_valid || sova_busy || sw_request || sw_busy || sw_ack
+                         || memory_enable || memory_hold || read_pipe != 3'd0;
 
   tsr_clock_gate u_clock_gate (
     .clk         (clk),
@@ -672,17 +688,23 @@ module tsr_search #(
   // checks start one edge after reset, because a random start state can reach
   // the first edge before the reset synchronizer has cleared
 
-  // the pass context is taken while the pass is being read
-  property context_in_pass;
-    @(posedge search_clk) disable iff (!rst_n) $past(rst_n) && result_valid |-> sequence_active;
+  // a pass's lanes are scanned before the next pass's results
+  property scan_before_results;
+    @(posedge search_clk) disable iff (!rst_n) $past(rst_n) && lane_result_valid[0] |-> !scan_active;
   endproperty
-  assert property (context_in_pass);
+  assert property (scan_before_results);
 
-  // results of a pass come after the previous pass's data has left
-  property results_apart;
-    @(posedge search_clk) disable iff (!rst_n) $past(rst_n) && result_valid |-> !sova_busy && picks_left == 6'd0;
+  // the window's best is copied only once the previous window's SOVA is done
+  property copy_after_result;
+    @(posedge search_clk) disable iff (!rst_n) $past(rst_n) && window_copy |-> !sova_busy && !token_valid;
   endproperty
-  assert property (results_apart);
+  assert property (copy_after_result);
+
+  // pilot and data reads never meet on the read port
+  property reads_apart;
+    @(posedge search_clk) disable iff (!rst_n) $past(rst_n) && pick_read |-> !pilot_read;
+  endproperty
+  assert property (reads_apart);
 
   // the cycle after a metrics read is the macro's no-operation cycle
   property read_holds_address;
