@@ -151,7 +151,7 @@ lint:
 check-floorplan: $(PLACED_DEF) $(ROUTED_DEF)
 	DEF=$(PLACED_DEF) openroad -no_init -exit checks/floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(check|FAIL)' $(FLOW_DIR)/check_floorplan.log; exit $$status
-	python3 tests/floorplan/turn_macro.py $(PLACED_DEF) $(FLOW_DIR)/turned.def
+	python3 tests/cases/floorplan/turn_macro.py $(PLACED_DEF) $(FLOW_DIR)/turned.def
 	! DEF=$(FLOW_DIR)/turned.def openroad -no_init -exit checks/floorplan.tcl > $(FLOW_DIR)/check_turned.log 2>&1
 	grep '^FAIL macros .* orientation .*, not ' $(FLOW_DIR)/check_turned.log
 	DEF=$(ROUTED_DEF) openroad -no_init -exit checks/floorplan.tcl > $(FLOW_DIR)/check_routed.log 2>&1; \
@@ -220,7 +220,7 @@ check-utilization: $(ROUTED_DEF)
 TM2_DIR := $(BUILD)/topmetal2
 check-topmetal2: gds
 	$(PYTHON_EXE) checks/topmetal2.py $(FLOW_DIR)/8_final.gds tsr
-	$(PYTHON_EXE) tests/topmetal2/make_cases.py $(TM2_DIR)
+	$(PYTHON_EXE) tests/cases/topmetal2/make_cases.py $(TM2_DIR)
 	for name in spaced short_run narrow; do $(PYTHON_EXE) checks/topmetal2.py $(TM2_DIR)/$$name.gds || exit 1; done
 	$(PYTHON_EXE) checks/topmetal2.py $(TM2_DIR)/close.gds > $(TM2_DIR)/close.log; test $$? -eq 1
 	grep -x 'violation space 4.000 run 60.000 box 6.000 0.000 10.000 60.000' $(TM2_DIR)/close.log
@@ -265,7 +265,7 @@ check-clock-tree: $(ROUTED_DEF) $(SIGNOFF_OUT)/report.json
 	DEF=$(ROUTED_DEF) SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef THREADS=$(THREADS) openroad -no_init -exit \
 	  checks/clock_tree.tcl > $(CLOCK_DIR)/routed.log 2>&1; status=$$?; \
 	  grep -E '^(domain|leaves|change|FAIL|check)' $(CLOCK_DIR)/routed.log; exit $$status
-	THREADS=$(THREADS) tests/clock_tree/no_tree.sh $(FLOW_DIR)/5_stitch.def $(CLOCK_DIR)/no_tree.log
+	THREADS=$(THREADS) tests/cases/clock_tree/no_tree.sh $(FLOW_DIR)/5_stitch.def $(CLOCK_DIR)/no_tree.log
 
 # the whole sign-off: every stage from the RTL to GDS, the sign-off command,
 # then the project's own checks, each of which runs even when one before it

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # usage: no_tree.sh DEF LOG, with DEF a layout whose clocks have no tree yet
 set -u
-check=$(dirname "$0")/../../checks/clock_tree.tcl
+check=$(dirname "$0")/../../../checks/clock_tree.tcl
 
 # a layout without trees must fail on core_clk's insertion and on its leaves;
 # the placement estimate alone can push a built tree over the insertion

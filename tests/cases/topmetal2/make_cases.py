@@ -4,7 +4,7 @@ from pathlib import Path
 
 import klayout.db as db
 
-sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "checks"))
+sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "checks"))
 from topmetal2 import drawing_layer
 
 # each case is a pair of lines as (x, y, width, length) in um
