@@ -84,15 +84,16 @@ four stages, each of which holds a ping-pong buffer or a slot:
      - 1 sample per 4 cycles
    * - search (``tsr_search``)
      - passes of LANES hypotheses over the pilot part of the whitened window,
-       sample broadcast, metric writes, derotation of the best lane's data
-       symbols, differential samples and one shared 4-state SOVA
+       sample broadcast, metric writes, the window's best hypothesis,
+       derotation of its data symbols, differential samples and one shared
+       4-state SOVA
      - metrics
-     - 1 sample per 2 cycles
+     - 1 sample per cycle
    * - lane (``tsr_lane``, LANES of them)
      - derotation, pilot correlation at 9 timings, energy sum, metric,
        timing and SINR estimate
      -
-     - 1 sample per 2 cycles
+     - 1 sample per cycle
    * - combiner (``tsr_combiner``)
      - best hypothesis, SINR weight, saturating accumulation into the slot,
        LLR stream
@@ -215,11 +216,12 @@ it. Otherwise the four weights are written back at the window's end.
 Detection lanes
 ---------------
 
-The search unit runs passes over a whitened window, one sample every two
-cycles broadcast to every lane. In pass p, lane l takes hypothesis
-h = p * LANES + l, and a lane whose h would be 32 or more is idle. A window
-takes ceil(32 / LANES) passes. Hypothesis h has the phase step
-sigma = 2 (h - 16) in units of 1/1024 of a cycle per sample.
+The search unit runs passes over a whitened window, one sample a cycle
+broadcast to every lane. In pass p, lane l takes hypothesis h = p * LANES + l,
+and a lane whose h would be 32 or more is idle and writes no metric. A window
+takes ceil(32 / LANES) passes, 11 at LANES = 3, where lane 2 of pass 10
+(h = 32) is idle. Hypothesis h has the phase step sigma = 2 (h - 16) in units
+of 1/1024 of a cycle per sample.
 
 Derotation. With theta(n) = (sigma * n) mod 1024,
 ``Cd[theta] = round(2047 cos(2 pi theta / 1024))`` and
@@ -251,12 +253,16 @@ a = y(tau* + 67 + 4k) and b = y(tau* + 63 + 4k)::
     d_k = (sat16(asr(a.re * b.re + a.im * b.im, 12)), sat16(asr(a.im * b.re - a.re * b.im, 12)))
 
 Because the detector works on differential samples, the carrier phase drops
-out and no lane estimates it. Only the best hypothesis's LLRs are used, so the
-lanes compute the pilot search alone, over samples 4 to 87, and the search
-unit then reads the 41 samples tau* + 63 + 4k (k = 0 to 40) of each pass's
-best lane again, derotates them with that lane's hypothesis and runs one
-shared SOVA. No delay line is needed, since the data samples are read from
-the whitened buffer after tau* is known.
+out and no lane estimates it. Only the best hypothesis's LLRs are used, and
+the best is chosen by pilot metric alone (see Combiner), so the lanes compute
+the pilot search alone, over samples 4 to 75 (the 64 samples of each timing
+from 4 to 12). After the window's last pass the search unit reads the 41
+samples tau* + 63 + 4k (k = 0 to 40) of the window's best hypothesis again,
+derotates them with that hypothesis and runs one shared SOVA. Its LLRs equal
+those of a SOVA in every lane followed by the pick, because the pick never
+looks at a soft bit. The model test ``test_shared_sova_equals_a_sova_in_every_lane``
+runs the SOVA on all 32 hypotheses of every window of the generated cases,
+picks by pilot metric and compares the LLRs with the shared SOVA's.
 
 SOVA. The detector is a register-exchange soft-output Viterbi algorithm over
 4 states and a window of 8 symbols. It models the phase change over symbol k
@@ -290,8 +296,9 @@ Combiner
 --------
 
 The best hypothesis of a window has the largest pilot metric, the lowest h on
-ties. Passes run in increasing h, and a pass's best lane replaces the window's
-best so far only with a larger metric. After the last pass, with
+ties. The search unit compares each lane's metric with the window's best so
+far as it writes the metrics, in increasing h, and a hypothesis replaces the
+best only with a larger metric. After the last pass, with
 weight = sinr >> 4 of the best hypothesis, LLR j (j = 0 to 39) of burst b is
 added into byte j mod 4 of word 10b + floor(j / 4) of its slot::
 
@@ -312,10 +319,15 @@ when the link is idle, slot 0 first if both are full: each of the 240 words
 is read in order, sent as one beat (llr_last on the last) and written back as
 zero. The slot is then free.
 
-A search, or an empty token, starts only when its slot is free or filling. Otherwise it holds its
-whitened buffer, the canceller and the capture then stall, and new windows
-are dropped and counted. A decoder that holds llr_ready low therefore costs
-windows, never data already accepted.
+A search, or an empty token, starts only when its slot is free or filling
+and not closing. Otherwise it holds its whitened buffer, the canceller and
+the capture then stall, and new windows are dropped and counted. A decoder
+that holds llr_ready low therefore costs windows, never data already
+accepted. The combiner's slot state lags the search by the SOVA and the slot
+update, so the search marks a slot closing as soon as a window with the
+last-burst flag passes its start check, and clears the mark when the combiner
+takes that window's token. A later window for that slot then waits until the
+combiner has streamed and freed it.
 
 Initialization
 --------------
@@ -335,7 +347,7 @@ cycles), because the sample port carries two samples per beat.
    :header-rows: 1
 
    * - Stage
-     - Core cycles per window, 8 lanes
+     - Core cycles per window, 3 lanes
      - Holds
    * - capture and spectrum
      - 630 + 129
@@ -343,27 +355,36 @@ cycles), because the sample port carries two samples per beat.
    * - whitening
      - 1,024 + 13
      - a capture and a whitened buffer
-   * - search
-     - 4 x 176 + 68 (772 measured)
+   * - pilot search
+     - 11 x 72 = 792 reads, passes back to back
      - a whitened buffer
+   * - best hypothesis, SINR and data reads
+     - about 20, then 41 reads at one every two cycles
+     - the same whitened buffer
 
-Each capture buffer is busy for about 1,800 cycles a window (the picks are
-ready 129 cycles after the last sample), so two accept a window every 900
-cycles. The canceller needs 1,037 cycles a window and the search 772, so the
-canceller sets the rate, and the block sustains one window per 1,100 cycles
-with about 6% to spare. Fewer than 8 lanes need more passes (7 lanes take 5
-passes, 948 cycles, and 3 lanes 2,004), and more lanes shorten nothing.
+The whitened buffer is read 833 times a window and held for about 900 cycles,
+under the canceller's 1,037, so the canceller sets the rate and the block
+sustains one window per 1,100 cycles with about 6% to spare. The SOVA and the
+combiner's slot update of a window run while the lanes search the next window
+in the other whitened buffer. For that overlap the best hypothesis, its
+timing, SINR and the data reads' address and phase are copied at the end of
+the last pass into registers of the SOVA's side, and the search keeps its own
+closing flag for each slot (see Telegram slots and back-pressure). A lane
+that took one sample every two cycles, as in the first plan, would need
+2,004 cycles a window at 3 lanes, so the lanes run at the full rate.
 
 Sizing
 ------
 
-LANES is a parameter of the top, 3 to 10, and is 8: eight is the only value
-in the range that searches 32 hypotheses in four passes with no idle lane.
-Every LANES from 3 to 10 elaborates and lints. The planned size was about
-90,000 synthesized and 105,000 placed cells. The first synthesis at full size
-gave 193,598 cells, and after the lanes were reduced to the pilot search and
-enabled register banks got clock gates, 173,379 cells synthesize and 185,605
-are placed (run place-2). The planned size is corrected to these figures:
+LANES is a parameter of the top, 3 to 10, and is 3. The first plan set it to
+8 and expected about 90,000 synthesized and 105,000 placed cells. At 8 lanes
+the block synthesized to 173,762 cells and routed to 195,624 (route-2), and
+the units that do not scale with LANES are far over their plan, so every
+value in the range lies above the planned size. The requirements' rule (lanes
+set the size, 3 to 10 accepted after trial synthesis) then sets LANES to the
+value that comes nearest it. Every LANES from 3 to 10 elaborates and lints,
+and a short bench run at LANES = 10 is part of CI. The planned size is
+corrected to the first synthesis at LANES = 3 (run synth-3l):
 
 .. list-table::
    :header-rows: 1
@@ -371,31 +392,28 @@ are placed (run place-2). The planned size is corrected to these figures:
    * - Unit
      - Synthesized cells
    * - capture with spectrum
-     - 55,032 (spectrum 52,284)
+     - 55,209 (spectrum 52,216)
    * - canceller with both notches
-     - 40,004 (each notch about 6,990)
-   * - search with 8 lanes and the shared SOVA
-     - 69,251 (each lane about 6,800)
+     - 40,050 (each notch about 6,970)
+   * - search with 3 lanes and the shared SOVA
+     - 44,637 (each lane about 10,230)
    * - combiner
-     - 3,681
+     - 3,691
    * - radio input
-     - 2,207
+     - 2,213
    * - registers
-     - 2,963
+     - 2,948
+   * - total
+     - 148,928
 
 The spectrum is the largest departure from the plan, because the quarter
 being collected, the quarter being transformed and the 64 power sums alone
-take about 5,800 flops. The count stays under the ceiling of 210,000 cells.
-It is over the 150,000 synthesized cells that sign-off is known to handle in
-one level at 130 nm, but the whole sign-off run fits (about 35 minutes on 8
-threads, run signoff-1), so LANES stays at 8. With the 20 scan ports and the
-llr_last reset, 173,762 cells synthesize and 195,624 are routed (run
-route-2).
+take about 5,800 flops.
 
-The outline is computed from the synthesized area (2.64 mm2 of cells and
-0.65 mm2 of SRAMs) at 55%, which gives a core of 2,995.2 by 1,999.6 um and a
-die of 3,035.5 by 2,045.0 um (6,207,578 um2). That is wider than the
-2,425.6 um that the north row needs.
+The outline is computed from the synthesized area (2.16 mm2 of cells and
+0.65 mm2 of SRAMs) at 55%, which gives a core of 2,768.6 by 1,848.4 um. The
+north row needs 2,545.6 um with its gaps and end halos, so the outline holds
+it.
 
 Memories
 --------

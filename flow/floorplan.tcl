@@ -39,7 +39,7 @@ proc master_size {kind} {
 }
 lassign [master_size RM_IHPSG13_1P_256x32_c2_bm_bist] small_width small_height
 lassign [master_size RM_IHPSG13_1P_512x64_c2_bm_bist] large_width large_height
-set north_width [expr {$small_width + $macro_gap + $large_width + $axi_window + $large_width}]
+set north_width [expr {$small_width + $large_width + $axi_window + $large_width + 3 * $macro_gap + 2 * $macro_halo}]
 set area_width [expr {sqrt(($cell_area + $macro_area) / $utilization * $aspect)}]
 set core_width [expr {max($area_width, $north_width)}]
 foreach lib [[ord::get_db] getLibs] {
