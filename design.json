@@ -78,7 +78,7 @@
       "+test=jammers",
       "+test=late",
       "+test=drop_last",
-      "+test=backpressure",
+      "+test=backpressure,last_then_new,held_release",
       "+test=saturation",
       "+test=reset_core",
       "+test=reset_radio",

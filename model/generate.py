@@ -539,9 +539,49 @@ def saturation(rng):
     return case
 
 
-CASES = [workload, idle, jammers, late, drop_last, backpressure, saturation]
+def fixed_scene(rng, h, tau, amplitude, extra_noise=0.0):
+    scene = plain_scene(rng, amplitude=amplitude, extra_noise=extra_noise)
+    scene.update(hypothesis=h, tau=tau, frequency=radio.hypothesis_frequency(h))
+    return scene
+
+
+def last_then_new(rng):
+    # windows 205 beats apart keep the canceller busy back to back, so that the new telegram's window reaches the
+    # search as soon as it can after the last burst; a canceller 25% slower than estimated would drop it instead
+    case = Case("last_then_new", count=0x00A00000, scales=(0.9, 1.0, 1.1))
+    spacing = 205
+    plan = [(4, 0, 0, False, plain_scene(rng), 0),
+            (5, 0, 1, True, plain_scene(rng), 1),
+            (6, 0, 0, True, plain_scene(rng), 0),
+            (7, 1, 0, True, plain_scene(rng), 1)]
+    first = 110
+    gaps = [spacing, spacing, spacing + 100]
+    case.ready_beat = first + sum(gaps) + 128 + 400
+    windows_case(case, plan, first, gaps)
+    case.expect = dict(late=0, dropped=0, overflow=0)
+    return case
+
+
+def held_release(rng):
+    case = Case("held_release", count=0x00B00000)
+    spacing = 215
+    plan = [(12, 1, 0, True, fixed_scene(rng, 20, 11, 3800.0), 0),
+            (13, 1, 0, False, fixed_scene(rng, 3, 5, 2200.0, extra_noise=1000.0), 1),
+            (14, 0, 0, False, fixed_scene(rng, 29, 12, 4000.0), 0),
+            (15, 0, 1, True, fixed_scene(rng, 9, 4, 2600.0, extra_noise=300.0), 1),
+            (16, 1, 1, True, fixed_scene(rng, 26, 9, 3000.0), 0)]
+    first = 110
+    gaps = [spacing, spacing, spacing + 100, spacing]
+    case.ready_beat = first + sum(gaps[:3]) + 128 + 300
+    windows_case(case, plan, first, gaps)
+    case.expect = dict(late=0, dropped=0, overflow=0)
+    return case
+
+
+CASES = [workload, idle, jammers, late, drop_last, backpressure, saturation, last_then_new, held_release]
 SEEDS = {"workload": 0x5A17, "idle": 0x1D1E, "jammers": 0x7A33, "late": 0x1A7E,
-         "drop_last": 0xD209, "backpressure": 0xBAC2, "saturation": 0x5A75}
+         "drop_last": 0xD209, "backpressure": 0xBAC2, "saturation": 0x5A75,
+         "last_then_new": 0x1A57, "held_release": 0x4E1D}
 
 
 def finish_beats(case):

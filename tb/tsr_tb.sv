@@ -946,6 +946,7 @@ module tsr_tb;
   int          reports_dropped = 0;
   int          reports_saturated = 0;
   logic [31:0] reports_seen [0:MAX_REPORTS-1];
+  longint      report_cycles [0:MAX_REPORTS-1];
   logic [7:0]  irq_seen = '0;
 
   task automatic take_report(input logic [31:0] value);
@@ -964,7 +965,10 @@ module tsr_tb;
     score.check("report_fields", !(value[REPORT_LATE] && value[REPORT_DROPPED]) && value[12:8] == 5'd0 &&
           value[16:13] <= 4'd8 && (!empty || (value[21:13] == 9'd0 && value[7:0] == 8'd0 && !value[REPORT_SATURATED])),
           $sformatf("report %h has a field out of range", value));
-    if (reports_received < MAX_REPORTS) reports_seen[reports_received] = value;
+    if (reports_received < MAX_REPORTS) begin
+      reports_seen[reports_received] = value;
+      report_cycles[reports_received] = core_cycle;
+    end
     reports_received++;
     if (value[REPORT_LATE]) reports_late++;
     if (value[REPORT_DROPPED]) reports_dropped++;
@@ -1382,7 +1386,7 @@ module tsr_tb;
     if (dropped_last)
       score.check("dropped_last_streams", telegrams == expected_telegrams && llr_mismatches == 0,
                   $sformatf("%0d telegrams after a dropped last burst, expected %0d", telegrams, expected_telegrams));
-    if (llr_ready_beat_case != 0)
+    if (llr_ready_beat_case != 0 && counts[10] != 0)
       score.check("backpressure_keeps_data", llr_beats == case_llr && llr_mismatches == 0 && reports_dropped != 0,
                   $sformatf("%0d of %0d beats, %0d differ, %0d windows dropped", llr_beats, case_llr, llr_mismatches,
                             reports_dropped));
@@ -1445,6 +1449,33 @@ module tsr_tb;
     watchdog_ns = $realtime + 2.0e4 + real'(case_beats + case_tail) * radio_period_ns * 1.5 + 6.0e5;
     reset_block();
     run_case(throttle);
+  endtask
+
+  // a new telegram on a slot whose last telegram waits under a held llr_ready
+  // report `first_new` is the new telegram's first window, and must not be read before the first telegram's last
+  // beat, because its search may start only once that slot has streamed
+  task automatic check_after_stream(input string name, input int first_new);
+    score.check(name, telegrams >= 1 && reports_received > first_new &&
+                report_cycles[first_new] > last_beat_cycle[0],
+                $sformatf("report %0d read at cycle %0d, the first telegram's last beat at cycle %0d", first_new,
+                          report_cycles[first_new], last_beat_cycle[0]));
+  endtask
+
+  task automatic test_last_then_new();
+    test_case("last_then_new", 1'b0);
+    check_after_stream("new_telegram_waits_for_stream", 2);
+  endtask
+
+  // the held window and the one whitened behind it are searched back to back, so their reports come less than a
+  // whitening apart
+  task automatic test_held_release();
+    longint gap;
+    test_case("held_release", 1'b0);
+    check_after_stream("held_window_waits_for_stream", 1);
+    gap = report_cycles[2] - report_cycles[1];
+    $display("INFO held_release: reports of the held window and the next %0d cycles apart", gap);
+    score.check("searches_back_to_back", reports_received >= 3 && gap < 1200,
+                $sformatf("reports of the held window and the next %0d cycles apart", gap));
   endtask
 
   // core reset over each cycle of an AXI transfer, then in a window and in an LLR stream
@@ -2281,21 +2312,38 @@ module tsr_tb;
 
     $display("INFO test %s, seed %0d, core_clk %0.4f ns, radio_clk %0.2f ns", test_name, seed, period_ns,
              radio_period_ns);
-    case (test_name)
-      "workload":      test_workload();
-      "idle":          test_idle();
-      "jammers":       test_case("jammers", 1'b1);
-      "late":          test_case("late", 1'b0);
-      "drop_last":     test_case("drop_last", 1'b0);
-      "backpressure":  test_case("backpressure", 1'b0);
-      "saturation":    test_case("saturation", 1'b0);
-      "reset_core":    test_reset_core();
-      "reset_radio":   test_reset_radio();
-      "reset_axi":     test_reset_axi();
-      "reset_all":     test_reset_all();
-      "sram_windows":  test_sram_windows();
-      default:         score.fail("test", $sformatf("no test named %s", test_name));
-    endcase
+
+    // +test takes a list, run in turn, each from its own reset
+    begin
+      string tests[$];
+      int    first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          tests.push_back(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+      foreach (tests[t]) begin
+        if (tests.size() > 1) $display("INFO test %s starts at %0.0f ns", tests[t], $realtime);
+        case (tests[t])
+          "workload":       test_workload();
+          "idle":           test_idle();
+          "jammers":        test_case("jammers", 1'b1);
+          "late":           test_case("late", 1'b0);
+          "drop_last":      test_case("drop_last", 1'b0);
+          "backpressure":   test_case("backpressure", 1'b0);
+          "saturation":     test_case("saturation", 1'b0);
+          "last_then_new":  test_last_then_new();
+          "held_release":   test_held_release();
+          "reset_core":     test_reset_core();
+          "reset_radio":    test_reset_radio();
+          "reset_axi":      test_reset_axi();
+          "reset_all":      test_reset_all();
+          "sram_windows":   test_sram_windows();
+          default:          score.fail("test", $sformatf("no test named %s", tests[t]));
+        endcase
+      end
+    end
     $display("INFO %s ends at %0.0f ns, %0d core cycles, %0d AXI transfers", test_name, $realtime, core_cycle,
              axi_transfers);
     finish_bench();
