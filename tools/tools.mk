@@ -65,6 +65,10 @@ endef
 # one run of the bench on the RTL, with its plusargs
 SIM_RUN = poppy sim -f tb/files.f --top tsr_tb --cache $(BUILD)/sim $(1)
 
+# one run of the bench at another lane count, set on the second top
+SIM_LANES_RUN = poppy sim -f tb/files.f tb/tsr_lanes.sv --top tsr_tb --top tsr_lanes -GLANES=$(1) \
+  --threads 4 --build-threads 4 --cache $(BUILD)/bench_lanes/cache $(2)
+
 # four-state run of the reset bench on the RTL or a netlist, with the kit's
 # cell and memory models
 RESET_X_RUN = poppy sim --timescale 1ns/1ps -f checks/reset_x/kit.f $(1) checks/reset_x/tsr_reset_x_tb.sv --top tsr_reset_x_tb \
