@@ -167,7 +167,10 @@ puts "leaves [dict size $leaves] sinks $registers largest $largest over_limit $o
 # of one of its cells (centre to centre), counted up to the full leaf limit
 # because the reserved limit keeps that room for these flops; CHANGES can
 # name other cells, as pairs of a change and its glob patterns
+# planned flops of each late change: the gear-shift's sample counter, and the
+# erasure threshold with its core-domain copy
 set changes {gear_shift {u_canceller.u_lms.*} erasure_threshold {u_regs.* u_combiner.*}}
+set planned_flops {gear_shift 8 erasure_threshold 16}
 if {[info exists ::env(CHANGES)]} {
   set changes $::env(CHANGES)
 }
@@ -252,9 +255,31 @@ foreach {change patterns} $changes {
       $domain [llength $sinks] $limit $free \
       [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
   }
-  puts "change $change cells $count leaves $near free_slots $free_slots"
+  set needed [expr {2 * [dict get $planned_flops $change]}]
+  puts "change $change cells $count leaves $near free_slots $free_slots needed $needed"
   if {!$near} {
     fail "change $change: no leaf within $reach um of its $count cells"
+  } elseif {$free_slots < $needed} {
+    fail "change $change: $free_slots free leaf slots, under twice its planned flops ($needed)"
+  }
+}
+
+# the canceller's loop keeps a tenth of the period for the gear-shift
+set registers {}
+foreach cell [all_registers -cells] {
+  if {[string match {u_canceller.u_lms.*} [get_full_name $cell]]} {
+    lappend registers $cell
+  }
+}
+set worst [find_timing_paths -path_delay max -from $registers -to $registers -group_path_count 1]
+if {![llength $worst]} {
+  fail "canceller_loop: no path among [llength $registers] registers"
+} else {
+  set slack [get_property [lindex $worst 0] slack]
+  set margin [expr {0.1 * 7.8125}]
+  puts [format "canceller_loop slack_ns %.3f margin_ns %.3f" $slack $margin]
+  if {$slack < $margin} {
+    fail [format "canceller_loop: slack %.3f ns under %.3f ns" $slack $margin]
   }
 }
 

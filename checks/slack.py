@@ -2,6 +2,8 @@
 import sys
 from pathlib import Path
 
+LOOP_MARGIN_NS = 0.1 * 7.8125
+
 
 def pending_keys(path):
     keys = []
@@ -30,8 +32,9 @@ def main():
             except ValueError:
                 sys.exit(f"FAIL unreadable slack line: {line}")
 
-    # the three clocks must be in the report, or the check cannot judge
-    missing = [clock for clock in ("core_clk", "axi_clk", "radio_clk") if clock not in groups]
+    # the three clocks and the canceller's loop must be in the report, or the
+    # check cannot judge
+    missing = [group for group in ("core_clk", "axi_clk", "radio_clk", "canceller_loop") if group not in groups]
     if missing:
         sys.exit(f"FAIL {report}: no slack for {' '.join(missing)}")
 
@@ -42,8 +45,14 @@ def main():
             state = "listed in pending" if listed else "NEGATIVE"
             failed = failed or not listed
         print(f"slack {group} {wns:+.3f} ns {state}")
+    # the step gear-shift adds a shift inside the canceller's loop after the
+    # netlist freeze, so the loop keeps a tenth of the core_clk period
+    loop = groups["canceller_loop"]
+    if loop < LOOP_MARGIN_NS:
+        print(f"slack canceller_loop {loop:+.3f} ns under the {LOOP_MARGIN_NS:.3f} ns kept for the gear-shift")
+        failed = True
     if failed:
-        sys.exit("FAIL negative slack that signoff/pending does not list")
+        sys.exit("FAIL negative slack that signoff/pending does not list, or too little on the canceller loop")
     print("slack: passed")
 
 

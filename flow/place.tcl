@@ -55,6 +55,15 @@ proc report_stage {stage} {
     set wns [expr {[llength $worst] ? [format %.3f [get_property [lindex $worst 0] slack]] : "none"}]
     lappend lines [format "%s wns_ns %s tns_ns %.2f failing %d" [string map {" " _} $group] $wns $tns [llength $failing]]
   }
+  set registers {}
+  foreach cell [all_registers -cells] {
+    if {[string match {u_canceller.u_lms.*} [get_full_name $cell]]} {
+      lappend registers $cell
+    }
+  }
+  set worst [find_timing_paths -path_delay max -from $registers -to $registers -group_path_count 1]
+  lappend lines [format "canceller_loop wns_ns %s" \
+    [expr {[llength $worst] ? [format %.3f [get_property [lindex $worst 0] slack]] : "none"}]]
   set counts [unit_counts [lmap name $names { string map {\\ {}} $name }]]
   foreach unit [lsort [dict keys $counts]] {
     lappend lines [format "unit %s %d" $unit [dict get $counts $unit]]

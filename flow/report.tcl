@@ -20,6 +20,18 @@ proc timing_lines {corner delay} {
   return $lines
 }
 
+# worst path of the canceller's loop, from and to its LMS registers
+proc loop_slack {args} {
+  set registers {}
+  foreach cell [all_registers -cells] {
+    if {[string match {u_canceller.u_lms.*} [get_full_name $cell]]} {
+      lappend registers $cell
+    }
+  }
+  set worst [find_timing_paths {*}$args -path_delay max -from $registers -to $registers -group_path_count 1]
+  return [expr {[llength $worst] ? [format %.3f [get_property [lindex $worst 0] slack]] : "none"}]
+}
+
 proc report_stage {stage {extra {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -50,6 +62,7 @@ proc report_stage {stage {extra {}}} {
   foreach {corner delay} {slow max fast max slow min fast min} {
     lappend lines {*}[timing_lines $corner $delay]
   }
+  lappend lines [format "setup slow canceller_loop wns_ns %s" [loop_slack -corner slow]]
   lappend lines {*}$extra
   set text [join $lines \n]
   puts $text

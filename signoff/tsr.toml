@@ -71,10 +71,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after placement"
 
-[[retimed]]
-registers = ["u_search.quarter_valid*", "u_search.best_lane*"]
-reason = "synthesis folds the selection tree's valid flags, because the pass base only takes multiples of LANES below 32 from reset on; the equivalence check proves the netlist equal to the RTL from reset"
-
 [files]
 synth = "$build/synth/tsr.v"
 def = "$build/flow/8_final.def"
