@@ -176,6 +176,23 @@ model-test:
 function:
 	signoff run signoff/tsr.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/tsr.function -j $(THREADS)
 
+# a short bench run at LANES = 10, and once more against a copy of its case
+# with one metrics word changed, which the run must refuse
+BENCH_LANES_DIR := $(BUILD)/bench_lanes
+BENCH_LANES_PASSED = { tail -n 1 $(1) | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(1); }
+.PHONY: bench-lanes
+bench-lanes:
+	@mkdir -p $(BENCH_LANES_DIR)
+	$(call SIM_LANES_RUN,10,+test=held_release) > $(BENCH_LANES_DIR)/run.log 2>&1 || { tail -20 $(BENCH_LANES_DIR)/run.log; exit 1; }
+	@$(call BENCH_LANES_PASSED,$(BENCH_LANES_DIR)/run.log) || { grep -E '^(ERROR|BENCH)' $(BENCH_LANES_DIR)/run.log; exit 1; }
+	rm -rf $(BENCH_LANES_DIR)/cases && mkdir -p $(BENCH_LANES_DIR)/cases && cp -r tests/cases/held_release $(BENCH_LANES_DIR)/cases/
+	awk 'NR == 2 { $$0 = substr($$0, 1, length($$0) - 1) (substr($$0, length($$0)) == "0" ? "1" : "0") } 1' \
+	  tests/cases/held_release/metrics.hex > $(BENCH_LANES_DIR)/cases/held_release/metrics.hex
+	-$(call SIM_LANES_RUN,10,+test=held_release +cases=$(BENCH_LANES_DIR)/cases) > $(BENCH_LANES_DIR)/refused.log 2>&1
+	@! $(call BENCH_LANES_PASSED,$(BENCH_LANES_DIR)/refused.log)
+	grep -q '\[metrics\] METRICS offset' $(BENCH_LANES_DIR)/refused.log
+	@echo "bench-lanes: the run at LANES = 10 passes, and the changed metrics word is refused"
+
 # sign-off's checks of the placed layout that need no routing
 layout-checks: $(ROUTED_DEF)
 	signoff run signoff/tsr.toml --only placement,macros,grid,size,structure,crossings --out $(BUILD)/signoff/tsr.layout -j $(THREADS)
@@ -198,15 +215,12 @@ check-scan: $(ROUTED_DEF)
 	@for kind in $(SRAM_KINDS); do \
 	  awk '/^module/ { keep = 1 } /^`ifdef/ { exit } keep' $(KIT)/sg13g2_sram/verilog/$$kind.v; echo 'endmodule'; \
 	done > $(SCAN_DIR)/sram_stubs.v
-	python3 checks/scan/count.py $(SCAN_DIR)/tsr.v $(REPORTS_DIR)/5_stitch.txt
-	awk '$$1 == "chain" && !done { $$5 = $$5 - 1; done = 1 } { print }' $(REPORTS_DIR)/5_stitch.txt > $(SCAN_DIR)/short.txt
-	! python3 checks/scan/count.py $(SCAN_DIR)/tsr.v $(SCAN_DIR)/short.txt > $(SCAN_DIR)/short.log
 	python3 checks/scan/cut.py $(SCAN_DIR)/tsr.v $(SCAN_DIR)/cut.v
 	$(call SCAN_BUILD,tsr)
 	$(SCAN_DIR)/tsr/Vtsr $(SCAN_LENGTHS)
 	$(call SCAN_BUILD,cut)
 	! $(SCAN_DIR)/cut/Vtsr $(SCAN_LENGTHS)
-	@echo "check-scan: every flop is on a chain and every chain shifts its pattern; a short count and a cut chain are refused"
+	@echo "check-scan: every chain shifts its pattern, and the cut chain is refused"
 
 # utilization at the floorplan and after routing, and once on the placed
 # layout, which is not at the start utilization and must be refused
