@@ -215,12 +215,15 @@ check-scan: $(ROUTED_DEF)
 	@for kind in $(SRAM_KINDS); do \
 	  awk '/^module/ { keep = 1 } /^`ifdef/ { exit } keep' $(KIT)/sg13g2_sram/verilog/$$kind.v; echo 'endmodule'; \
 	done > $(SCAN_DIR)/sram_stubs.v
+	python3 checks/scan/count.py $(SCAN_DIR)/tsr.v $(REPORTS_DIR)/5_stitch.txt
+	awk '$$1 == "chain" && !done { $$5 = $$5 - 1; done = 1 } { print }' $(REPORTS_DIR)/5_stitch.txt > $(SCAN_DIR)/short.txt
+	! python3 checks/scan/count.py $(SCAN_DIR)/tsr.v $(SCAN_DIR)/short.txt > $(SCAN_DIR)/short.log
 	python3 checks/scan/cut.py $(SCAN_DIR)/tsr.v $(SCAN_DIR)/cut.v
 	$(call SCAN_BUILD,tsr)
 	$(SCAN_DIR)/tsr/Vtsr $(SCAN_LENGTHS)
 	$(call SCAN_BUILD,cut)
 	! $(SCAN_DIR)/cut/Vtsr $(SCAN_LENGTHS)
-	@echo "check-scan: every chain shifts its pattern, and the cut chain is refused"
+	@echo "check-scan: every flop is on a chain and every chain shifts its pattern; a short count and a cut chain are refused"
 
 # utilization at the floorplan and after routing, and once on the placed
 # layout, which is not at the start utilization and must be refused
