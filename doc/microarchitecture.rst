@@ -172,3 +172,46 @@ own, and to the rest as follows.
 ``tsr_regs`` holds the AXI4-Lite slave and register file on s_axi_aclk, and
 the core-domain side of the register file (descriptor push, counters,
 IRQ_STATUS, report FIFO, software ports) on core_clk.
+
+Search schedule
+---------------
+
+The search holds one window from its start check to its last data read. A
+read issued in cycle t returns in cycle t + 2 and is registered once more
+before it is broadcast to the lanes, each of which registers it again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Registers
+   * - pilot reads, samples 4 to 75, for 11 passes back to back
+     - 792
+     - ``sequence_*``, ``broadcast_*``
+   * - lane pipeline after its last sample (derotation 4, group sums 2,
+       rings 2, magnitude and compare 12)
+     - about 20
+     - in each lane
+   * - scan of a pass's lanes: metric write and compare with the window's
+       best, one lane a cycle
+     - 3, more while software reads the metrics
+     - ``scan_*``, ``best_*``
+   * - SINR of the window's best
+     - 3
+     - ``noise``, ``peak_level``, ``noise_level``
+   * - copy into the SOVA's side, then 41 data reads at one every two cycles
+     - 82
+     - ``pass_*``, ``result_*``, ``pick_*``
+   * - buffer release after the last data read
+     - 3
+     - ``whitened_release``
+
+A pass's results leave the lanes while the next pass is being read. The
+copy waits while the previous window's SOVA or token is still out, and the
+next window's start check waits for the last data read of this one. The lane
+is a pipeline with a sample index carried beside the data, so two passes can
+be in flight in it at once. Its correlation rings hold the running sums of
+timings 4 to 7 and 8 to 11 in four entries that turn every cycle, and a
+register the sum of timing 12, and after the last term each ring's head
+gives its timings in turn to one magnitude unit.
