@@ -146,17 +146,21 @@ lint:
 	  $(call SYNTH_ELAB,$$lanes) > $(LINT_DIR)/elab_$$lanes.log 2>&1 || { cat $(LINT_DIR)/elab_$$lanes.log; exit 1; }; \
 	done
 
-# floorplan and scan targets on the placed layout, and once on a layout with
-# a turned macro, which the check must refuse
+# floorplan and scan targets on the placed layout, and once each on a layout
+# with a turned macro and on one whose core is narrower than the north row,
+# which the check must refuse
 check-floorplan: $(PLACED_DEF) $(ROUTED_DEF)
 	DEF=$(PLACED_DEF) openroad -no_init -exit checks/floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(check|FAIL)' $(FLOW_DIR)/check_floorplan.log; exit $$status
 	python3 tests/cases/floorplan/turn_macro.py $(PLACED_DEF) $(FLOW_DIR)/turned.def
 	! DEF=$(FLOW_DIR)/turned.def openroad -no_init -exit checks/floorplan.tcl > $(FLOW_DIR)/check_turned.log 2>&1
 	grep '^FAIL macros .* orientation .*, not ' $(FLOW_DIR)/check_turned.log
+	python3 tests/cases/floorplan/narrow_core.py $(PLACED_DEF) $(FLOW_DIR)/narrow.def
+	! DEF=$(FLOW_DIR)/narrow.def openroad -no_init -exit checks/floorplan.tcl > $(FLOW_DIR)/check_narrow.log 2>&1
+	grep '^FAIL north_row core .* um wide, the north row needs ' $(FLOW_DIR)/check_narrow.log
 	DEF=$(ROUTED_DEF) openroad -no_init -exit checks/floorplan.tcl > $(FLOW_DIR)/check_routed.log 2>&1; \
 	  status=$$?; grep -E '^(check|FAIL)' $(FLOW_DIR)/check_routed.log; exit $$status
-	@echo "check-floorplan: the placed and routed layouts pass, and the turned SRAM is refused"
+	@echo "check-floorplan: the placed and routed layouts pass, and the turned SRAM and the narrow core are refused"
 
 # placed slack against the pending list, and once on reports that it must refuse
 check-slack: $(PLACED_DEF)

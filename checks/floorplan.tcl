@@ -54,6 +54,7 @@ verdict utilization $problems [format "%.1f%% of a %.0f x %.0f um core" [expr {1
 set inward {north {0 -1} south {0 1} east {-1 0} west {1 0}}
 set problems {}
 set placed {}
+set widths {}
 foreach {role spec} $macro_roles {
   lassign $spec kind pattern excluded rank edge orient
   set names {}
@@ -71,6 +72,7 @@ foreach {role spec} $macro_roles {
   set inst [$block findInst [lindex $names $rank]]
   set box [$inst getBBox]
   dict set placed $role $box
+  dict set widths $role [microns [[$inst getMaster] getWidth]]
   if {[$inst getOrient] ne $orient} {
     lappend problems "macro $role [$inst getName] orientation [$inst getOrient], not $orient"
   }
@@ -105,6 +107,25 @@ if {$macro_count != [dict size $placed]} {
   lappend problems "macro count $macro_count, roles [dict size $placed]"
 }
 verdict macros $problems "[dict size $placed] on their edges and in their orientations, pins inward, halos of $macro_halo um"
+
+# the core holds the north row: its SRAMs and the AXI4-Lite pin window side
+# by side with the gaps between them, and a halo at either end
+set problems {}
+set need [expr {2 * $macro_halo + ([llength $north_row] - 1) * $macro_gap}]
+foreach role $north_row {
+  if {$role eq "axi"} {
+    set need [expr {$need + $axi_window}]
+  } elseif {[dict exists $widths $role]} {
+    set need [expr {$need + [dict get $widths $role]}]
+  } else {
+    lappend problems "no macro for $role, so the north row can't be measured"
+  }
+}
+set core_width [microns [$core dx]]
+if {$core_width < $need} {
+  lappend problems [format "core %.2f um wide, the north row needs %.2f um" $core_width $need]
+}
+verdict north_row $problems [format "core %.2f um wide, the north row needs %.2f um" $core_width $need]
 
 # soft blockages at the mouths of narrow channels
 set soft {}

@@ -171,7 +171,11 @@ target also runs its check once on an input that must be refused.
        they run side by side for over 50 um (TM2.bR)
      - two 6 um lines 4 um apart over 60 um
    * - check-floorplan
-     - utilization, macro edges and orientation, channel blockages, pin
-       edges and layers, routing layers, and scan chains of one domain and
-       at most 1,500 flops, on the placed and the routed layout
-     - a layout with one SRAM turned
+     - utilization, macro edges and orientation, a core as wide as the north
+       row (its SRAMs and the AXI4-Lite window from the layout's macro
+       sizes, three 40 um gaps and a 20 um halo at either end), channel
+       blockages, pin edges and layers, routing layers, and scan chains of
+       one domain and at most 1,500 flops, on the placed and the routed
+       layout
+     - a layout with one SRAM turned, and the placed layout with its core
+       cut to 2,510 um (a 4.2 mm2 3:2 outline)
