@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes tests/cases/NAME/ for every verification case from the reference model."""
+"""Writes tests/cases/NAME/ for every verification case from the reference model, and
+tests/cases/REVISION/NAME/ for the functional revisions."""
 
 import argparse
 import math
@@ -24,6 +25,7 @@ WORKLOAD_SPACING = 223
 WEIGHTS_BASE = 0x1000
 HISTORY_BASE = 0x2000
 METRICS_BASE = 0x4000
+ERASE_THRESHOLD = 0x0030
 
 FILE_WIDTHS = {
     "counts.hex": 32,
@@ -33,6 +35,7 @@ FILE_WIDTHS = {
     "reports.hex": 32,
     "preload.hex": 48,
     "metrics.hex": 80,
+    "writes.hex": 80,
 }
 
 
@@ -62,6 +65,8 @@ class Case:
     extra_bursts: list = field(default_factory=list)
     tail_margin: float = 1.25
     accept: object = None
+    writes: list = field(default_factory=list)
+    tune: object = None
 
 
 def start_of(case, position):
@@ -150,6 +155,8 @@ def schedule(case, timing):
     telegram = [None, None]
     streams = []
     last_activity = 0.0
+    write_times = [(beat + timing.push_delay) * BEAT_CYCLES for beat, _, _ in case.writes]
+    writes_before = []
 
     def sample_time(position):
         return (position // 2) * BEAT_CYCLES + timing.capture_latency
@@ -174,6 +181,7 @@ def schedule(case, timing):
             search_end = search_start + timing.cycles("empty")
             release = None
         search_free = search_end
+        writes_before.append(sum(1 for time in write_times if time < search_end))
         combined = search_end + timing.cycles("combiner")
         if telegram[slot] is None:
             telegram[slot] = []
@@ -234,7 +242,7 @@ def schedule(case, timing):
         outcome[i] = "pending"
     for i in pushes[next_push:]:
         outcome[i] = "unpushed"
-    return dict(outcome=outcome, tokens=tokens, streams=streams, end=last_activity)
+    return dict(outcome=outcome, tokens=tokens, streams=streams, end=last_activity, writes_before=writes_before)
 
 
 def robust_schedule(case):
@@ -246,7 +254,8 @@ def robust_schedule(case):
             result = schedule(case, Timing(scale=scale, push_delay=push_delay))
             key = (sorted(result["outcome"].items()),
                    [(t.index, t.kind, t.position) for t in result["tokens"]],
-                   [(s[0], s[1]) for s in result["streams"]])
+                   [(s[0], s[1]) for s in result["streams"]],
+                   result["writes_before"])
             if reference is None:
                 reference = (key, result)
             elif key != reference[0]:
@@ -295,20 +304,30 @@ def synthesize(case, rng):
 
 # expected outputs
 
-def run_model(case, stream, result):
-    engine = tm.Engine()
+def run_model(case, stream, result, revision="base"):
+    engine = tm.Engine(revision=revision)
     for address, value in case.preload:
         if WEIGHTS_BASE <= address < HISTORY_BASE:
             engine.write_weight((address - WEIGHTS_BASE) // 4, value)
         elif HISTORY_BASE <= address < METRICS_BASE:
             offset = address - HISTORY_BASE
             engine.write_history(offset >> 3, (offset >> 2) & 1, value)
+        elif address == ERASE_THRESHOLD:
+            engine.write_threshold(value)
         else:
             raise ValueError(f"preload address {address:#x}")
     reports = []
     llr = []
     windows = []
-    for token in result["tokens"]:
+    writes_made = 0
+    for position, token in enumerate(result["tokens"]):
+        # writes during the case reach the combiner before the token's combine start, or after it
+        while writes_made < result["writes_before"][position]:
+            _, address, value = case.writes[writes_made]
+            if address != ERASE_THRESHOLD:
+                raise ValueError(f"write during a case to {address:#x}")
+            engine.write_threshold(value)
+            writes_made += 1
         descriptor = case.descriptors[token.index]
         if token.kind == "window":
             samples = stream[token.position:token.position + tm.WINDOW]
@@ -357,6 +376,9 @@ def write_case(case, stream, expected, tail, out):
     preload = [(address << 32) | value for address, value in case.preload]
     counts = [len(samples), len(descriptors), len(expected["llr"]), len(expected["reports"]), len(metrics),
               tail, case.count, case.ready_beat, len(preload)] + expected["counters"]
+    if case.writes:
+        counts.append(len(case.writes))
+        write_file(folder, "writes.hex", [(beat << 48) | (address << 32) | value for beat, address, value in case.writes])
     write_file(folder, "counts.hex", counts)
     write_file(folder, "samples.hex", samples)
     write_file(folder, "descriptors.hex", descriptors)
@@ -387,11 +409,15 @@ def read_file(path):
 def check_case(folder):
     """Parses every file of a case and checks the counts against the file lengths."""
     counts = read_file(folder / "counts.hex")
-    if len(counts) != 13:
-        raise ValueError(f"{folder}: counts.hex has {len(counts)} words, not 13")
-    lengths = {name: len(read_file(folder / name)) for name in FILE_WIDTHS if name != "counts.hex"}
+    if len(counts) not in (13, 14):
+        raise ValueError(f"{folder}: counts.hex has {len(counts)} words, not 13 or 14")
     expected = {"samples.hex": counts[0], "descriptors.hex": counts[1], "llr.hex": counts[2],
                 "reports.hex": counts[3], "metrics.hex": counts[4], "preload.hex": counts[8]}
+    if len(counts) == 14:
+        expected["writes.hex"] = counts[13]
+    elif (folder / "writes.hex").exists():
+        raise ValueError(f"{folder}: writes.hex without its count in counts.hex")
+    lengths = {name: len(read_file(folder / name)) for name in expected}
     for name, count in expected.items():
         if lengths[name] != count:
             raise ValueError(f"{folder / name}: {lengths[name]} words, counts.hex says {count}")
@@ -589,16 +615,82 @@ def finish_beats(case):
     if case.beats:
         return
     ends = [position_of(case, d.start) // 2 + tm.WINDOW // 2 for d in case.descriptors if d.scene is not None]
+    ends += [beat for beat, _, _ in case.writes]
     case.beats = max(ends + [case.ready_beat]) + 16
 
 
-def build(make, out):
+# the erasure revision's own cases
+
+def window_sinrs(expected):
+    return [window.lanes[window.best].sinr for _, window in expected["windows"]]
+
+
+def erasure(rng):
+    case = Case("erasure", count=0x00A00000)
+    noise = [0.0, 1000.0, 0.0, 600.0, 1400.0, 300.0]
+    plan = [(40 + k, 0, k, k == len(noise) - 1, plain_scene(rng, extra_noise=level), k % 2)
+            for k, level in enumerate(noise)]
+    windows_case(case, plan, 110, 300)
+    case.expect = dict(late=0, dropped=0, overflow=0)
+
+    # the threshold is the third lowest SINR code, so that the two bursts under it are erased and
+    # the one at it is kept
+    def threshold_at_third(case, expected):
+        ranked = sorted(window_sinrs(expected))
+        case.preload = [(ERASE_THRESHOLD, ranked[2])]
+
+    def two_erased_one_at_threshold(expected):
+        threshold = case.preload[0][1]
+        sinrs = window_sinrs(expected)
+        weights = [window.weight for _, window in expected["windows"]]
+        erased = [i for i, sinr in enumerate(sinrs) if sinr < threshold]
+        return (len(erased) == 2 and sinrs.count(threshold) == 1 and threshold >= 16
+                and all((weights[i] == 0) == (i in erased) for i in range(len(sinrs))))
+
+    case.tune = threshold_at_third
+    case.accept = two_erased_one_at_threshold
+    return case
+
+
+def erasure_write(rng):
+    case = Case("erasure_write", count=0x00B00000)
+    plan = [(50 + k, 1, k, k == 5, plain_scene(rng), k % 2) for k in range(6)]
+    windows_case(case, plan, 110, 400)
+    case.expect = dict(late=0, dropped=0, overflow=0)
+    case.preload = [(ERASE_THRESHOLD, 0xFF)]
+
+    # each write lands while its burst is being searched, after the previous burst's combine start
+    # and before its own under every timing estimate
+    starts = [position_of(case, d.start) // 2 for d in case.descriptors]
+    case.writes = [(starts[2] + 380, ERASE_THRESHOLD, 0x00), (starts[4] + 380, ERASE_THRESHOLD, 0xFF)]
+
+    def erased_around_writes(expected):
+        weights = [window.weight for _, window in expected["windows"]]
+        return [weight > 0 for weight in weights] == [False, False, True, True, False, False]
+
+    case.accept = erased_around_writes
+    return case
+
+
+REVISION_CASES = {
+    "base": CASES,
+    "gear": [workload, idle, jammers, late, drop_last, backpressure, saturation, last_then_new, held_release],
+}
+REVISION_CASES["erasure"] = REVISION_CASES["gear"] + [erasure, erasure_write]
+SEEDS["erasure"] = 0xE7A5
+SEEDS["erasure_write"] = 0xE7A6
+
+
+def build(make, out, revision="base"):
     rng = np.random.default_rng(SEEDS[make.__name__])
     case = make(rng)
     finish_beats(case)
     result = robust_schedule(case)
     stream = synthesize(case, rng)
-    expected = run_model(case, stream, result)
+    expected = run_model(case, stream, result, revision)
+    if case.tune is not None:
+        case.tune(case, expected)
+        expected = run_model(case, stream, result, revision)
     if case.accept is not None and not case.accept(expected):
         raise SystemExit(f"{case.name}: the stream lacks the property that the case is for")
     last_beat = case.beats * BEAT_CYCLES
@@ -636,14 +728,19 @@ def summary(case, result, expected, tail):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--revision", choices=tm.REVISIONS, default="base")
+    parser.add_argument("--out", type=Path, help="default tests/cases, or tests/cases/REVISION")
     parser.add_argument("--check", action="store_true", help="only parse the existing case files")
     parser.add_argument("cases", nargs="*")
     args = parser.parse_args()
-    makers = [m for m in CASES if not args.cases or m.__name__ in args.cases]
+    if args.out is None:
+        args.out = ROOT / "tests" / "cases"
+        if args.revision != "base":
+            args.out = args.out / args.revision
+    makers = [m for m in REVISION_CASES[args.revision] if not args.cases or m.__name__ in args.cases]
     if not args.check:
         for make in makers:
-            print(summary(*build(make, args.out)))
+            print(summary(*build(make, args.out, args.revision)))
     for make in makers:
         counts = check_case(args.out / make.__name__)
         print(f"{make.__name__}: files parse, counts {counts}")

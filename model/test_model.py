@@ -245,6 +245,67 @@ def test_canceller_learns_narrowband_interference():
     assert 10 * np.log10(gain) < -8
 
 
+# functional revisions
+
+def test_gear_halves_the_step_from_sample_64():
+    rng = np.random.default_rng(12)
+    interference = radio.coloured_noise(rng, 256, 0.05, 0.998, 2000.0 ** 2)
+    x = radio.quantize(interference + radio.complex_noise(rng, 256, 30))
+    start = [(1200, -300), (0, 0), (-500, 40), (0, 0)]
+    base, base_weights, _ = tm.canceller(x, start)
+    geared, geared_weights, _ = tm.canceller(x, start, gear=True)
+    # sample 64 is the first to update with the halved error, so sample 65 is the first to differ
+    assert geared[:tm.GEAR_SAMPLES + 1] == base[:tm.GEAR_SAMPLES + 1]
+    assert geared != base
+    assert geared_weights != base_weights
+
+    # the same loop written out, with asr(e, 1) in the update from sample 64 on
+    w = [list(value) for value in start]
+    for n in range(len(x)):
+        taps = [x[n - 12 - k] if n - 12 - k >= 0 else (0, 0) for k in range(4)]
+        p_re = tm.asr(sum(wk[0] * v[0] - wk[1] * v[1] for wk, v in zip(w, taps)), 14)
+        p_im = tm.asr(sum(wk[0] * v[1] + wk[1] * v[0] for wk, v in zip(w, taps)), 14)
+        e = (tm.sat(x[n][0] - p_re, 16), tm.sat(x[n][1] - p_im, 16))
+        assert e == geared[n]
+        step = e if n < 64 else (tm.asr(e[0], 1), tm.asr(e[1], 1))
+        for k, v in enumerate(taps):
+            w[k] = [tm.sat(w[k][0] + tm.asr(step[0] * v[0] + step[1] * v[1], 18), 16),
+                    tm.sat(w[k][1] + tm.asr(step[1] * v[0] - step[0] * v[1], 18), 16)]
+    assert [tuple(value) for value in w] == geared_weights
+
+
+def test_erasure_weight_and_threshold_register():
+    assert tm.sinr_weight(100) == 6
+    assert tm.sinr_weight(100, 101) == 0
+    assert tm.sinr_weight(101, 101) == 6
+    assert tm.sinr_weight(255, 255) == 15
+    assert tm.sinr_weight(15, 0) == 0
+    base = tm.Engine()
+    base.write_threshold(0x40)
+    assert base.erase_threshold == 0
+    erasure = tm.Engine(revision="erasure")
+    erasure.write_threshold(0x1_23)
+    assert erasure.erase_threshold == 0x23
+    with pytest.raises(ValueError):
+        tm.Engine(revision="fast")
+
+
+def test_erased_burst_adds_nothing_to_its_slot():
+    rng = np.random.default_rng(13)
+    bits = [int(b) for b in rng.integers(0, 2, 40)]
+    window = radio.clean_window(rng, bits, 8, 3000.0, 0.0)
+    kept = tm.Engine(revision="erasure")
+    kept_result = kept.window(window, 5, 0, 3)
+    erased = tm.Engine(revision="erasure")
+    erased.write_threshold(kept_result.lanes[kept_result.best].sinr + 1)
+    erased_result = erased.window(window, 5, 0, 3)
+    assert kept_result.weight > 0 and erased_result.weight == 0
+    assert any(kept.slots[0]) and not any(erased.slots[0])
+    assert erased_result.report == kept_result.report
+    assert erased.metrics == kept.metrics
+    assert erased.weights == kept.weights
+
+
 # lanes and bursts
 
 def test_sova_on_ideal_differentials():
@@ -430,13 +491,31 @@ def test_case_files_parse_and_reject_bad_input(tmp_path):
     with pytest.raises(ValueError):
         generate.check_case(folder)
 
+    generate.build(generate.erasure_write, tmp_path, "erasure")
+    folder = tmp_path / "erasure_write"
+    assert generate.check_case(folder)[13] == 2
+    writes = folder / "writes.hex"
+    writes.write_text(writes.read_text().rsplit("\n", 2)[0] + "\n")
+    with pytest.raises(ValueError):
+        generate.check_case(folder)
+    writes.unlink()
+    with pytest.raises(FileNotFoundError):
+        generate.check_case(folder)
 
-def test_committed_cases_are_current(tmp_path):
+
+@pytest.mark.parametrize("revision", tm.REVISIONS)
+def test_committed_cases_are_current(tmp_path, revision):
     import generate
 
-    for make in generate.CASES:
-        generate.build(make, tmp_path)
-        for name in generate.FILE_WIDTHS:
-            fresh = (tmp_path / make.__name__ / name).read_bytes()
-            committed = generate.ROOT / "tests" / "cases" / make.__name__ / name
-            assert committed.read_bytes() == fresh, f"{committed} differs from the generator's output"
+    root = generate.ROOT / "tests" / "cases"
+    if revision != "base":
+        root = root / revision
+    for make in generate.REVISION_CASES[revision]:
+        generate.build(make, tmp_path, revision)
+        fresh = sorted(path.name for path in (tmp_path / make.__name__).iterdir())
+        committed = sorted(path.name for path in (root / make.__name__).iterdir())
+        assert committed == fresh, f"{root / make.__name__} holds {committed}, the generator writes {fresh}"
+        for name in fresh:
+            path = root / make.__name__ / name
+            assert path.read_bytes() == (tmp_path / make.__name__ / name).read_bytes(), \
+                f"{path} differs from the generator's output"

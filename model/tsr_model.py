@@ -40,6 +40,7 @@ LMS_TAPS = 4
 LMS_DELAY = 12
 WEIGHT_FRAC = 14
 LMS_STEP_SHIFT = 18
+GEAR_SAMPLES = 64
 
 # lane
 PHASE_STEP = 2
@@ -52,6 +53,10 @@ RELIABILITY_SHIFT = 10
 RELIABILITY_MAX = 63
 METRIC_BITS = 28
 SINR_OFFSET = 64
+
+# functional revisions: gear halves the canceller's step from sample 64 on, erasure adds the
+# erasure threshold on top of it
+REVISIONS = ("base", "gear", "erasure")
 
 
 def asr(value, shift):
@@ -259,11 +264,12 @@ def notch(samples, jammer_bin):
 
 # canceller
 
-def canceller(samples, weights, delay=LMS_DELAY):
+def canceller(samples, weights, delay=LMS_DELAY, gear=False):
     """4-tap complex LMS prediction-error filter.
 
     Returns (whitened, final weights, saturated). The final weights are the
-    ones the loop ends with, whether or not the window saturated.
+    ones the loop ends with, whether or not the window saturated. With gear,
+    the update takes asr(e, 1) from sample GEAR_SAMPLES on.
     """
     w = [list(value) for value in weights]
     saturated = False
@@ -285,9 +291,12 @@ def canceller(samples, weights, delay=LMS_DELAY):
             saturated = True
             e_re = sat(e_re, WIDE_BITS)
             e_im = sat(e_im, WIDE_BITS)
+        step_re, step_im = e_re, e_im
+        if gear and n >= GEAR_SAMPLES:
+            step_re, step_im = asr(e_re, 1), asr(e_im, 1)
         for k, (v_re, v_im) in enumerate(taps):
-            u_re = e_re * v_re + e_im * v_im
-            u_im = e_im * v_re - e_re * v_im
+            u_re = step_re * v_re + step_im * v_im
+            u_im = step_im * v_re - step_re * v_im
             new_re = w[k][0] + asr(u_re, LMS_STEP_SHIFT)
             new_im = w[k][1] + asr(u_im, LMS_STEP_SHIFT)
             if clips(new_re, WIDE_BITS) or clips(new_im, WIDE_BITS):
@@ -434,7 +443,10 @@ def best_hypothesis(metrics):
     return best
 
 
-def sinr_weight(sinr):
+def sinr_weight(sinr, threshold=0):
+    """Combiner weight; a burst whose SINR code is under the erasure threshold gets 0."""
+    if sinr < threshold:
+        return 0
     return sinr >> 4
 
 
@@ -529,6 +541,8 @@ class WindowResult:
 class Engine:
     """Memories and counters of the block, advanced token by token."""
     delay: int = LMS_DELAY
+    revision: str = "base"
+    erase_threshold: int = 0
     weights: list = field(default_factory=lambda: [(0, 0)] * (CHANNELS * LMS_TAPS))
     history: list = field(default_factory=lambda: [[0] * FFT_POINTS for _ in range(CHANNELS)])
     slots: list = field(default_factory=lambda: [[0] * (4 * SLOT_WORDS) for _ in range(2)])
@@ -536,6 +550,15 @@ class Engine:
     late_count: int = 0
     drop_count: int = 0
     saturation_count: int = 0
+
+    def __post_init__(self):
+        if self.revision not in REVISIONS:
+            raise ValueError(f"revision {self.revision!r}, not one of {REVISIONS}")
+
+    def write_threshold(self, value):
+        """ERASE_THRESHOLD, which the base revision ignores."""
+        if self.revision == "erasure":
+            self.erase_threshold = value & 0xFF
 
     def write_weight(self, word, value):
         self.weights[word] = unpack_complex(value)
@@ -551,14 +574,14 @@ class Engine:
         self.history[channel] = history_new
         notched = notch(notch(samples, picks[0]), picks[1])
         start = self.weights[LMS_TAPS * channel:LMS_TAPS * channel + LMS_TAPS]
-        whitened, weights, saturated = canceller(notched, start, self.delay)
+        whitened, weights, saturated = canceller(notched, start, self.delay, gear=self.revision != "base")
         if saturated:
             self.saturation_count += 1
         else:
             self.weights[LMS_TAPS * channel:LMS_TAPS * channel + LMS_TAPS] = weights
         lanes = [lane(whitened, h) for h in range(HYPOTHESES)]
         best = best_hypothesis([result.metric for result in lanes])
-        weight = sinr_weight(lanes[best].sinr)
+        weight = sinr_weight(lanes[best].sinr, self.erase_threshold)
         self.slots[slot] = accumulate(self.slots[slot], burst, lanes[best].llrs, weight)
         self.metrics.update(metrics_words(slot, burst, [result.metric for result in lanes]))
         report = report_word(slot, burst, saturated=saturated, hypothesis=best,
