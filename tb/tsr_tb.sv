@@ -51,6 +51,7 @@ module tsr_tb;
   localparam int MAX_REPORTS     = 1024;
   localparam int MAX_PRELOADS    = 4096;
   localparam int MAX_METRICS     = 1024;
+  localparam int MAX_WRITES      = 64;
   localparam logic [7:0] UNREAD  = 8'hA5;
 
   localparam int TELEGRAM_BEATS   = 240;
@@ -150,6 +151,7 @@ module tsr_tb;
   string test_name = "workload";
   string short_case = "drop_last";
   string case_root = "tests/cases";
+  string revision = "base";
   real   watchdog_cap_ns = 0.0;
   real   watchdog_ns = 1.0e5;
 
@@ -796,6 +798,7 @@ module tsr_tb;
   logic [39:0] reports_expected [0:MAX_REPORTS-1];
   logic [55:0] preloads [0:MAX_PRELOADS-1];
   logic [87:0] metrics_expected [0:MAX_METRICS-1];
+  logic [87:0] register_writes [0:MAX_WRITES-1];
   int          case_beats;
   int          case_descriptors;
   int          case_llr;
@@ -803,6 +806,8 @@ module tsr_tb;
   int          case_metrics;
   int          case_tail;
   int          case_preloads;
+  int          case_writes;
+  int          writes_made = 0;
   logic [31:0] case_count;
   bit          case_loaded = 1'b0;
   bit          case_finished = 1'b0;
@@ -867,6 +872,7 @@ module tsr_tb;
     case_tail = int'(counts[5]);
     case_count = counts[6];
     case_preloads = int'(counts[8]);
+    case_writes = int'(counts[13]);
 
     // a marker above each entry shows whether the file reached it
     for (int i = 0; i < MAX_BEATS; i++) samples[i] = {UNREAD, 56'h0};
@@ -875,6 +881,7 @@ module tsr_tb;
     for (int i = 0; i < MAX_REPORTS; i++) reports_expected[i] = {UNREAD, 32'h0};
     for (int i = 0; i < MAX_PRELOADS; i++) preloads[i] = {UNREAD, 48'h0};
     for (int i = 0; i < MAX_METRICS; i++) metrics_expected[i] = {UNREAD, 80'h0};
+    for (int i = 0; i < MAX_WRITES; i++) register_writes[i] = {UNREAD, 80'h0};
 
     ok = 1'b1;
     if (case_file("samples.hex", case_beats, MAX_BEATS, ok)) begin
@@ -916,6 +923,13 @@ module tsr_tb;
       for (int i = 0; i < case_metrics; i++) if (metrics_expected[i][87:80] !== 8'h00) missing++;
       entries_read("metrics.hex", missing,
                    case_metrics < MAX_METRICS && metrics_expected[case_metrics][87:80] !== UNREAD, ok);
+    end
+    if (case_file("writes.hex", case_writes, MAX_WRITES, ok)) begin
+      $readmemh({case_root, "/", name, "/writes.hex"}, register_writes);
+      missing = 0;
+      for (int i = 0; i < case_writes; i++) if (register_writes[i][87:80] !== 8'h00) missing++;
+      entries_read("writes.hex", missing,
+                   case_writes < MAX_WRITES && register_writes[case_writes][87:80] !== UNREAD, ok);
     end
     if (!ok) return;
     case_loaded = 1'b1;
@@ -1155,7 +1169,8 @@ module tsr_tb;
     case_streaming = 1'b1;
     for (int beat = 0; beat < case_beats; beat++) begin
       @(posedge radio_clk);
-      while (descriptors_pushed < case_descriptors && descriptor_beat(descriptors_pushed) <= beat) begin
+      while ((descriptors_pushed < case_descriptors && descriptor_beat(descriptors_pushed) <= beat) ||
+             (writes_made < case_writes && int'(register_writes[writes_made][79:48]) <= beat)) begin
         #(RADIO_DRIVE_NS);
         rx_valid = 1'b0;
         radio_stalls++;
@@ -1204,6 +1219,16 @@ module tsr_tb;
       descriptors_pushed = index + 1;
     end
     pusher_done = 1'b1;
+  endtask
+
+  // register writes at their beats, which wait for them
+  task automatic make_case_writes();
+    for (int index = 0; index < case_writes; index++) begin
+      while (beat_index < int'(register_writes[index][79:48]) || axi_paused)
+        @(posedge radio_clk);
+      write_register(register_writes[index][47:32], register_writes[index][31:0]);
+      writes_made = index + 1;
+    end
   endtask
 
   task automatic poll_case_reports();
@@ -1269,6 +1294,7 @@ module tsr_tb;
     radio_stalls = 0;
     push_overflows = 0;
     pushes_accepted = 0;
+    writes_made = 0;
     case_running = 1'b1;
     beats_done = 1'b0;
     pusher_done = 1'b0;
@@ -1276,6 +1302,7 @@ module tsr_tb;
       drive_case_beats();
       push_case_descriptors();
       poll_case_reports();
+      make_case_writes();
     join_none
     while (!(beats_done && pusher_done)) @(posedge radio_clk);
 
@@ -2082,8 +2109,16 @@ module tsr_tb;
     read_expect(OFFSET_ID, ID_VALUE, 32'hFFFF_FFFF, "read_only_ignored");
     write_expect(OFFSET_STATUS, 32'hFFFF_FFFF, 4'hF, OKAY, "read_only_ignored");
     read_expect(OFFSET_STATUS, 32'h0, 32'hFFFF_FFFF, "read_only_ignored");
-    write_expect(OFFSET_ERASE_THRESHOLD, 32'h0000_00FF, 4'hF, OKAY, "read_only_ignored");
-    read_expect(OFFSET_ERASE_THRESHOLD, 32'h0, 32'hFFFF_FFFF, "read_only_ignored");
+    if (revision == "erasure") begin
+      // ERASE_THRESHOLD holds 8 bits and returns to zero with the AXI reset
+      write_expect(OFFSET_ERASE_THRESHOLD, 32'hFFFF_FFFF, 4'hF, OKAY, "erase_threshold_write");
+      read_expect(OFFSET_ERASE_THRESHOLD, 32'h0000_00FF, 32'hFFFF_FFFF, "erase_threshold_write");
+      inject_axi_reset();
+      read_expect(OFFSET_ERASE_THRESHOLD, 32'h0, 32'hFFFF_FFFF, "axi_reset_clears_registers");
+    end else begin
+      write_expect(OFFSET_ERASE_THRESHOLD, 32'h0000_00FF, 4'hF, OKAY, "read_only_ignored");
+      read_expect(OFFSET_ERASE_THRESHOLD, 32'h0, 32'hFFFF_FFFF, "read_only_ignored");
+    end
     write_expect(OFFSET_REPORT, 32'hFFFF_FFFF, 4'hF, OKAY, "read_only_ignored");
     read_expect(OFFSET_REPORT, 32'h0, 32'hFFFF_FFFF, "read_only_ignored");
     write_expect(OFFSET_IRQ_ENABLE, 32'hFFFF_FFFF, 4'hF, OKAY, "register_write");
@@ -2292,6 +2327,7 @@ module tsr_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("short_case=%s", short_case));
     void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("revision=%s", revision));
     void'($value$plusargs("watchdog_ns=%f", watchdog_cap_ns));
     random_state = random_state ^ 32'(seed * 32'h9E37_79B9);
     if (random_state == 0) random_state = 32'h1;
@@ -2335,6 +2371,8 @@ module tsr_tb;
           "saturation":     test_case("saturation", 1'b0);
           "last_then_new":  test_last_then_new();
           "held_release":   test_held_release();
+          "erasure":        test_case("erasure", 1'b0);
+          "erasure_write":  test_case("erasure_write", 1'b0);
           "reset_core":     test_reset_core();
           "reset_radio":    test_reset_radio();
           "reset_axi":      test_reset_axi();
