@@ -81,7 +81,7 @@
       "+test=backpressure,last_then_new,held_release",
       "+test=saturation",
       "+test=reset_core",
-      "+test=reset_radio",
+      "+test=reset_radio,test_mode",
       "+test=reset_axi",
       "+test=reset_all",
       "+test=sram_windows"

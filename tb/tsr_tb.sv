@@ -1959,6 +1959,42 @@ module tsr_tb;
     run_case(1'b0);
   endtask
 
+  // test mode with scan_en low, where every reset port acts without its synchronizer: nothing may look like a
+  // radio reset until the port asserts one, and then the core sees it as it does in the functional mode
+  task automatic test_test_mode();
+    logic [31:0] value;
+    watchdog_ns = $realtime + 2.0e5;
+    reset_block();
+    wait_init();
+    off_edge();
+    test_mode = 1'b1;
+    core_cycles(16);
+    write_register(OFFSET_IRQ_STATUS, 32'hFF);
+    write_register(OFFSET_SAMPLE_COUNT, 32'h0000_1000);
+    core_cycles(64);
+    read_register(OFFSET_IRQ_STATUS, value);
+    score.check("test_mode_no_radio_reset", value[IRQ_RADIO_RESET] === 1'b0,
+                $sformatf("IRQ_STATUS %h in test mode without a radio reset", value));
+    read_register(OFFSET_STATUS, value);
+    score.check("test_mode_no_radio_reset", value[1] === 1'b1,
+                $sformatf("STATUS %h in test mode after SAMPLE_COUNT is written", value));
+
+    radio_reset_pulse();
+    core_cycles(16);
+    read_register(OFFSET_IRQ_STATUS, value);
+    score.check("test_mode_radio_reset", value[IRQ_RADIO_RESET] === 1'b1,
+                $sformatf("IRQ_STATUS %h after a radio reset in test mode", value));
+    read_register(OFFSET_STATUS, value);
+    score.check("test_mode_radio_reset", value[1] === 1'b0,
+                $sformatf("STATUS %h after a radio reset in test mode", value));
+
+    // every reset again once test mode ends
+    off_edge();
+    test_mode = 1'b0;
+    reset_block();
+    wait_init();
+  endtask
+
   // all resets together from any state
 
   task automatic check_idle_in_reset();
@@ -2375,6 +2411,7 @@ module tsr_tb;
           "erasure_write":  test_case("erasure_write", 1'b0);
           "reset_core":     test_reset_core();
           "reset_radio":    test_reset_radio();
+          "test_mode":      test_test_mode();
           "reset_axi":      test_reset_axi();
           "reset_all":      test_reset_all();
           "sram_windows":   test_sram_windows();
