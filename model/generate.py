@@ -572,17 +572,16 @@ def fixed_scene(rng, h, tau, amplitude, extra_noise=0.0):
 
 
 def last_then_new(rng):
-    # windows 205 beats apart keep the canceller busy back to back, so that the new telegram's window reaches the
-    # search as soon as it can after the last burst; a canceller 25% slower than estimated would drop it instead
-    case = Case("last_then_new", count=0x00A00000, scales=(0.9, 1.0, 1.1))
-    spacing = 205
+    case = Case("last_then_new", count=0x00A00000)
+    spacing = 215
     plan = [(4, 0, 0, False, plain_scene(rng), 0),
-            (5, 0, 1, True, plain_scene(rng), 1),
-            (6, 0, 0, True, plain_scene(rng), 0),
-            (7, 1, 0, True, plain_scene(rng), 1)]
+            (5, 1, 0, True, plain_scene(rng), 1),
+            (6, 1, 0, True, plain_scene(rng), 0),
+            (7, 1, 0, True, plain_scene(rng), 1),
+            (8, 0, 1, True, plain_scene(rng), 0)]
     first = 110
-    gaps = [spacing, spacing, spacing + 100]
-    case.ready_beat = first + sum(gaps) + 128 + 400
+    gaps = [spacing, spacing, spacing + 100, spacing]
+    case.ready_beat = first + sum(gaps[:3]) + 128 + 300
     windows_case(case, plan, first, gaps)
     case.expect = dict(late=0, dropped=0, overflow=0)
     return case

@@ -779,12 +779,13 @@ module tsr_tb;
   int beat_index = 0;
   int llr_ready_beat = 0;
   int llr_throttle_percent = 0;
+  bit llr_paused = 1'b0;
 
   task automatic run_llr_ready();
     forever begin
       @(posedge core_clk);
       #(period_ns / 4.0);
-      llr_ready = beat_index >= llr_ready_beat &&
+      llr_ready = !llr_paused && beat_index >= llr_ready_beat &&
                   (llr_throttle_percent == 0 || random_below(100) >= llr_throttle_percent);
     end
   endtask
@@ -1478,19 +1479,32 @@ module tsr_tb;
     run_case(throttle);
   endtask
 
-  // a new telegram on a slot whose last telegram waits under a held llr_ready
-  // report `first_new` is the new telegram's first window, and must not be read before the first telegram's last
-  // beat, because its search may start only once that slot has streamed
-  task automatic check_after_stream(input string name, input int first_new);
-    score.check(name, telegrams >= 1 && reports_received > first_new &&
-                report_cycles[first_new] > last_beat_cycle[0],
-                $sformatf("report %0d read at cycle %0d, the first telegram's last beat at cycle %0d", first_new,
-                          report_cycles[first_new], last_beat_cycle[0]));
+  // report `first_new` is a new telegram's first window, which may be searched only once the telegram before it
+  // on that slot has streamed, so it must not be read before that telegram's last beat
+  task automatic check_after_stream(input string name, input int first_new, input int telegram);
+    score.check(name, telegrams > telegram && reports_received > first_new &&
+                report_cycles[first_new] > last_beat_cycle[telegram],
+                $sformatf("report %0d read at cycle %0d, the last beat of telegram %0d at cycle %0d", first_new,
+                          report_cycles[first_new], telegram, last_beat_cycle[telegram]));
   endtask
 
+  // Three one-burst telegrams on slot 1: the second waits at the start check while the first streams, and the
+  // third is whitened behind it. llr_ready falls again for 3,000 cycles at the first telegram's last beat, so the
+  // second telegram's slot cannot stream while the third window reaches the start check right after the second's
+  // search, before the combiner has taken the second's token.
   task automatic test_last_then_new();
+    fork
+      begin
+        wait (case_running);
+        wait (telegrams >= 1);
+        llr_paused = 1'b1;
+        core_cycles(3000);
+        llr_paused = 1'b0;
+      end
+    join_none
     test_case("last_then_new", 1'b0);
-    check_after_stream("new_telegram_waits_for_stream", 2);
+    check_after_stream("held_telegram_waits_for_stream", 2, 0);
+    check_after_stream("new_telegram_waits_for_stream", 3, 1);
   endtask
 
   // the held window and the one whitened behind it are searched back to back, so their reports come less than a
@@ -1498,7 +1512,7 @@ module tsr_tb;
   task automatic test_held_release();
     longint gap;
     test_case("held_release", 1'b0);
-    check_after_stream("held_window_waits_for_stream", 1);
+    check_after_stream("held_window_waits_for_stream", 1, 0);
     gap = report_cycles[2] - report_cycles[1];
     $display("INFO held_release: reports of the held window and the next %0d cycles apart", gap);
     score.check("searches_back_to_back", reports_received >= 3 && gap < 1200,
