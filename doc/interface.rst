@@ -350,3 +350,59 @@ unknown, and llr_valid and llr_last stay low until the first beat.
    * - s_axi_aresetn
      - the slave and the AXI-domain registers are reset. The engine keeps
        running, and samples its configuration at each window's start
+
+Functional revisions
+--------------------
+
+The gear revision changes no port or register. Because the canceller's step
+halves from sample 64 of each window, the whitened samples, and with them the
+metrics, reports and LLRs of a window, differ from those of the base.
+
+The erasure revision gives the reserved register at 0x0030 its function.
+Everything else in this document holds for it unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x0030
+     - ERASE_THRESHOLD
+     - RW
+     - 0
+     - [7:0] erasure threshold. A window whose SINR code is under it is
+       combined with weight 0. Bits [31:8] read zero and are ignored on
+       writes
+
+ERASE_THRESHOLD is an AXI-domain register, like IRQ_ENABLE and DESC_START.
+s_axi_aresetn returns it to 0, and core_rst_n leaves it as it is. A write
+takes effect before its response. The combiner takes the value at each
+window's combine start, when it accepts the window's token after the search's
+last pass. A window is therefore judged against the threshold in force when
+its search ends, not when it was pushed or captured, and a write that
+completes while a window is in the capture, canceller or search applies to
+that window. A write in the same cycle as a combine start applies from the
+next window on.
+
+An erased window is reported like any other window: the report carries its
+slot, burst index, best hypothesis, timing and SINR code, which is under the
+threshold that applied. No report bit, counter or IRQ_STATUS bit marks an
+erasure, and the window's metrics words and weight write-back are made as
+usual. The telegram streams its 240 beats as usual, with the erased burst's
+LLRs at zero. Empty tokens are not affected by the threshold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - an ERASE_THRESHOLD write completes before a window's combine start
+     - the window is judged against the new value
+   * - an ERASE_THRESHOLD write in the cycle of a combine start
+     - that window is judged against the old value, later windows against
+       the new one
+   * - s_axi_aresetn while windows are in flight
+     - every combine start after the reset takes the threshold 0

@@ -616,3 +616,77 @@ Known weaknesses of the algorithm as specified:
   so the weight is 6 or 7 for nearly every usable burst.
 - The pilot metric clamps at 65,535 above an amplitude of about 7,600, and
   clamped hypotheses tie, the lowest winning.
+
+Functional revisions
+--------------------
+
+Two functional changes follow the netlist freeze as cumulative revisions.
+The base revision is the RTL in rtl/. The gear revision halves the
+canceller's step part-way through each window, and the erasure revision adds
+the burst erasure threshold to the gear revision. A revision keeps each module
+that it changes as a whole copy in eco/REVISION/rtl/ and lists those copies in
+place of the base files in eco/REVISION/design.json, so that the base builds
+as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Modules changed
+     - Added logic
+   * - gear
+     - ``tsr_canceller_lms``
+     - a 7-bit sample count, and a halving multiplexer on the error in front
+       of the shared multipliers
+   * - erasure
+     - ``tsr_canceller_lms`` as in gear, ``tsr_combiner``, ``tsr_regs_axi``,
+       ``tsr_regs``, ``tsr``
+     - the gear logic, an 8-bit threshold register in the AXI domain, and an
+       8-bit compare that clears the combiner weight
+
+Step gear-shift
+~~~~~~~~~~~~~~~
+
+From sample 64 of a window on, the canceller updates its weights with the
+error halved, so that the step falls from 2^-18 to 2^-19 once the warm-started
+weights have settled. For n = 0 to 63 the update is that of the base. For
+n >= 64::
+
+    eh = (asr(e.re, 1), asr(e.im, 1))
+    for each k:
+        ur = eh.re * v_k.re + eh.im * v_k.im
+        ui = eh.im * v_k.re - eh.re * v_k.im
+        w_k = (sat16(w_k.re + asr(ur, 18)), sat16(w_k.im + asr(ui, 18)))
+
+e(n) itself, which is written to the whitened buffer, and the clamp checks
+that mark a window saturated are those of the base.
+
+The count of the window's samples is cleared at the window's start, advances
+after each sample's weight update and holds at 64. Its top bit selects the
+halved error in the multiplexer that already loads e into the operand
+register of the shared multipliers. The recurrence therefore keeps its four
+cycles, and its error path gains one multiplexer level ahead of that
+register. The products, the weight sums and their saturation are unchanged.
+
+Burst erasure
+~~~~~~~~~~~~~
+
+The combiner takes ERASE_THRESHOLD (8 bits) when it accepts a window's token
+after the last pass of the search, which starts the window's
+read-modify-write of its slot (the combine start). With sinr the SINR code of
+the window's best hypothesis, the weight becomes::
+
+    weight = 0           when sinr < threshold
+    weight = sinr >> 4   otherwise
+
+A burst with weight 0 is erased. It adds nothing to its slot, so its 40 LLRs
+stream as zero unless another token of the telegram used the same burst
+index. A burst whose code equals the threshold is kept, and the reset value 0
+erases nothing. The erased window's metrics, report and weight write-back are
+those of any other window. The register's access and timing are given in the
+interface document (Functional revisions).
+
+The threshold register sits in the AXI domain beside IRQ_ENABLE and
+DESC_START, and reaches the combiner without a synchronizer, because core_clk
+and axi_clk are timed together. The compare is placed on the path that
+loads the weight at the combine start.
