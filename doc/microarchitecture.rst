@@ -1,8 +1,8 @@
 Asansol-TSR microarchitecture
 =============================
 
-This document gives the units' boundaries inside ``tsr``. The function of
-each unit is in the specification.
+This document gives the units' boundaries inside ``tsr`` and its power
+grid. The function of each unit is in the specification.
 
 Conventions
 -----------
@@ -215,3 +215,90 @@ be in flight in it at once. Its correlation rings hold the running sums of
 timings 4 to 7 and 8 to 11 in four entries that turn every cycle, and a
 register the sum of timing 12, and after the last term each ring's head
 gives its timings in turn to one magnitude unit.
+
+Power grid
+----------
+
+The grid has three layers. Metal1 rails (0.44 um) run along every row of
+3.78 um. Vertical TopMetal1 stripes, 4 um wide, alternate between VDD and
+VSS every 30 um, are the block's supply pins, and join every rail of their
+net through a via stack where they cross it. Horizontal Metal5 stripes tie
+the TopMetal1 stripes of their net together. Each SRAM keeps a Metal5 grid
+of its own across its Metal4 supply pins, every 20 um over the upright pins
+of the north and south rows and at the pins' own pitch over the turned
+slots. The core's stripes stop about 5 um from each SRAM's outline, and
+their pitch plays no part over it, so the VDDARRAY! pins of a 256x32, which
+fill a band of only about 73 um, are crossed as well. TopMetal2 is the
+chip's, and the IR analysis feeds the grid only where the chip's straps
+cross the TopMetal1 stripes (the integration notes, Supplies).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch of a VDD and VSS pair
+     - Joined to
+   * - Metal1 rails
+     - 0.44 um
+     - 7.56 um (one row each)
+     - TopMetal1, by stacks at every crossing
+   * - Metal5 stripes
+     - 1.4 um
+     - 98.28 um (13 row pairs)
+     - TopMetal1, by four TopVia1 cuts at every crossing
+   * - TopMetal1 stripes
+     - 4 um
+     - 60 um
+     - the chip's TopMetal2 straps
+
+Metal5 runs parallel to the rails, so it can reach them only through
+TopMetal1. A stripe laid over a rail would be joined to it by a via array
+along their whole common length, a wall across Metal2 to Metal4 that no
+vertical signal could cross, and the grid builder would no longer stack that
+rail up to TopMetal1. Each stripe therefore lies midway between two rails.
+The stacks' 0.62 um Metal5 pads on the rails then leave room for a stripe of
+about 2.6 um, and the width is set by the signal tracks instead. The
+stripe's centre falls midway between two Metal5 tracks (0.42 um), and a
+0.2 um wire on a track must keep 0.24 um from a wide line. A stripe of
+1.4 um is the widest that leaves the tracks 1.05 um either side of its
+centre free, so it takes four tracks. The pitch is a whole number of row
+pairs, so that the other net's stripe also falls midway between rails. At 13 row
+pairs a pair of stripes takes 8 of 234 tracks (3.4%), and every TopMetal1
+stripe is tied to its neighbours twice between two TopMetal2 crossings of
+its net (200 um).
+
+The drop does not bind the stripes. The router's static analysis of the
+global-routed 8-lane layout at the typical corner, with its default switching
+activity (1.15 W, against 125.6 mW in the workload of route-2), gives the
+following worst drops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feed
+     - VDD
+     - VSS
+   * - TopMetal2 crossings, Metal5 stripes as above
+     - 28.46 mV (2.37%)
+     - 29.79 mV (2.48%)
+   * - TopMetal2 crossings, no core Metal5 stripes
+     - 28.46 mV
+     - 29.79 mV
+   * - whole TopMetal1 pins
+     - 27.82 mV
+     - 29.47 mV
+
+Both worst points lie on the Metal1 rails in the canceller's LMS datapath,
+between two TopMetal1 stacks, where the Metal5 stripes can't help. Scaled to
+the workload's power the drops are about 3.1 mV on VDD and 3.3 mV on VSS
+(0.26% and 0.27%), well under the budget of 3% per rail. A closer TopMetal1
+pitch, not Metal5, is what would lower them. The sign-off's IR check reports
+each rail on its own (drop/VDD and drop/VSS), fed at the same crossings.
+
+Global routing of that layout found 1,806,819 Metal5 track segments, against
+1,865,867 on the layout of route-2 (3.2% fewer), and 1,470,466 after the
+layer adjustment, of which 16.8% were used, with no overflow on Metal5.
+Detailed routing ended with 0 violations. The global-route stage report
+gives the Metal5 resources, use and overflow of every run
+(``metal5_resources`` and ``metal5_usage``).

@@ -560,13 +560,13 @@ window beside the metrics, and the combiner between the slots. Pins on the
 north and south edges are on Metal4, those on the west and east on Metal3.
 Soft blockages keep logic out of the mouths of the channels between SRAMs.
 
-The grid has Metal1 rails and TopMetal1 stripes (vertical, the block's
-supply pins), joined by via stacks. Metal5 stripes cross the Metal4 supply
-pins of every SRAM and join them to TopMetal1. Horizontal Metal5 stripes over
-the standard cells were left out, because they run parallel to the Metal1
-rails and would join nothing that TopMetal1 does not already join. TopMetal2 is left to the chip, whose straps land on the TopMetal1
-pins, and the IR analysis feeds the grid at those crossings. The drop budget
-is 3% of each rail.
+The grid has Metal1 rails, horizontal Metal5 stripes and TopMetal1 stripes
+(vertical, the block's supply pins). Via stacks join the rails to
+TopMetal1, and the Metal5 stripes over the standard cells are joined to
+TopMetal1 where they cross it. Each SRAM has Metal5 stripes of its own across
+its Metal4 supply pins, joined to TopMetal1. TopMetal2 is left to the chip,
+whose straps land on the TopMetal1 pins, and the IR analysis feeds the grid
+only at those crossings. The drop budget is 3% of each rail.
 
 core_clk enters on the south edge and runs on a trunk to the centre before
 the tree builder balances it, with at most 8 sinks a leaf, for at most 2.7 ns

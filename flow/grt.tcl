@@ -59,7 +59,9 @@ estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
-global_route -congestion_iterations 100 -congestion_report_file $reports/7_congestion.rpt
+log_begin $reports/7_layers.log
+global_route -verbose -congestion_iterations 100 -congestion_report_file $reports/7_congestion.rpt
+log_end
 repair_antennas sg13g2_antennanp -ratio_margin 30
 global_connect
 check_placement
@@ -69,6 +71,18 @@ checkpoint 7_route
 set file [open $reports/7_congestion.rpt]
 set crowded [regexp -all {violation type} [read $file]]
 close $file
-report_stage 7_route [list "sram_diodes $diodes" "gcells_over_adjusted_capacity $crowded"]
+
+# Metal5 tracks left beside the grid, and their use
+set file [open $reports/7_layers.log]
+set layers [read $file]
+close $file
+if {![regexp -line {^Metal5\s+Horizontal\s+(\d+)\s+(\d+)\s+([\d.]+)%} $layers all tracks derated reduction]
+    || ![regexp -line {^Metal5\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+) /\s*(\d+) /\s*(\d+)} $layers all resource demand usage \
+      over_h over_v overflow]} {
+  error "grt: no Metal5 lines in $reports/7_layers.log"
+}
+report_stage 7_route [list "sram_diodes $diodes" "gcells_over_adjusted_capacity $crowded" \
+  "metal5_resources $tracks derated $derated reduction_pct $reduction" \
+  "metal5_usage demand $demand usage_pct $usage overflow $overflow"]
 report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded > $reports/7_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded > $reports/7_hold.txt

@@ -8,6 +8,7 @@ foreach lib $slow_libs {
 read_db $out/2_scan.odb
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 
 # supplies of the cells and the SRAMs
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -18,15 +19,21 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core: Metal1 rails under TopMetal1 stripes, which are the block's pins;
-# Metal5 stripes are kept to the SRAMs, since rails that no layer in between
-# crosses are taken by the grid builder as unconnected channels, and
-# TopMetal2 is left to the chip
+# core: Metal1 rails, horizontal Metal5 stripes and vertical TopMetal1
+# stripes, which are the block's pins; TopMetal2 is left to the chip
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width [dict get $strap_top width] -pitch [dict get $strap_top pitch] \
   -offset [expr {[dict get $strap_top pitch] / 4}] -extend_to_boundary
+
+# each Metal5 stripe lies midway between two rails and reaches them through
+# the TopMetal1 stacks, since a stripe over a rail would cut that rail's
+# stacks, and a pitch of whole row pairs puts the other net's stripe midway too
+set strap5_width 1.4
+set strap5_pitch [expr {13 * 2 * $row_height}]
+add_pdn_stripe -grid core -layer Metal5 -width $strap5_width -pitch $strap5_pitch -offset [expr {$row_height / 2}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAMs along the north and south edges: Metal5 across their upright Metal4 pins
 define_pdn_grid -name sram_rows -macro -cells {RM_IHPSG13_1P_.*} -orient {R0 MX R180 MY} -grid_over_boundary -halo 5
