@@ -47,10 +47,42 @@ Supplies
 --------
 
 The block's supply pins are the vertical TopMetal1 stripes of its grid,
-VDD and VSS. TopMetal2 is the chip's: its straps must cross the TopMetal1
-pins and connect to them there, since the block's IR analysis feeds the grid
-at those crossings. TopMetal2 lines wider than 5 um must keep 5 um from their
-neighbours where they run side by side for over 50 um (the kit's TM2.bR).
+4 um wide, VDD and VSS alternating every 30 um. TopMetal2 is the chip's. Its
+straps must run horizontally across the block and connect to every
+TopMetal1 pin of their net where they cross it, because the block's IR
+analysis is fed at those crossings and nowhere else. The block assumes the
+following straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strap
+     - Width
+     - Pitch
+     - Centre above the die's south edge
+   * - VDD
+     - 10 um
+     - 200 um
+     - 50 um, then every 200 um
+   * - VSS
+     - 10 um
+     - 200 um
+     - 150 um, then every 200 um
+
+At the 8-lane outline (2,045 um high) that gives ten straps of each net and
+500 feed points a net. The straps are sized for the block's current, about
+105 mA at 125.6 mW and 1.2 V (route-2, sign-off run signoff-1), or
+17 mA/mm2 over its 6.21 mm2. A strap then carries 3.4 uA for each micron of
+its length, and at 1.45 mohm/um (0.0145 ohm/sq over 10 um) a strap fed from
+both ends of the 3,036 um wide die drops I r L^2 / 8 = 5.6 mV (0.47%) at its
+middle, which leaves most of the chip's own budget to its ring and pads.
+Straps of a net 100 um apart from the other net's keep far more than the
+5 um that TM2.bR asks between TopMetal2 lines wider than 5 um where they run
+side by side for over 50 um.
+
+A chip whose straps lie elsewhere must move the block by a multiple of
+200 um in y, or renew the feed points (``signoff/power_sources.py``) and
+repeat the IR analysis.
 
 Ports and budgets
 -----------------
