@@ -1,5 +1,7 @@
 # synthesis
-SYNTH_RUN = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(LANES) $(THREADS) $(RTL)
+# with no arguments the base; a revision passes its folder and RTL
+SYNTH_RUN = gatesyn --run-record $(or $(1),$(SYNTH_DIR))/run.json tools/synth.tcl $(or $(1),$(SYNTH_DIR)) $(LANES) $(THREADS) \
+  $(or $(2),$(RTL))
 SYNTH_LINT = gatesyn lint --top tsr -G LANES=$(1) --ours $(LINT_DIR)/kit_stubs.v --empty-blackboxes $(RTL)
 SYNTH_ELAB = gatesyn elab --top tsr -G LANES=$(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) -o $(LINT_DIR)/elab_$(1).v $(RTL)
 
@@ -12,18 +14,24 @@ PNR_RUN = laypnr -threads $(THREADS) -no_splash -exit
 # synthesized one register by register; eqcheck wants its inputs one folder
 # below its working folder, by real paths
 EQ_DIR = $(realpath $(BUILD))/eqcheck
+
+# a revision passes its synthesis folder, RTL and working folder after the
+# routed netlist
+EQ_SYNTH = $(or $(2),$(SYNTH_DIR))
+EQ_SOURCES = $(or $(3),$(RTL))
+EQ_FOLDER = $(or $(4),$(EQ_DIR))
 EQ_LIBS = $(SLOW_LIBS)
 EQ_WALL = 3600
 comma := ,
 EQ_LIB_LIST = [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]
 
 define EQ_RUN
-rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/rtl/in $(EQ_DIR)/routed/in
-python3 tools/remove_ports.py $(SYNTH_DIR)/tsr.v $(EQ_DIR)/rtl/in/net.v tsr scan_out
-cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/rtl/in/hints
+rm -rf $(EQ_FOLDER) && mkdir -p $(EQ_FOLDER)/rtl/in $(EQ_FOLDER)/routed/in
+python3 tools/remove_ports.py $(EQ_SYNTH)/tsr.v $(EQ_FOLDER)/rtl/in/net.v tsr scan_out
+cp -r $(EQ_SYNTH)/hints $(EQ_FOLDER)/rtl/in/hints
 gatesyn ref --top tsr -G LANES=$(LANES) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --ignore-assertions --hierarchical \
-  --remove-port scan_out --findings $(EQ_DIR)/rtl/in/ref.found -o $(EQ_DIR)/rtl/in/ref.v $(abspath $(RTL)) \
-  > $(EQ_DIR)/rtl/ref.log 2>&1
+  --remove-port scan_out --findings $(EQ_FOLDER)/rtl/in/ref.found -o $(EQ_FOLDER)/rtl/in/ref.v $(abspath $(EQ_SOURCES)) \
+  > $(EQ_FOLDER)/rtl/ref.log 2>&1
 printf '%s\n' \
   "input_paths:" \
   "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -42,10 +50,10 @@ printf '%s\n' \
   "threads: $(THREADS)" \
   "budget_wall_s: $(EQ_WALL)" \
   "report_json: report.json" \
-  "log_file: eqcheck.log" > $(EQ_DIR)/rtl/job.yaml
-cd $(EQ_DIR)/rtl && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -2 run.log; exit $$status
-python3 tools/remove_ports.py $(SYNTH_DIR)/tsr.v $(EQ_DIR)/routed/in/synth.v tsr scan_out
-python3 tools/remove_ports.py $(1) $(EQ_DIR)/routed/in/net.v tsr scan_out
+  "log_file: eqcheck.log" > $(EQ_FOLDER)/rtl/job.yaml
+cd $(EQ_FOLDER)/rtl && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -2 run.log; exit $$status
+python3 tools/remove_ports.py $(EQ_SYNTH)/tsr.v $(EQ_FOLDER)/routed/in/synth.v tsr scan_out
+python3 tools/remove_ports.py $(1) $(EQ_FOLDER)/routed/in/net.v tsr scan_out
 printf '%s\n' \
   "input_paths: ['in/synth.v', 'in/net.v']" \
   "verilog_design1_top: 'tsr'" \
@@ -58,8 +66,8 @@ printf '%s\n' \
   "threads: $(THREADS)" \
   "budget_wall_s: $(EQ_WALL)" \
   "report_json: report.json" \
-  "log_file: eqcheck.log" > $(EQ_DIR)/routed/job.yaml
-cd $(EQ_DIR)/routed && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -2 run.log; exit $$status
+  "log_file: eqcheck.log" > $(EQ_FOLDER)/routed/job.yaml
+cd $(EQ_FOLDER)/routed && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -2 run.log; exit $$status
 endef
 
 # one run of the bench on the RTL, with its plusargs
