@@ -27,7 +27,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan place stitch cts grt route gds equiv early lint check-floorplan check-slack cases model-test function \
   layout-checks routed-checks check-scan check-utilization check-topmetal2 check-idle-power check-clock-tree check-reset-x \
-  signoff ci ci-function ci-layout FORCE
+  signoff ci ci-function ci-layout eco eco-equiv FORCE
 all: place
 
 # A stage runs again when the content of its inputs changes: each stamp
@@ -120,6 +120,57 @@ $(BUILD)/equiv/passed: $(STAMPS)/equiv.sum
 	DEF=$(ROUTED_DEF) NETLIST=$(EQ_NETLIST) openroad -no_init -exit checks/scan/netlist.tcl > $(BUILD)/equiv/netlist.log 2>&1 \
 	  || { tail -20 $(BUILD)/equiv/netlist.log; exit 1; }
 	$(call EQ_RUN,$(EQ_NETLIST))
+	@touch $@
+
+# functional changes on the routed layout, one revision at a time: the
+# revision's RTL is synthesized as the base was, and the cones of its changed
+# registers are patched into the routed database of the revision before it
+REVISION ?= gear
+ECO_FROM_gear := base
+ECO_FROM_erasure := gear
+ECO_FROM ?= $(ECO_FROM_$(REVISION))
+ECO_DESIGN ?= eco/$(REVISION)/design.json
+ECO_RTL := $(if $(wildcard $(ECO_DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))'))
+ECO_DIR := $(BUILD)/eco/$(REVISION)
+ECO_FLOW := $(ECO_DIR)/flow
+ifeq ($(ECO_FROM),base)
+ECO_BASE_SYNTH := $(SYNTH_DIR)/tsr.v
+ECO_BASE_FLOW := $(FLOW_DIR)
+else
+ECO_BASE_SYNTH := $(BUILD)/eco/$(ECO_FROM)/synth/tsr.v
+ECO_BASE_FLOW := $(BUILD)/eco/$(ECO_FROM)/flow
+$(ECO_BASE_FLOW)/8_final.def: FORCE
+	$(MAKE) eco REVISION=$(ECO_FROM) ECO_FROM=$(ECO_FROM_$(ECO_FROM)) ECO_DESIGN=eco/$(ECO_FROM)/design.json
+$(ECO_BASE_SYNTH): $(ECO_BASE_FLOW)/8_final.def
+endif
+$(ECO_BASE_FLOW)/8_final.odb: $(ECO_BASE_FLOW)/8_final.def
+
+$(eval $(call stamp,eco_synth_$(REVISION),$(ECO_DESIGN) $(ECO_RTL) $(SDC) tools/synth.tcl tools/tools.mk flow/settings.tcl,lanes $(LANES)))
+$(ECO_DIR)/synth/tsr.v: $(STAMPS)/eco_synth_$(REVISION).sum
+	@mkdir -p $(@D)
+	$(call SYNTH_RUN,$(@D),$(ECO_RTL)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/units.txt
+
+$(eval $(call stamp,eco_$(REVISION),$(ECO_BASE_SYNTH) $(ECO_BASE_FLOW)/8_final.odb $(ECO_DIR)/synth/tsr.v \
+  flow/eco.tcl flow/eco_diff.py $(LAYOUT_SCRIPTS),from $(ECO_FROM)))
+eco: $(ECO_FLOW)/8_final.def
+$(ECO_FLOW)/8_final.def: $(STAMPS)/eco_$(REVISION).sum
+	@mkdir -p $(ECO_FLOW)/reports
+	python3 flow/eco_diff.py $(ECO_BASE_SYNTH) $(ECO_DIR)/synth/tsr.v $(ECO_DIR)/patch.tcl $(ECO_DIR)/changes.txt $(REVISION) $(SLOW_LIBS)
+	FLOW_DIR=$(ECO_FLOW) REPORTS_DIR=$(ECO_FLOW)/reports THREADS=$(THREADS) SDC=$(SDC) REVISION=$(REVISION) \
+	  ECO_BASE=$(ECO_BASE_FLOW)/8_final.odb ECO_PATCH=$(ECO_DIR)/patch.tcl $(PNR_RUN) flow/eco.tcl > $(ECO_FLOW)/eco.log 2>&1 \
+	  || { tail -20 $(ECO_FLOW)/eco.log; exit 1; }
+	@grep -E '^(added|moved|removed|changed_pct|leaf|canceller_loop|router)' $(ECO_FLOW)/reports/eco.txt
+
+# equivalence of a revision's routed netlist with its RTL, through its synthesis
+$(eval $(call stamp,eco_equiv_$(REVISION),$(ECO_DIR)/synth/tsr.v $(ECO_FLOW)/8_final.def $(ECO_RTL) tools/tools.mk \
+  tools/remove_ports.py))
+eco-equiv: $(ECO_DIR)/equiv/passed
+$(ECO_DIR)/equiv/passed: $(STAMPS)/eco_equiv_$(REVISION).sum
+	@mkdir -p $(@D)
+	DEF=$(ECO_FLOW)/8_final.def NETLIST=$(@D)/tsr.v openroad -no_init -exit checks/scan/netlist.tcl > $(@D)/netlist.log 2>&1 \
+	  || { tail -20 $(@D)/netlist.log; exit 1; }
+	$(call EQ_RUN,$(@D)/tsr.v,$(ECO_DIR)/synth,$(ECO_RTL),$(realpath $(BUILD))/eco/$(REVISION)/eqcheck)
 	@touch $@
 
 # sign-off's early checks on the netlist and on the placed layout
