@@ -27,7 +27,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan place stitch cts grt route gds equiv early lint check-floorplan check-slack cases model-test function \
   layout-checks routed-checks check-scan check-utilization check-topmetal2 check-idle-power check-clock-tree check-reset-x \
-  signoff ci ci-function ci-layout eco eco-equiv FORCE
+  signoff ci ci-function ci-layout eco check-eco eco-equiv FORCE
 all: place
 
 # A stage runs again when the content of its inputs changes: each stamp
@@ -161,6 +161,17 @@ $(ECO_FLOW)/8_final.def: $(STAMPS)/eco_$(REVISION).sum
 	  ECO_BASE=$(ECO_BASE_FLOW)/8_final.odb ECO_PATCH=$(ECO_DIR)/patch.tcl $(PNR_RUN) flow/eco.tcl > $(ECO_FLOW)/eco.log 2>&1 \
 	  || { tail -20 $(ECO_FLOW)/eco.log; exit 1; }
 	@grep -E '^(added|moved|removed|changed_pct|leaf|canceller_loop|router)' $(ECO_FLOW)/reports/eco.txt
+	python3 checks/eco.py $(ECO_FLOW)/reports/eco.txt
+
+# the change report within its limit, and once each on reports with too many
+# cells added or moved and with a count missing, which must be refused
+check-eco: $(ECO_FLOW)/8_final.def
+	python3 checks/eco.py $(ECO_FLOW)/reports/eco.txt
+	! python3 checks/eco.py tests/cases/eco/over_limit.txt > $(ECO_DIR)/over_limit.log
+	grep -q '^FAIL eco: .* over 1.0% of the base' $(ECO_DIR)/over_limit.log
+	! python3 checks/eco.py tests/cases/eco/missing.txt > $(ECO_DIR)/missing.log
+	grep -q '^FAIL eco: no count moved' $(ECO_DIR)/missing.log
+	@echo "check-eco: the revision is within its limit, and the crowded and the incomplete reports are refused"
 
 # equivalence of a revision's routed netlist with its RTL, through its synthesis
 $(eval $(call stamp,eco_equiv_$(REVISION),$(ECO_DIR)/synth/tsr.v $(ECO_FLOW)/8_final.def $(ECO_RTL) tools/tools.mk \
