@@ -3,8 +3,9 @@ Asansol-TSR design review
 
 The plan was reviewed before design work by reading it against the
 requirements, working concrete cases through it and recomputing its budgets.
-A second reading added cases S1 to S3. Every finding below held for the plan
-and is fixed in the specification. The last column names the testbench run
+A second reading added cases S1 to S3, and the review of the three-lane
+revision added V1 and V2. Every finding below held for the plan and is fixed
+in the specification. The last column names the testbench run
 (``+test=NAME``), assertion or flow report that shows the case.
 
 Serious findings
@@ -135,6 +136,28 @@ Serious findings
        uncertainty between the two clocks in both directions, and the
        integration notes make it a binding chip constraint.
      - sign-off slack on the core_clk to axi_clk paths
+   * - V1
+     - At three lanes the SOVA and slot update of a window run while the next
+       window is searched. A telegram's last burst released from the start
+       check is still in the SOVA when the next telegram's first window for
+       the same slot passes the check against a slot that still reads
+       filling, and under a held llr_ready that window adds into words of the
+       old telegram not yet sent.
+     - The search marks a slot closing when a window with the last-burst flag
+       passes its start check, and clears the mark when the combiner takes
+       that window's token (specification, Telegram slots and
+       back-pressure).
+     - last_then_new, in the run with backpressure, which fails on a copy of
+       the RTL without the closing flag
+   * - V2
+     - A window released late from the start check is followed at once by
+       the next window's search, whose first pass could replace the best
+       hypothesis, timing and SINR while the combiner still weights the
+       released window's LLRs.
+     - At the end of the last pass the best hypothesis, timing, SINR and the
+       data reads' address and phase are copied into registers of the SOVA's
+       side (specification, Throughput).
+     - held_release, in the run with backpressure
 
 Minor findings
 --------------
