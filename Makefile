@@ -353,12 +353,89 @@ check-clock-tree: $(ROUTED_DEF) $(SIGNOFF_OUT)/report.json
 	  grep -E '^(domain|leaves|change|FAIL|check)' $(CLOCK_DIR)/routed.log; exit $$status
 	THREADS=$(THREADS) tests/cases/clock_tree/no_tree.sh $(FLOW_DIR)/5_stitch.def $(CLOCK_DIR)/no_tree.log
 
-# the whole sign-off: every stage from the RTL to GDS, the sign-off command,
-# then the project's own checks, each of which runs even when one before it
-# failed; RECORD=--record renews runs/signoff.csv
-OWN_CHECKS := check-floorplan check-utilization check-scan check-clock-tree check-reset-x check-idle-power check-topmetal2
+# hand-off views of one revision of the routed layout: stream, abstract,
+# netlist, timing models and parasitics at three corners, and the modes'
+# constraints; the base unless REVISION is given, and a later revision from
+# its own routed database; sign-off holds the committed views to the base's
+HANDOFF_REVISION := $(if $(filter command line environment,$(origin REVISION)),$(REVISION),base)
+ROUTED_DIR ?= $(if $(filter base,$(HANDOFF_REVISION)),$(FLOW_DIR),$(BUILD)/eco/$(HANDOFF_REVISION)/flow)
+HANDOFF_ODB ?= $(ROUTED_DIR)/8_final.odb
+HANDOFF_DEF ?= $(ROUTED_DIR)/8_final.def
+HANDOFF_GDS ?= $(ROUTED_DIR)/8_final.gds
+HANDOFF_DIR := $(BUILD)/handoff/$(HANDOFF_REVISION)
+CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_VIEWS := tsr.lef $(CORNERS:%=tsr_%.lib) tsr_func.sdc tsr_shift.sdc
+HANDOFF_BUILT := tsr.gds tsr.v $(CORNERS:%=tsr_%.spef)
+HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) ODB=$(HANDOFF_ODB) THREADS=$(THREADS)
+# the writers' own stamp is taken off, so that a view changes only with the layout
+UNSTAMP = sed -i '/^\(\#\|\/\*\) generated-by: /d'
+
+.PHONY: handoff check-views
+handoff: $(HANDOFF_DIR)/manifest.sha256 $(HANDOFF_VIEWS:%=$(HANDOFF_DIR)/%)
+
+# timing models from the constraints without driving cells, which the chip
+# provides
+$(HANDOFF_DIR)/views.sdc: $(SDC)
+	@mkdir -p $(@D)
+	grep -q '^set_driving_cell' $< && sed '/^set_driving_cell/d' $< > $@
+
+# each corner in a session of its own, so that no corner's delays enter
+# another's model
+$(HANDOFF_DIR)/tsr_%.lib $(HANDOFF_DIR)/tsr_%.spef $(HANDOFF_DIR)/tsr_%.clocks: $(HANDOFF_ODB) $(HANDOFF_DIR)/views.sdc \
+    flow/handoff.tcl flow/settings.tcl
+	$(HANDOFF_ENV) STEP=views CORNER=$* SIGNOFF_MODE=func VIEW_SDC=$(HANDOFF_DIR)/views.sdc $(PNR_RUN) flow/handoff.tcl \
+	  > $(HANDOFF_DIR)/views_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views_$*.log; exit 1; }
+	$(UNSTAMP) $(HANDOFF_DIR)/tsr_$*.lib
+
+$(HANDOFF_DIR)/tsr.lef $(HANDOFF_DIR)/tsr.v &: $(HANDOFF_ODB) flow/handoff.tcl flow/settings.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF_ENV) STEP=abstract CORNER=slow_1p08V_125C $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/abstract.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/abstract.log; exit 1; }
+	$(UNSTAMP) $(HANDOFF_DIR)/tsr.lef
+
+$(HANDOFF_DIR)/tsr_func.sdc $(HANDOFF_DIR)/tsr_shift.sdc: $(HANDOFF_DIR)/tsr_%.sdc: $(HANDOFF_DIR)/tsr_slow_1p08V_125C.spef $(SDC) \
+    flow/handoff.tcl flow/settings.tcl
+	$(HANDOFF_ENV) STEP=sdc CORNER=slow_1p08V_125C SIGNOFF_MODE=$* SDC=$(SDC) $(PNR_RUN) flow/handoff.tcl \
+	  > $(HANDOFF_DIR)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/sdc_$*.log; exit 1; }
+	$(UNSTAMP) $@
+
+$(HANDOFF_ODB): $(HANDOFF_DEF)
+$(BUILD)/eco/%/flow/8_final.gds: $(BUILD)/eco/%/flow/8_final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $< $@ > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+$(HANDOFF_DIR)/tsr.gds: $(HANDOFF_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/manifest.sha256: $(HANDOFF_BUILT:%=$(HANDOFF_DIR)/%)
+	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_BUILT) > manifest.sha256
+	@cat $@
+
+# the views against the netlist's ports, the die and sign-off's port slack
+# at the slow and fast corners, and once each on a fast model that holds
+# the slow corner's timing and on an abstract with a turned pin, which the
+# check must refuse
+VIEWS_SIGNOFF ?= $(SIGNOFF_OUT)
+FAST_CELLS := $(call view,lib/sg13g2_stdcell_fast_1p32V_m40C.lib,sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib)
+VIEWS_CHECK = python3 checks/views.py $(1) $(HANDOFF_DEF) $(VIEWS_SIGNOFF)/timing/func $(SDC) \
+  slow_1p08V_125C=$(firstword $(SLOW_LIBS)) fast_1p32V_m40C=$(FAST_CELLS)
+VIEW_CASES := $(HANDOFF_DIR)/cases
+check-views: handoff
+	$(call VIEWS_CHECK,$(HANDOFF_DIR)) > $(HANDOFF_DIR)/check_views.log; status=$$?; \
+	  grep -E '^(check|FAIL)' $(HANDOFF_DIR)/check_views.log; exit $$status
+	python3 tests/cases/views/make_cases.py $(HANDOFF_DIR) $(VIEW_CASES)
+	! $(call VIEWS_CHECK,$(VIEW_CASES)/slow_in_fast) > $(VIEW_CASES)/slow_in_fast.log
+	grep -m 3 '^FAIL lib fast_1p32V_m40C .* min slack' $(VIEW_CASES)/slow_in_fast.log
+	! $(call VIEWS_CHECK,$(VIEW_CASES)/turned_pin) > $(VIEW_CASES)/turned_pin.log
+	grep '^FAIL lef pin llr_valid is input' $(VIEW_CASES)/turned_pin.log
+	@echo "check-views: the views pass, and the slow timing in the fast model and the turned pin are refused"
+
+# the whole sign-off: every stage from the RTL to GDS and the hand-off views,
+# the sign-off command, then the project's own checks, each of which runs
+# even when one before it failed; RECORD=--record renews runs/signoff.csv
+OWN_CHECKS := check-floorplan check-utilization check-scan check-clock-tree check-reset-x check-idle-power check-topmetal2 \
+  check-views
 RECORD ?=
-signoff: gds
+signoff: gds handoff
 	signoff run signoff/tsr.toml --out $(SIGNOFF_OUT) -j $(THREADS) -D build=$(BUILD) $(RECORD) > $(BUILD)/signoff.log 2>&1; \
 	  echo $$? > $(BUILD)/signoff.status; tail -3 $(BUILD)/signoff.log
 	$(MAKE) -k $(OWN_CHECKS); echo $$? > $(BUILD)/own_checks.status

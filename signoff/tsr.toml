@@ -71,6 +71,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after placement"
 
+# hand-off views of the base, written by make handoff from the routed layout
+[[rebuilt]]
+committed = "handoff/base/tsr.lef"
+built = "$build/handoff/base/tsr.lef"
+
+[[rebuilt]]
+committed = "handoff/base/tsr_*.lib"
+built = "$build/handoff/base/tsr_*.lib"
+
+[[rebuilt]]
+committed = "handoff/base/tsr_*.sdc"
+built = "$build/handoff/base/tsr_*.sdc"
+
 [files]
 synth = "$build/synth/tsr.v"
 def = "$build/flow/8_final.def"
