@@ -119,7 +119,7 @@ def lef_macro(path):
     for name, body in re.findall(r'^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1(?=\s)', macro.group(1), re.S | re.M):
         direction = re.search(r'DIRECTION\s+(\w+)', body)
         use = re.search(r'USE\s+(\w+)', body)
-        layers = set(re.findall(r'LAYER\s+(\w+)', body))
+        layers = set(re.findall(r'^\s*LAYER\s+(\w+)\s*;', body, re.M))
         pins[name] = (direction.group(1).lower() if direction else '', use.group(1) if use else 'SIGNAL', layers)
     return (float(size.group(1)), float(size.group(2))) if size else None, pins
 
