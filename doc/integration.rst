@@ -117,3 +117,160 @@ Scan chains 0 to 17 shift on core_clk, chain 18 on s_axi_aclk and chain 19
 on radio_clk.
 Every output comes from a flop beside its edge, and every input goes to a
 flop or a skid buffer with no combinational path to an output.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of a revision from its routed layout in
+``build/handoff/REVISION/``. The abstract, the timing models and the
+constraints of the base are also committed in ``handoff/base/``, and
+sign-off holds them equal to the ones built from the current layout. The
+figures below are those of the base at three lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Contents
+   * - layout
+     - ``tsr.gds``
+     - the routed block streamed with the kit's cells and SRAMs
+   * - abstract
+     - ``tsr.lef``
+     - the die (2,808.96 x 1,893.78 um), 255 signal pins with their
+       directions on Metal3 (west, east) and Metal4 (north, south), VDD and
+       VSS on the TopMetal1 stripes, and obstructions over the whole die on
+       Metal1 to TopMetal1. TopMetal2 is left free
+   * - netlist
+     - ``tsr.v``
+     - the routed netlist, without fill cells
+   * - timing models
+     - ``tsr_slow_1p08V_125C.lib``, ``tsr_typ_1p20V_25C.lib``,
+       ``tsr_fast_1p32V_m40C.lib``
+     - one cell, tsr, in the functional mode: setup and hold of each input,
+       clock-to-output of each output, the insertion of each clock tree,
+       minimum period and pulse width, pin capacitances
+   * - parasitics
+     - ``tsr_slow_1p08V_125C.spef`` and the same for the other two corners
+     - the routed wires, extracted. The kit has one set of extraction rules,
+       so the three files hold the same values
+   * - constraints
+     - ``tsr_func.sdc``, ``tsr_shift.sdc``
+     - the block's constraints of each mode as sign-off reads them, with
+       their reference registers named
+   * - manifest
+     - ``manifest.sha256``
+     - SHA-256 of the GDS, the netlist and the SPEF files, which are built
+       and not committed
+
+Each timing model is written in a session of its own with that corner's
+libraries and the extracted wires. It is written from the functional
+constraints without their driving cells, so that the chip's own drivers and
+clock tree count at the top. The models hold the paths between the ports and
+the block's registers only. The crossings inside the block, and every
+transfer between core_clk and s_axi_aclk, are signed off in the block and
+are not visible to the chip's timing. The scan outputs keep their arcs in
+the models, although the functional mode does not time them. The early
+clock-to-output times stand in the timing groups that carry an sdf_cond.
+
+Clocks and budgets in the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets of Ports and budgets count from the mean clock arrival at the
+block's registers. The models turn each budget into setup and hold
+constraints and clock-to-output delays at the block's pins, so a chip path
+that meets the models meets the budget. The mean arrival and the spread of
+each tree follow, measured from the block's clock pin with an ideal edge
+there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Tree at slow (models)
+     - Mean arrival slow
+     - Mean arrival typical
+     - Mean arrival fast
+   * - core_clk
+     - 1.42 to 1.76 ns
+     - 1.666 ns
+     - 1.080 ns
+     - 0.741 ns
+   * - s_axi_aclk
+     - 1.92 to 1.93 ns
+     - 1.899 ns
+     - 1.198 ns
+     - 0.817 ns
+   * - radio_clk
+     - 0.50 to 0.51 ns
+     - 0.482 ns
+     - 0.309 ns
+     - 0.214 ns
+
+With the budgets and sign-off's loads (10 fF on each output, 20 fF on the
+AXI outputs and irq) and driver (sg13g2_buf_4 on each input), the models
+give the following worst slack. ``make check-views`` finds sign-off's own
+port slack within 0.1 ns of these at both corners, and fails beyond
+0.15 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup slack, slow corner
+     - Hold slack, fast corner
+   * - rx_* and scan_in[19] (radio_clk)
+     - 20.46 ns
+     - 0.197 ns
+   * - llr_ready and scan_in 0 to 17 (core_clk)
+     - 1.96 ns
+     - 0.171 ns
+   * - llr_* outputs (core_clk)
+     - 3.79 ns
+     - 0.110 ns
+   * - s_axi_* inputs and scan_in[18] (s_axi_aclk)
+     - 4.65 ns
+     - 0.136 ns
+   * - s_axi_* outputs and irq (s_axi_aclk)
+     - 6.03 ns
+     - 0.122 ns
+
+Pin skew between core_clk and s_axi_aclk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inside the block the registers of s_axi_aclk are clocked later than the
+mean of core_clk (0.23 ns at the slow corner, 0.08 ns at the fast one). That
+offset is part of the block's sign-off. The 150 ps between the two pins that
+Clocks allows is signed off as extra uncertainty on the transfers between
+the two clocks (0.40 ns for setup, 0.20 ns for hold, against 0.25 ns and
+0.05 ns elsewhere). Because those transfers are not in the models, the
+chip's timing with the models cannot see a larger skew. The chip must
+measure the arrival of the two rising edges at the block's pins on its own
+tree, at every corner, and keep them within 150 ps of each other.
+
+Resets in the models
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset port has a setup constraint against its own clock in the models
+and no hold constraint. It comes from the block's bound of one core_clk
+period on the way from the port to the reset synchronizers, and has no hold
+because the assertion is asynchronous. A release that misses it is taken one
+cycle later by the synchronizer. In scan shift the resets are held inactive
+(``tsr_shift.sdc``).
+
+Base and final revisions
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final revision, erasure, adds two functions to the base. The canceller's
+step gear-shift halves the LMS error from sample 64 of each window on, and
+the ERASE_THRESHOLD register at 0x0030 in the AXI domain, with its compare
+in the combiner, combines a window whose SINR code is under the threshold
+with weight 0. Both are patched into the routed base, so the die, the pins,
+their layers and the supply pins stay where they are, the port list is
+unchanged and the constraints are the same file. The added cells change the
+netlist, the parasitics, the GDS and the timing models. The final views are
+rebuilt from the revision's own routed database in
+``build/eco/erasure/flow/`` by ``make handoff REVISION=erasure``, into
+``build/handoff/erasure/``, and its abstract, models and constraints go to
+``handoff/erasure/`` beside the base's.
