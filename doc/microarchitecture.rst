@@ -246,7 +246,7 @@ cross the TopMetal1 stripes (the integration notes, Supplies).
    * - Metal5 stripes
      - 1.4 um
      - 98.28 um (13 row pairs)
-     - TopMetal1, by four TopVia1 cuts at every crossing
+     - TopMetal1, by a row of TopVia1 cuts where they cross
    * - TopMetal1 stripes
      - 4 um
      - 60 um
