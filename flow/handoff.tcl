@@ -46,7 +46,7 @@ switch $::env(STEP) {
   }
   abstract {
     write_abstract_lef -bloat_occupied_layers $out/tsr.lef
-    write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $out/tsr.v
+    write_verilog -remove_cells $fill_cells $out/tsr.v
   }
   sdc {
     # the constraints of one mode as sign-off reads them, on the slow
