@@ -195,7 +195,8 @@ class Driver:
         library = read_liberty(path)
         templates = {group.name: group.complex for group in library.children if group.kind == 'lu_table_template'}
         cells = [group for group in library.children if group.kind == 'cell' and group.name == found.group(1)]
-        pins = [group for cell in cells for group in cell.children if group.kind == 'pin' and group.name == found.group(2)]
+        pins = [group for cell in cells for group in cell.children
+                if group.kind == 'pin' and group.name == found.group(2)]
         timings = [group for pin in pins for group in pin.children if group.kind == 'timing']
         if not timings:
             raise ValueError(f"{path} has no arc to {found.group(1)}/{found.group(2)}")
@@ -208,8 +209,7 @@ class Driver:
         return delay, slew
 
 
-def predicted(pin, direction, capacitance, arcs, budget, clock_pin, period, uncertainty, load, reference, derates,
-              driver, late):
+def predicted(capacitance, arcs, budget, clock_pin, period, uncertainty, load, reference, derates, driver, late):
     """slack of a port's path that the Liberty model and the budget give, or None"""
     kind, value = budget
     # the budget counts from the reference register's clock pin, which is
@@ -268,7 +268,8 @@ def main():
     signals = {name: pin[0] for name, pin in lef_pins.items() if name not in supplies}
     for name in sorted(set(ports) | set(signals)):
         if ports.get(name) != signals.get(name):
-            fail(f"lef pin {name} is {signals.get(name, 'missing')}, the netlist's port is {ports.get(name, 'missing')}")
+            fail(f"lef pin {name} is {signals.get(name, 'missing')}, "
+                 f"the netlist's port is {ports.get(name, 'missing')}")
     print(f"check lef {len(signals)} pins and {len(supplies)} supplies, size {size[0]:.3f} x {size[1]:.3f} um")
 
     periods, uncertainty, loads, delays, derates = sdc_budgets(view('tsr_func.sdc'))
@@ -289,19 +290,23 @@ def main():
         interfaces = {}
         counted = compared
         for name in sorted(pins):
-            direction, capacitance, arcs = pins[name]
+            _, capacitance, arcs = pins[name]
             for bound in ('max', 'min'):
                 if (name, bound) not in delays:
                     continue
                 kind, clock, value = delays[(name, bound)]
                 late = bound == 'max'
                 period, clock_pin = periods[clock]
-                liberty = predicted(name, direction, capacitance, arcs, (kind, value), clock_pin,
-                                    period, uncertainty.get((clock, 'setup' if late else 'hold'), 0.0),
+                clock_uncertainty = uncertainty.get((clock, 'setup' if late else 'hold'), 0.0)
+                liberty = predicted(capacitance, arcs, (kind, value), clock_pin, period, clock_uncertainty,
                                     loads.get(name, 0.0), references[clock], derates, driver, late)
                 signoff = slacks.get((name, bound))
+                if liberty is None and signoff is not None:
+                    fail(f"lib {corner} {name} {bound} has no arc, sign-off times it at {signoff:.3f} ns")
+                    continue
                 if liberty is None or signoff is None:
-                    unmatched.append(f"{name} {bound} {'liberty' if liberty is None else 'sign-off'}")
+                    side = 'neither' if liberty is None else 'only the model'
+                    unmatched.append(f"{name} {bound}: {side} has a figure")
                     continue
                 compared += 1
                 difference = liberty - signoff
@@ -323,9 +328,9 @@ def main():
                 fail(f"lib {corner} {clock} {kind}s {bound} worst slack {liberty:.3f} ns from the model and the "
                      f"budget, sign-off has {signoff:.3f} ns")
         print(f"check lib {corner} {compared - counted} port slacks, the model at most {worst:+.3f} ns over sign-off, "
-              f"{len(unmatched)} without a figure")
+              f"{len(unmatched)} with a figure on one side or none")
         for item in unmatched:
-            print(f"note: {corner} {item} has no figure")
+            print(f"note: {corner} {item}")
     if not compared:
         fail("no port slack was compared")
     print("check views " + ("failed" if failures else "passed"))
