@@ -210,9 +210,13 @@ there.
 
 With the budgets and sign-off's loads (10 fF on each output, 20 fF on the
 AXI outputs and irq) and driver (sg13g2_buf_4 on each input), the models
-give the following worst slack. ``make check-views`` finds sign-off's own
-port slack within 0.1 ns of these at both corners, and fails beyond
-0.15 ns.
+give the following worst slack. Sign-off's own worst port slack of each
+interface lies within 0.1 ns of these at both corners. ``make check-views``
+fails a port whose slack from the models exceeds sign-off's by more than
+0.15 ns (2% of the core_clk period), and an interface whose worst slack
+differs from sign-off's by more than that. It puts the driving cell's delay
+and slew back on each input, and takes the reference register's clock late
+at a launch and early at a capture, as sign-off does.
 
 .. list-table::
    :header-rows: 1
