@@ -377,7 +377,8 @@ handoff: $(HANDOFF_DIR)/manifest.sha256 $(HANDOFF_VIEWS:%=$(HANDOFF_DIR)/%)
 # provides
 $(HANDOFF_DIR)/views.sdc: $(SDC)
 	@mkdir -p $(@D)
-	grep -q '^set_driving_cell' $< && sed '/^set_driving_cell/d' $< > $@
+	@grep -q '^set_driving_cell' $< || { echo "handoff: $< sets no driving cell to take off"; exit 1; }
+	sed '/^set_driving_cell/d' $< > $@
 
 # each corner in a session of its own, so that no corner's delays enter
 # another's model
