@@ -81,7 +81,7 @@
       "+test=backpressure,last_then_new,held_release +cases=tests/cases/erasure +revision=erasure",
       "+test=saturation,erasure,erasure_write +cases=tests/cases/erasure +revision=erasure",
       "+test=reset_core +cases=tests/cases/erasure +revision=erasure",
-      "+test=reset_radio +cases=tests/cases/erasure +revision=erasure",
+      "+test=reset_radio,test_mode +cases=tests/cases/erasure +revision=erasure",
       "+test=reset_axi +cases=tests/cases/erasure +revision=erasure",
       "+test=reset_all +cases=tests/cases/erasure +revision=erasure",
       "+test=sram_windows +cases=tests/cases/erasure +revision=erasure"

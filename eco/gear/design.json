@@ -81,7 +81,7 @@
       "+test=backpressure,last_then_new,held_release +cases=tests/cases/gear",
       "+test=saturation +cases=tests/cases/gear",
       "+test=reset_core +cases=tests/cases/gear",
-      "+test=reset_radio +cases=tests/cases/gear",
+      "+test=reset_radio,test_mode +cases=tests/cases/gear",
       "+test=reset_axi +cases=tests/cases/gear",
       "+test=reset_all +cases=tests/cases/gear",
       "+test=sram_windows +cases=tests/cases/gear"
