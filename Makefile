@@ -129,7 +129,9 @@ REVISION ?= gear
 ECO_FROM_gear := base
 ECO_FROM_erasure := gear
 ECO_FROM ?= $(ECO_FROM_$(REVISION))
-ECO_DESIGN ?= eco/$(REVISION)/design.json
+ECO_DESIGN_gear ?= eco/gear/design.json
+ECO_DESIGN_erasure ?= eco/erasure/design.json
+ECO_DESIGN ?= $(or $(ECO_DESIGN_$(REVISION)),eco/$(REVISION)/design.json)
 ECO_RTL := $(if $(wildcard $(ECO_DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))'))
 ECO_DIR := $(BUILD)/eco/$(REVISION)
 ECO_FLOW := $(ECO_DIR)/flow
@@ -140,7 +142,7 @@ else
 ECO_BASE_SYNTH := $(BUILD)/eco/$(ECO_FROM)/synth/tsr.v
 ECO_BASE_FLOW := $(BUILD)/eco/$(ECO_FROM)/flow
 $(ECO_BASE_FLOW)/8_final.def: FORCE
-	$(MAKE) eco REVISION=$(ECO_FROM) ECO_FROM=$(ECO_FROM_$(ECO_FROM)) ECO_DESIGN=eco/$(ECO_FROM)/design.json
+	$(MAKE) eco REVISION=$(ECO_FROM) ECO_FROM=$(ECO_FROM_$(ECO_FROM)) ECO_DESIGN=$(ECO_DESIGN_$(ECO_FROM))
 $(ECO_BASE_SYNTH): $(ECO_BASE_FLOW)/8_final.def
 endif
 $(ECO_BASE_FLOW)/8_final.odb: $(ECO_BASE_FLOW)/8_final.def
@@ -152,11 +154,14 @@ $(ECO_DIR)/synth/tsr.v: $(STAMPS)/eco_synth_$(REVISION).sum
 	@cat $(@D)/units.txt
 
 $(eval $(call stamp,eco_$(REVISION),$(ECO_BASE_SYNTH) $(ECO_BASE_FLOW)/8_final.odb $(ECO_DIR)/synth/tsr.v \
-  flow/eco.tcl flow/eco_diff.py $(LAYOUT_SCRIPTS),from $(ECO_FROM)))
+  flow/eco.tcl flow/eco_diff.py flow/eco_netlist.tcl $(LAYOUT_SCRIPTS),from $(ECO_FROM)))
 eco: $(ECO_FLOW)/8_final.def
 $(ECO_FLOW)/8_final.def: $(STAMPS)/eco_$(REVISION).sum
 	@mkdir -p $(ECO_FLOW)/reports
-	python3 flow/eco_diff.py $(ECO_BASE_SYNTH) $(ECO_DIR)/synth/tsr.v $(ECO_DIR)/patch.tcl $(ECO_DIR)/changes.txt $(REVISION) $(SLOW_LIBS)
+	ECO_BASE=$(ECO_BASE_FLOW)/8_final.odb NETLIST=$(ECO_DIR)/base.v $(PNR_RUN) flow/eco_netlist.tcl > $(ECO_DIR)/base_netlist.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/base_netlist.log; exit 1; }
+	python3 flow/eco_diff.py $(ECO_BASE_SYNTH) $(ECO_DIR)/synth/tsr.v $(ECO_DIR)/base.v $(ECO_DIR)/patch.tcl $(ECO_DIR)/changes.txt \
+	  $(REVISION) $(SLOW_LIBS)
 	FLOW_DIR=$(ECO_FLOW) REPORTS_DIR=$(ECO_FLOW)/reports THREADS=$(THREADS) SDC=$(SDC) REVISION=$(REVISION) \
 	  ECO_BASE=$(ECO_BASE_FLOW)/8_final.odb ECO_PATCH=$(ECO_DIR)/patch.tcl $(PNR_RUN) flow/eco.tcl > $(ECO_FLOW)/eco.log 2>&1 \
 	  || { tail -20 $(ECO_FLOW)/eco.log; exit 1; }

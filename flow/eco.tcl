@@ -186,40 +186,32 @@ proc new_inst {kind name} {
   return $inst
 }
 
-# a net of the patch: new, a constant from its own tie cell, or the base's
-# net at the first of its pins that the layout still has
-set ties 0
-proc resolve {reference} {
+# a net of the patch: new, a constant from a tie cell of the unit that
+# takes it, or the routed base's
+set ties {}
+proc resolve {reference inst} {
   lassign $reference kind value
   switch $kind {
     new {
       return [new_net $value]
     }
-    port {
-      set bterm [$::block findBTerm $value]
-      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-        error "eco: no port $value"
-      }
-      return [$bterm getNet]
-    }
     constant {
-      set tie [new_inst [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}] eco_${::revision}_tie_[incr ::ties]]
-      set net [new_net eco_${::revision}_tie_$::ties]
-      [$tie findITerm [expr {$value ? "L_HI" : "L_LO"}]] connect $net
-      return $net
-    }
-    pins {
-      foreach pin $value {
-        lassign $pin name term
-        set inst [$::block findInst $name]
-        if {$inst eq "NULL"} continue
-        if {[is_flop $inst] && $term eq "D"} continue
-        set iterm [$inst findITerm $term]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-          return [$iterm getNet]
-        }
+      set unit [expr {$inst eq {} ? {} : [regsub {\.[^.]*$} [$inst getName] {}]}]
+      if {![dict exists $::ties "$value $unit"]} {
+        set name eco_${::revision}_tie_[dict size $::ties]
+        set tie [new_inst [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}] $name]
+        set net [new_net $name]
+        [$tie findITerm [expr {$value ? "L_HI" : "L_LO"}]] connect $net
+        dict set ::ties "$value $unit" $net
       }
-      error "eco: none of the base's pins is left: $value"
+      return [dict get $::ties "$value $unit"]
+    }
+    net {
+      set net [$::block findNet $value]
+      if {$net eq "NULL"} {
+        error "eco: no net $value in the base"
+      }
+      return $net
     }
   }
   error "eco: unknown reference $reference"
@@ -251,7 +243,7 @@ foreach gate $eco_gates {
   set inst [$block findInst $name]
   foreach connection $connections {
     lassign $connection pin reference
-    attach [$inst findITerm $pin] [resolve $reference]
+    attach [$inst findITerm $pin] [resolve $reference $inst]
   }
 }
 set clock_pins {}
@@ -268,7 +260,7 @@ foreach flop $eco_flops {
     if {[lindex $reference 0] eq "clock"} {
       lappend clock_pins [list [$inst findITerm $pin] [lindex $reference 1]]
     } else {
-      attach [$inst findITerm $pin] [resolve $reference]
+      attach [$inst findITerm $pin] [resolve $reference $inst]
     }
   }
 }
@@ -283,31 +275,17 @@ foreach change $eco_reconnect {
   if {[lindex $reference 0] eq "clock"} {
     lappend clock_pins [list [$inst findITerm $pin] [lindex $reference 1]]
   } else {
-    attach [$inst findITerm $pin] [resolve $reference]
+    attach [$inst findITerm $pin] [resolve $reference $inst]
   }
 }
 foreach change $eco_ports {
   lassign $change name reference
-  set net [[$block findBTerm $name] getNet]
-  set driver [resolve $reference]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      $iterm disconnect
-      [$inst findITerm $pin] connect [odb::dbNet_create $block eco_${revision}_[$inst getName]_$pin]
-    }
-  }
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      $iterm disconnect
-      [$inst findITerm $pin] connect $net
-      dict set touched $net 1
-      dict set touched $driver 1
-    }
-  }
+  set bterm [$block findBTerm $name]
+  dict set touched [$bterm getNet] 1
+  set net [resolve $reference {}]
+  $bterm disconnect
+  $bterm connect $net
+  dict set touched $net 1
 }
 
 # first places: each new cell at the mean of the pins it connects, with
@@ -557,13 +535,14 @@ foreach net [dict keys $touched] {
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 set repaired no
 foreach {corner delay} {slow max fast min} {
-  set worst [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1]
-  if {[llength $worst] && [get_property [lindex $worst 0] slack] < 0} {
-    set repaired yes
+  foreach path [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1] {
+    if {[get_property $path slack] < 0} {
+      set repaired yes
+    }
   }
 }
 if {$repaired} {
-  repair_routed_timing -hold_margin $routed_hold_margin -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+  repair_routed_timing -skip_layers -hold_margin $routed_hold_margin -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -route_args [list -droute_end_iter $route_iterations]
   set moved {}
   foreach inst [$block getInsts] {

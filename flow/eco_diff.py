@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Changed registers between two synthesized netlists, and the cones that carry the change.
 
-usage: eco_diff.py BASE.v REVISION.v PATCH.tcl SUMMARY.txt REVISION LIBERTY...
+usage: eco_diff.py BASE.v REVISION.v ROUTED.v PATCH.tcl SUMMARY.txt REVISION LIBERTY...
 
 Synthesis restructures logic far from a change (one new flop changed the
 gates in front of most flops), so nets are compared by function and not by
@@ -9,9 +9,10 @@ structure. Every net gets its values over a set of random words, in which
 ports and the outputs of registers and macros are leaves seeded by their
 names. A register of the revision that the base lacks is new, and one whose
 input pin has other values than in the base is changed. The revision's gates
-behind a changed pin whose values no base net has make the patch, and the
-rest is taken from the base by one of its pins. The equivalence check of the
-revision proves what this comparison only samples.
+behind a changed pin whose values no net of the routed base has make the
+patch, and the rest is taken from the routed base by net name, whatever
+buffers, sizes and pin swaps the layout gave it. scan_en is held low, as in
+the equivalence check, which proves what this comparison only samples.
 """
 
 import hashlib
@@ -123,6 +124,8 @@ class Values:
             constant = re.match(r"\d+'[bh]([01])$", net)
             if constant:
                 result = self.mask if constant.group(1) == "1" else 0
+            elif net == "scan_en":
+                result = 0
             elif net in netlist.inputs:
                 result = self.leaf("port", net)
             elif net not in netlist.driver:
@@ -176,21 +179,25 @@ def read_functions(paths):
 
 
 def main():
-    base_path, revision_path, patch_path, summary_path, revision = sys.argv[1:6]
-    outputs = read_outputs(sys.argv[6:])
+    base_path, revision_path, routed_path, patch_path, summary_path, revision = sys.argv[1:7]
+    outputs = read_outputs(sys.argv[7:])
     base = Netlist(base_path, outputs)
     new = Netlist(revision_path, outputs)
-    values = Values(read_functions(sys.argv[6:]), 2048)
+    routed = Netlist(routed_path, outputs)
+    values = Values(read_functions(sys.argv[7:]), 2048)
     base_values = values.of(base)
     new_values = values.of(new)
+    routed_values = values.of(routed)
 
-    # base nets by value, preferring one with a real driver over a buffer's output
-    base_by_value = {}
-    for net, value in base_values.items():
-        driver = base.driver.get(net)
-        buffered = driver is not None and BUFFER.match(base.instances[driver[0]][0])
-        if value not in base_by_value or (not buffered and base_by_value[value][1]):
-            base_by_value[value] = (net, buffered)
+    # routed nets by value, preferring one with a real driver over a buffer's output
+    routed_by_value = {}
+    for net, value in routed_values.items():
+        driver = routed.driver.get(net)
+        if driver is None and net not in routed.inputs:
+            continue
+        buffered = driver is not None and bool(BUFFER.match(routed.instances[driver[0]][0]))
+        if value not in routed_by_value or (not buffered and routed_by_value[value][1]):
+            routed_by_value[value] = (net, buffered)
 
     def registers(netlist):
         return {name for name, (cell, pins) in netlist.instances.items() if SEQUENTIAL.match(cell)}
@@ -218,20 +225,6 @@ def main():
                 changed.append((name, pin, net))
     ports_changed = [port for port in sorted(new.output_ports) if new_values.get(port) != base_values.get(port)]
 
-    # the base net of a value, as a pin that the layout still has: its driver,
-    # or one of its loads where repair took the driver away
-    def base_reference(net):
-        if re.match(r"\d+'[bh]", net):
-            return ["constant", net[-1]]
-        if net in base.inputs:
-            return ["port", net]
-        driver = base.driver.get(net)
-        pins = []
-        if driver:
-            pins.append([odb_name(driver[0]), driver[1]])
-        pins.extend([odb_name(name), pin] for name, pin in base.loads.get(net, [])[:4])
-        return ["pins", pins]
-
     gates = []
     made = {}
     counter = [0]
@@ -244,8 +237,8 @@ def main():
         value = new_values.get(net)
         if value in (0, values.mask):
             return ["constant", "1" if value else "0"]
-        if value in base_by_value:
-            return base_reference(base_by_value[value][0])
+        if value in routed_by_value:
+            return ["net", odb_name(routed_by_value[value][0])]
         if net in made:
             return made[net]
         constant = re.match(r"\d+'[bh]([01])$", net)
@@ -258,10 +251,6 @@ def main():
         cell, pins = new.instances[name]
         if cell in TIES:
             return ["constant", str(TIES[cell])]
-        if BUFFER.match(cell):
-            reference = materialize(pins["A"])
-            made[net] = reference
-            return reference
         if SEQUENTIAL.match(cell):
             reference = ["new", f"eco_{revision}_q_{len(made)}"]
             made[net] = reference
@@ -292,9 +281,9 @@ def main():
                 net = pins["A"]
                 continue
             if CLOCK_GATE.match(cell):
-                gates = [odb_name(base.driver[other][0]) for other, value in base_values.items()
-                         if value == new_values[net] and other in base.driver
-                         and CLOCK_GATE.match(base.instances[base.driver[other][0]][0])]
+                gates = [odb_name(routed.driver[other][0]) for other, value in routed_values.items()
+                         if value == new_values[net] and other in routed.driver
+                         and CLOCK_GATE.match(routed.instances[routed.driver[other][0]][0])]
                 if not gates:
                     sys.exit(f"eco_diff: clock gate {name} has no equal in the base")
                 return ["gate", *sorted(set(gates))]
