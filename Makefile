@@ -460,7 +460,7 @@ routed-checks: gds
 ci:
 	$(MAKE) -j 2 ci-function ci-layout
 	@echo "ci: passed"
-ci-function: model-test function lint
+ci-function: model-test function lint bench-lanes
 ci-layout: place check-slack early route layout-checks routed-checks equiv check-floorplan
 
 FORCE:
