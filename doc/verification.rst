@@ -88,14 +88,46 @@ Cases
    * - saturation
      - preloaded weights that make the canceller saturate, so that the
        weights are not written back
+   * - last_then_new
+     - three one-burst telegrams on slot 1 under a held llr_ready, between
+       the two bursts of a telegram on slot 0: the second waits at the start
+       check while the first streams, and the third is whitened behind it
+   * - held_release
+     - a window held at the start check while its slot streams under a held
+       llr_ready, and the next window whitened behind it, with another
+       hypothesis, timing and SINR weight (5 against 6)
 
+Model tests
+-----------
+
+``make model-test`` runs model/test_model.py on the arithmetic, each unit,
+the decoded bits and the case files. The test
+``test_shared_sova_equals_a_sova_in_every_lane`` shows that the search's
+shared SOVA gives the LLRs of a SOVA in every lane followed by the pick
+(specification, Detection lanes). It generates every case, runs a lane on
+all 32 hypotheses of each of the 80 windows, picks the largest pilot metric
+(lowest hypothesis on ties, which three windows have), and compares the
+picked lane's LLRs with a SOVA over the 41 samples tau* + 63 + 4k of that
+hypothesis alone, derotated at their own sample index.
+
+The test was seen to fail on a copy of it with a wrong pick made by hand,
+twice, and neither copy is committed. With ties going to the highest
+hypothesis, window 17 of the workload picked hypothesis 22 where the model
+takes 21. With the shared SOVA run on the hypothesis above the best, at that
+hypothesis's own timing, the LLRs differed from the first bit on.
 
 Testbench runs
 --------------
 
 The testbench (module ``tsr_tb``) drives only the block's ports and has one
 run for each ``+test=NAME``. Every run has a watchdog and ends with
-``BENCH PASS`` or ``BENCH FAIL``.
+``BENCH PASS`` or ``BENCH FAIL``. ``+test`` may name several runs separated
+by commas, which then run in turn in one simulation, each from its own
+reset. Sign-off takes at most twelve runs of a bench, so last_then_new and
+held_release share the entry of backpressure in design.json, and test_mode
+shares that of reset_radio. On the three-lane RTL the twelve runs take 19.6 s
+of simulation together, and cover 99.5% of the lines and 98.5% of the
+branches.
 
 .. list-table::
    :header-rows: 1
@@ -120,6 +152,22 @@ run for each ``+test=NAME``. Every run has a watchdog and ends with
    * - sram_windows
      - first and last word of each memory window, byte strobes, SLVERR cases,
        a push into a full queue, and software against the engine
+   * - last_then_new
+     - the case's outputs, with llr_ready low again for 3,000 cycles from the
+       first telegram's last beat, so that the second telegram's slot is full
+       and cannot stream when the third telegram's window reaches the start
+       check. The reports of the second and third windows must be read after
+       the last beat of the telegram before them on slot 1
+   * - held_release
+     - the case's outputs, the held window's report read only after its
+       slot's last beat, and the reports of the held window and the next
+       less than 1,200 cycles apart, which shows that their searches ran
+       back to back (a whitening and a search take over 1,800)
+   * - test_mode
+     - with test_mode high and scan_en low, no radio reset shows
+       (IRQ_STATUS.RADIO_RESET stays clear and SAMPLE_COUNT sets
+       COUNT_VALID) until radio_rst_n falls, which then shows at once. All
+       resets are applied again after test mode
 
 Protocol monitors run in every run: AXI4-Lite valid held until ready,
 response codes, one transfer at a time, no acceptance during a core reset,
@@ -129,6 +177,122 @@ on an output that the testbench reads.
 Assertions in the RTL check the two-cycle reads of the 512x64 memories, the
 FFT schedule, the canceller's buffer hand-over, and the order of the search
 unit's passes.
+
+The two runs for the three-lane search were checked against copies of the
+RTL with a fault. In last_then_new the third window passes the start check
+898 cycles after the second, when the second's search ends, and 22 cycles
+before the combiner takes the second's token (cycles 8,517 and 8,539). Only
+the search's closing flag holds it. A copy without that flag fails the run:
+the combiner's assertion ``token_into_open_slot`` fires, 27 beats of the
+second telegram differ from beat 243 on, and the third telegram never
+streams. Without the hold at the start check, a new telegram's window could
+not show the fault, because it reaches the search at least one whitening
+(1,036 cycles) after the last burst's start check, while the last burst's
+token reaches the combiner after 920. In held_release the two searches start
+898 cycles apart. No fault of the copied best has been found that this run
+shows, because the next window's lanes report their first pass only after
+the held window's last data read, and the combiner keeps its own copy from
+the end of the last pass.
+
+``make bench-lanes`` runs held_release at LANES = 10, where a window takes
+4 passes and 8 lanes of the last pass are idle. The simulator sets LANES on
+a second top (tb/tsr_lanes.sv), because the bench never overrides the
+design's parameters. The target fails when the run fails or its last line is
+not ``BENCH PASS``, and it runs once more on a copy of the case with one
+metrics word changed, which must fail. The held window's and the next
+window's reports are 388 cycles apart at 10 lanes, against 904 at 3.
+
+Mutants
+-------
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 in control
+logic, and some run of the bench must fail on each. The draw follows the text
+of the RTL, so the three-lane RTL drew anew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL and bench
+     - All modules
+     - Control logic
+   * - 8 lanes, bench before last_then_new and held_release
+     - 28 of 30
+     - 18 of 20
+   * - 3 lanes, with last_then_new and held_release
+     - 27 of 30
+     - 16 of 20
+   * - 3 lanes, with test_mode and the held last_then_new
+     - 27 of 30
+     - 17 of 20
+
+Every survivor of these draws, with the run that now catches it or the reason
+that no test at the ports can:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Mutant
+     - Change
+     - Caught by
+   * - all 16 (8 lanes), all 15 (3 lanes)
+     - tsr_sync.sv line 13: the first stage of u_radio_in.u_read_sync is
+       never reset
+     - None, it is equivalent. During a radio reset the stage samples the
+       core's read pointer at every radio_clk edge, and the core's copy of
+       the radio reset holds that pointer at zero from the third core_clk
+       edge of the reset on. A radio reset lasts at least 8 radio cycles, so
+       the stage holds zero, its reset value, when the reset ends.
+   * - all 26 (8 lanes)
+     - tsr_lane.sv line 337: bit 5 of lane 6's result_energy inverted
+     - The lane was rewritten for three lanes, each of which now serves 11
+       hypotheses. The same change to one lane's result_energy, made by hand
+       in a copy for each lane in turn, fails workload (a report's SINR code
+       one off), and for lanes 0 and 2 also the run with backpressure.
+   * - control 105 (8 lanes), control 109 (3 lanes)
+     - tsr_spectrum.sv line 320: load_channel takes the channel of the
+       quarter just loaded at every edge
+     - None, it is equivalent under the specified clocks. The spectrum takes
+       load_channel for its history write-back 103 core cycles after a
+       window's last quarter is loaded, and the next window's first quarter
+       is loaded 158 cycles after it at the earliest (32 radio beats).
+       Nothing delays the update, because software waits behind the engine.
+   * - control 110 (8 lanes)
+     - tsr_lane_derotator.sv line 40: sum_step inverted
+     - None found. sum_step only keeps the derotator's busy output high, and
+       the derotator now serves the search's data reads, so the change holds
+       the search's clock gate open for more cycles. A copy with it passes
+       every run.
+   * - all 21 (3 lanes)
+     - tsr_clock_gate.sv line 8: the test enable of the combiner's clock
+       gate inverted
+     - None in the functional mode, where the combiner's gate stays open and
+       only the power changes. In the shift mode it would close the gate,
+       which the RTL cannot show, because the scan chains are stitched in the
+       layout.
+   * - all 26 (3 lanes)
+     - tsr_lane.sv line 423: update[2] left out of lane 1's busy
+     - None, it is equivalent. In every cycle that update[2] is high another
+       term of busy is high too, a later stage of the same samples or
+       tail_active after the last group. An assertion of this in a copy of
+       the RTL held over every run, and fired once the other terms were cut
+       down to tail_start.
+   * - control 107 (3 lanes)
+     - tsr_lane.sv line 422: absolute_valid left out of lane 2's busy
+     - None, it is equivalent. absolute_valid follows tail_active, which
+       lasts nine cycles, and peak_valid follows absolute_valid, so one of
+       the two is high with it. The same assertion checked it.
+   * - control 93 (3 lanes)
+     - tsr.sv line 170: the core's radio reset held high in test mode
+     - test_mode
+   * - control 103 (3 lanes)
+     - tsr_search.sv line 641: sw_busy never set
+     - None found. A software read of the metrics is then repeated while
+       its request stands, and the stray acknowledges come 2 and 4 cycles
+       after the one taken, while the next software request reaches the
+       search 12 cycles after it at the earliest. A repeated read can also
+       delay one metrics write of the engine by a cycle, and the
+       specification fixes no cycle of the outputs.
 
 Netlist and layout checks
 -------------------------
