@@ -70,6 +70,20 @@ printf '%s\n' \
 cd $(EQ_FOLDER)/routed && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -2 run.log; exit $$status
 endef
 
+# the change stage's own proof of its patched layout against the revision's
+# synthesis, register by register, as one shell command: $(1) the layout's
+# netlist, $(2) the synthesized one, $(3) a working folder by its real path;
+# the registers found apart are listed in $(3)/apart.txt, and a verdict other
+# than equivalent or not equivalent fails
+ECO_PROOF = rm -rf $(3) && mkdir -p $(3)/in && python3 tools/remove_ports.py $(2) $(3)/in/synth.v tsr scan_out \
+  && python3 tools/remove_ports.py $(1) $(3)/in/net.v tsr scan_out \
+  && printf '%s\n' "input_paths: ['in/synth.v', 'in/net.v']" "verilog_design1_top: 'tsr'" "verilog_design2_top: 'tsr'" \
+    "liberty_files: $(EQ_LIB_LIST)" "registers: paired" "clock: ['core_clk', 's_axi_aclk', 'radio_clk']" \
+    "control_rule: off" "constants: {scan_en: 0}" "threads: $(THREADS)" "budget_wall_s: $(EQ_WALL)" \
+    "report_json: report.json" "log_file: eqcheck.log" > $(3)/job.yaml \
+  && { (cd $(3) && eqcheck --config job.yaml > run.log 2>&1); tail -1 $(3)/run.log | cut -c1-160; } \
+  && python3 tools/eco_apart.py $(3)/report.json > $(3)/apart.txt
+
 # one run of the bench on the RTL, with its plusargs
 SIM_RUN = poppy sim -f tb/files.f --top tsr_tb --cache $(BUILD)/sim $(1)
 
