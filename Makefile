@@ -154,17 +154,36 @@ $(ECO_DIR)/synth/tsr.v: $(STAMPS)/eco_synth_$(REVISION).sum
 	@cat $(@D)/units.txt
 
 $(eval $(call stamp,eco_$(REVISION),$(ECO_BASE_SYNTH) $(ECO_BASE_FLOW)/8_final.odb $(ECO_DIR)/synth/tsr.v \
-  flow/eco.tcl flow/eco_diff.py flow/eco_netlist.tcl $(LAYOUT_SCRIPTS),from $(ECO_FROM)))
+  flow/eco.tcl flow/eco_diff.py flow/eco_netlist.tcl tools/tools.mk tools/eco_apart.py tools/remove_ports.py $(LAYOUT_SCRIPTS),from \
+  $(ECO_FROM)))
+# each round patches the routed base and proves the result against the
+# revision's synthesis; registers found apart are copied gate by gate in the
+# next round, because the comparison of the netlists only samples their logic
+ECO_ROUNDS := 4
+ECO_PROOF_DIR = $(realpath $(BUILD))/eco/$(REVISION)/proof
+ECO_ENV = FLOW_DIR=$(ECO_FLOW) REPORTS_DIR=$(ECO_FLOW)/reports THREADS=$(THREADS) SDC=$(SDC) REVISION=$(REVISION) \
+  ECO_BASE=$(ECO_BASE_FLOW)/8_final.odb ECO_PATCH=$(ECO_DIR)/patch.tcl
 eco: $(ECO_FLOW)/8_final.def
 $(ECO_FLOW)/8_final.def: $(STAMPS)/eco_$(REVISION).sum
 	@mkdir -p $(ECO_FLOW)/reports
-	ECO_BASE=$(ECO_BASE_FLOW)/8_final.odb NETLIST=$(ECO_DIR)/base.v $(PNR_RUN) flow/eco_netlist.tcl > $(ECO_DIR)/base_netlist.log 2>&1 \
+	DB=$(ECO_BASE_FLOW)/8_final.odb NETLIST=$(ECO_DIR)/base.v $(PNR_RUN) flow/eco_netlist.tcl > $(ECO_DIR)/base_netlist.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/base_netlist.log; exit 1; }
-	python3 flow/eco_diff.py $(ECO_BASE_SYNTH) $(ECO_DIR)/synth/tsr.v $(ECO_DIR)/base.v $(ECO_DIR)/patch.tcl $(ECO_DIR)/changes.txt \
-	  $(REVISION) $(SLOW_LIBS)
-	FLOW_DIR=$(ECO_FLOW) REPORTS_DIR=$(ECO_FLOW)/reports THREADS=$(THREADS) SDC=$(SDC) REVISION=$(REVISION) \
-	  ECO_BASE=$(ECO_BASE_FLOW)/8_final.odb ECO_PATCH=$(ECO_DIR)/patch.tcl $(PNR_RUN) flow/eco.tcl > $(ECO_FLOW)/eco.log 2>&1 \
-	  || { tail -20 $(ECO_FLOW)/eco.log; exit 1; }
+	: > $(ECO_DIR)/literal.txt
+	for round in $$(seq $(ECO_ROUNDS)); do \
+	  echo "eco: round $$round, $$(wc -l < $(ECO_DIR)/literal.txt) registers copied gate by gate"; \
+	  python3 flow/eco_diff.py --literal $(ECO_DIR)/literal.txt $(ECO_BASE_SYNTH) $(ECO_DIR)/synth/tsr.v $(ECO_DIR)/base.v \
+	    $(ECO_DIR)/patch.tcl $(ECO_DIR)/changes.txt $(REVISION) $(SLOW_LIBS) > $(ECO_DIR)/diff.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/diff.log; exit 1; }; \
+	  $(ECO_ENV) $(PNR_RUN) flow/eco.tcl > $(ECO_FLOW)/eco.log 2>&1 || { tail -20 $(ECO_FLOW)/eco.log; exit 1; }; \
+	  DB=$(ECO_FLOW)/8_final.odb NETLIST=$(ECO_DIR)/routed.v $(PNR_RUN) flow/eco_netlist.tcl > $(ECO_DIR)/routed_netlist.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/routed_netlist.log; exit 1; }; \
+	  $(call ECO_PROOF,$(ECO_DIR)/routed.v,$(ECO_DIR)/synth/tsr.v,$(ECO_PROOF_DIR)) || exit 1; \
+	  test -s $(ECO_PROOF_DIR)/apart.txt || break; \
+	  if grep -qxFf $(ECO_DIR)/literal.txt $(ECO_PROOF_DIR)/apart.txt; then \
+	    echo "eco: registers copied gate by gate are still apart"; exit 1; fi; \
+	  cat $(ECO_PROOF_DIR)/apart.txt >> $(ECO_DIR)/literal.txt; \
+	  test $$round -lt $(ECO_ROUNDS) || { echo "eco: still apart after $(ECO_ROUNDS) rounds"; exit 1; }; \
+	done
 	@grep -E '^(added|moved|removed|changed_pct|leaf|canceller_loop|router)' $(ECO_FLOW)/reports/eco.txt
 	python3 checks/eco.py $(ECO_FLOW)/reports/eco.txt
 

@@ -398,7 +398,7 @@ foreach inst $new_flops {
     error "eco: no chain of $domain for [$inst getName]"
   }
   if {[[$inst findITerm Q] getNet] eq "NULL"} {
-    attach [$inst findITerm Q] [new_net [$inst getName]_q]
+    attach [$inst findITerm Q] [new_net eco_${revision}_q_[llength $added]]
   }
   lassign [scan_link $best] net load
   attach [$inst findITerm SCD] $net

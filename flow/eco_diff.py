@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Changed registers between two synthesized netlists, and the cones that carry the change.
 
-usage: eco_diff.py BASE.v REVISION.v ROUTED.v PATCH.tcl SUMMARY.txt REVISION LIBERTY...
+usage: eco_diff.py [--literal REGISTERS] BASE.v REVISION.v ROUTED.v PATCH.tcl SUMMARY.txt REVISION LIBERTY...
 
 Synthesis restructures logic far from a change (one new flop changed the
 gates in front of most flops), so nets are compared by function and not by
@@ -13,6 +13,10 @@ behind a changed pin whose values no net of the routed base has make the
 patch, and the rest is taken from the routed base by net name, whatever
 buffers, sizes and pin swaps the layout gave it. scan_en is held low, as in
 the equivalence check, which proves what this comparison only samples.
+The registers named in the file after --literal, which the check found
+apart, are changed, and their cones are copied gate by gate down to
+registers and ports, taking only gates of the routed base with the same
+kind and inputs.
 """
 
 import hashlib
@@ -20,10 +24,17 @@ import re
 import sys
 import threading
 
+import numpy
+
 SEQUENTIAL = re.compile(r"^sg13g2_s?dfr")
 BUFFER = re.compile(r"^sg13g2_buf_")
 CLOCK_GATE = re.compile(r"^sg13g2_slgcp_")
 TIES = {"sg13g2_tielo": 0, "sg13g2_tiehi": 1}
+SUPPORT_BITS = 1024
+SMALL_BITS = 24
+# a net that is 1 (or 0) on fewer words than this share, such as a decoded
+# address, is never taken for another net on its values alone
+DENSITY = 1 / 64
 
 
 def read_outputs(paths):
@@ -104,16 +115,65 @@ class Netlist:
 
 
 class Values:
-    """Values of every net over random words, seeded by leaf names."""
+    """Values of every net over random words, seeded by leaf names. In the
+    upper half of the words each bus (the bits of one name) holds a small
+    signed number, so that comparisons with constants, decoded addresses and
+    range checks see both outcomes. Above the words lie the leaves that the
+    net's cone reaches, as a Bloom filter, and above that one bit for each
+    register that the base lacks. Two nets are taken as equal only if all
+    three agree."""
 
-    def __init__(self, functions, width):
+    def __init__(self, functions, width, new_registers):
         self.functions = functions
         self.width = width
         self.mask = (1 << width) - 1
+        self.new_shift = width + SUPPORT_BITS
+        self.new_registers = {name: index for index, name in enumerate(sorted(new_registers))}
+
+        self.buses = {}
+
+    def small_number_bit(self, bus, bit):
+        # bits above a random length repeat the sign, as in a sign-extended number
+        if bus not in self.buses:
+            seed = int.from_bytes(hashlib.shake_256(repr(bus).encode()).digest(8), "little")
+            generator = numpy.random.default_rng(seed)
+            half = self.width // 2
+            lengths = generator.integers(1, SMALL_BITS + 1, size=half)
+            bits = generator.integers(0, 2, size=(SMALL_BITS, half), dtype=numpy.uint8)
+            sign = bits[lengths - 1, numpy.arange(half)]
+            self.buses[bus] = (lengths, bits, sign)
+        lengths, bits, sign = self.buses[bus]
+        column = bits[bit] if bit < SMALL_BITS else sign
+        column = numpy.where(bit < lengths, column, sign).astype(numpy.uint8)
+        return int.from_bytes(numpy.packbits(column, bitorder="little").tobytes(), "little")
 
     def leaf(self, *key):
-        digest = hashlib.shake_256(repr(key).encode()).digest(self.width // 8)
-        return int.from_bytes(digest, "little")
+        digest = hashlib.shake_256(repr(key).encode()).digest(self.width // 8 + 4)
+        support = 0
+        for index in range(2):
+            support |= 1 << (int.from_bytes(digest[-2 - 2 * index:][:2], "little") % SUPPORT_BITS)
+        if key[0] == "register" and key[1] in self.new_registers:
+            support |= 1 << (SUPPORT_BITS + self.new_registers[key[1]])
+        half = self.width // 2
+        words = int.from_bytes(digest[: half // 8], "little")
+        bus = re.match(r"^(.*)\[(\d+)\][^\[\]]*$", key[-1]) if key[0] in ("register", "port", "macro") else None
+        if bus:
+            words |= self.small_number_bit((key[0], bus.group(1)), int(bus.group(2))) << half
+        else:
+            words |= int.from_bytes(digest[half // 8: self.width // 8], "little") << half
+        return words | (support << self.width)
+
+    def on_new_registers(self, value):
+        return value >> self.new_shift != 0
+
+    def telling(self, value):
+        ones = (value & self.mask).bit_count()
+        return DENSITY * self.width <= ones <= (1 - DENSITY) * self.width
+
+    def differ(self, value, other):
+        if other is None or (value ^ other) & self.mask or self.on_new_registers(value):
+            return True
+        return not self.telling(value) and value != other
 
     def of(self, netlist):
         memo = {}
@@ -140,17 +200,55 @@ class Values:
                 elif CLOCK_GATE.match(cell):
                     result = self.leaf("clock_gate", value(pins["GATE"]), value(pins["SCE"]), value(pins["CLK"]))
                 elif not cell.startswith("sg13g2_"):
-                    result = self.leaf("macro", name, pin)
+                    result = self.leaf("macro", name + "." + pin)
                 else:
                     function = self.functions[cell][pin]
                     inputs = {other: value(pins[other]) for other in function.__code__.co_varnames}
-                    result = function(**inputs) & self.mask
+                    support = 0
+                    for key in inputs.values():
+                        support |= key >> self.width
+                    result = (function(**inputs) & self.mask) | (support << self.width)
             memo[net] = result
             return result
 
         for net in list(netlist.driver) + list(netlist.loads):
             value(net)
         return memo
+
+
+def kind(cell):
+    return re.sub(r"_\d+$", "", cell)
+
+
+def gate_key(cell, inputs):
+    if re.match(r"sg13g2_(and|or|nand|nor|xor|xnor)\d$", kind(cell)):
+        return kind(cell), tuple(sorted(net for pin, net in inputs))
+    return kind(cell), tuple(sorted(inputs))
+
+
+def structure_of(netlist):
+    """The routed gates by their kind and input nets, buffers and hold
+    delays taken away, so that a gate of the revision finds its equal."""
+
+    def source(net):
+        while net in netlist.driver:
+            cell, pins = netlist.instances[netlist.driver[net][0]]
+            if not re.match(r"sg13g2_(buf|dlygate)", cell):
+                break
+            net = pins["A"]
+        return net
+
+    gates = {}
+    for name, (cell, pins) in netlist.instances.items():
+        if not cell.startswith("sg13g2_") or SEQUENTIAL.match(cell) or CLOCK_GATE.match(cell) \
+                or re.match(r"sg13g2_(buf|dlygate|tie|antenna|fill)", cell):
+            continue
+        outputs = [pin for pin in pins if netlist.driver.get(pins[pin]) == (name, pin)]
+        if len(outputs) != 1:
+            continue
+        inputs = [(pin, odb_name(source(net))) for pin, net in pins.items() if pin != outputs[0]]
+        gates.setdefault(gate_key(cell, inputs), odb_name(pins[outputs[0]]))
+    return gates, source
 
 
 def read_functions(paths):
@@ -178,16 +276,29 @@ def read_functions(paths):
     return functions
 
 
+def registers(netlist):
+    return {name for name, (cell, pins) in netlist.instances.items() if SEQUENTIAL.match(cell)}
+
+
 def main():
-    base_path, revision_path, routed_path, patch_path, summary_path, revision = sys.argv[1:7]
-    outputs = read_outputs(sys.argv[7:])
+    arguments = sys.argv[1:]
+    literal = set()
+    if arguments[0] == "--literal":
+        with open(arguments[1]) as names:
+            literal = {line.strip() for line in names if line.strip()}
+        arguments = arguments[2:]
+    base_path, revision_path, routed_path, patch_path, summary_path, revision = arguments[:6]
+    libraries = arguments[6:]
+    outputs = read_outputs(libraries)
     base = Netlist(base_path, outputs)
     new = Netlist(revision_path, outputs)
     routed = Netlist(routed_path, outputs)
-    values = Values(read_functions(sys.argv[7:]), 2048)
+    added = sorted(registers(new) - registers(base))
+    values = Values(read_functions(libraries), 4096, added)
     base_values = values.of(base)
     new_values = values.of(new)
     routed_values = values.of(routed)
+    routed_gates, routed_source = structure_of(routed)
 
     # routed nets by value, preferring one with a real driver over a buffer's output
     routed_by_value = {}
@@ -199,13 +310,7 @@ def main():
         if value not in routed_by_value or (not buffered and routed_by_value[value][1]):
             routed_by_value[value] = (net, buffered)
 
-    def registers(netlist):
-        return {name for name, (cell, pins) in netlist.instances.items() if SEQUENTIAL.match(cell)}
-
-    base_registers = registers(base)
-    new_registers = registers(new)
-    added = sorted(new_registers - base_registers)
-    removed = sorted(base_registers - new_registers)
+    removed = sorted(registers(base) - registers(new))
 
     # changed pins of kept registers and macros, and of output ports
     changed = []
@@ -221,9 +326,10 @@ def main():
         for pin, net in sorted(pins.items()):
             if new.driver.get(net) == (name, pin):
                 continue
-            if new_values.get(net) != base_values.get(base_pins.get(pin)):
+            forced = pin == "D" and name.lstrip("\\") in literal
+            if forced or values.differ(new_values.get(net), base_values.get(base_pins.get(pin))):
                 changed.append((name, pin, net))
-    ports_changed = [port for port in sorted(new.output_ports) if new_values.get(port) != base_values.get(port)]
+    ports_changed = [port for port in sorted(new.output_ports) if values.differ(new_values[port], base_values.get(port))]
 
     gates = []
     made = {}
@@ -233,14 +339,18 @@ def main():
         name = name.lstrip("\\")
         return name.rsplit(".", 1)[0] + "." if "." in name else ""
 
-    def materialize(net):
+    def materialize(net, exact=False):
         value = new_values.get(net)
-        if value in (0, values.mask):
-            return ["constant", "1" if value else "0"]
-        if value in routed_by_value:
-            return ["net", odb_name(routed_by_value[value][0])]
-        if net in made:
-            return made[net]
+        driver = new.driver.get(net)
+        leaf = driver is None or SEQUENTIAL.match(new.instances[driver[0]][0]) \
+            or not new.instances[driver[0]][0].startswith("sg13g2_")
+        if not exact or leaf:
+            if value in (0, values.mask):
+                return ["constant", "1" if value else "0"]
+            if value in routed_by_value:
+                return ["net", odb_name(routed_source(routed_by_value[value][0]))]
+        if (net, exact) in made:
+            return made[(net, exact)]
         constant = re.match(r"\d+'[bh]([01])$", net)
         if constant:
             return ["constant", constant.group(1)]
@@ -252,21 +362,24 @@ def main():
         if cell in TIES:
             return ["constant", str(TIES[cell])]
         if SEQUENTIAL.match(cell):
+            if (net, not exact) in made:
+                return made[(net, not exact)]
             reference = ["new", f"eco_{revision}_q_{len(made)}"]
-            made[net] = reference
+            made[(net, exact)] = reference
             return reference
         if CLOCK_GATE.match(cell):
             sys.exit(f"eco_diff: new clock gate {name} is not supported")
+        inputs = [(other, materialize(pins[other], exact)) for other in sorted(pins) if other != pin]
+        if all(reference[0] == "net" for other, reference in inputs):
+            key = gate_key(cell, [(other, reference[1]) for other, reference in inputs])
+            if key in routed_gates:
+                made[(net, exact)] = ["net", routed_gates[key]]
+                return made[(net, exact)]
         counter[0] += 1
         gate_name = f"{unit_of(name)}eco_{revision}_{counter[0]}"
-        reference = ["new", f"{gate_name}_{pin}"]
-        made[net] = reference
-        connections = []
-        for other in sorted(pins):
-            if other == pin:
-                connections.append([other, reference])
-            else:
-                connections.append([other, materialize(pins[other])])
+        reference = ["new", f"eco_{revision}_{counter[0]}_{pin}"]
+        made[(net, exact)] = reference
+        connections = [[pin, reference]] + [[other, input_reference] for other, input_reference in inputs]
         gates.append([odb_name(gate_name), cell, connections])
         return reference
 
@@ -297,7 +410,7 @@ def main():
             if pin == "CLK":
                 connections.append([pin, ["clock", clock_source(net)]])
             else:
-                connections.append([pin, materialize(net)])
+                connections.append([pin, materialize(net, name.lstrip("\\") in literal)])
         new_flops.append([odb_name(name), cell, connections])
 
     reconnect = []
@@ -305,7 +418,7 @@ def main():
         if pin == "CLK":
             reference = ["clock", clock_source(net)]
         else:
-            reference = materialize(net)
+            reference = materialize(net, name.lstrip("\\") in literal)
         reconnect.append([odb_name(name), pin, reference])
     port_links = [[port, materialize(port)] for port in ports_changed]
 
