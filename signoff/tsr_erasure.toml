@@ -72,6 +72,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after placement"
 
+[files]
+synth = "$build/synth/tsr.v"
+def = "$build/flow/8_final.def"
+gds = "$build/flow/8_final.gds"
+
+# the decks as at a release: the kit's extra rules run on one core and take
+# over an hour on a die of this size
+[decks]
+extra_rules = false
+
 # feeds at the crossings of the chip's TopMetal2 straps with the TopMetal1
 # stripes, written by signoff/power_sources.py from the grid's DEF
 [power]
