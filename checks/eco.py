@@ -3,8 +3,9 @@
 
 usage: eco.py REPORT
 
-At most 1% of the base's instances may be added or moved. The counts must
-agree with the cells that the report names.
+At most 1% of the base's instances may be added or moved, and no cell of a
+clock tree and no macro may move. The counts must agree with the cells that
+the report names.
 """
 
 import sys
@@ -26,7 +27,7 @@ def main():
     counts = {}
     named = {"added": 0, "moved": 0}
     for words in lines:
-        if len(words) == 2 and words[0] in ("base_cells", "added", "moved"):
+        if len(words) == 2 and words[0] in ("base_cells", "added", "moved", "clock_tree_or_macros_moved"):
             try:
                 counts[words[0]] = int(words[1])
             except ValueError:
@@ -38,7 +39,7 @@ def main():
             named["moved"] += 1
 
     failures = []
-    for key in ("base_cells", "added", "moved"):
+    for key in ("base_cells", "added", "moved", "clock_tree_or_macros_moved"):
         if key not in counts:
             failures.append(f"no count {key} in {sys.argv[1]}")
     if failures:
@@ -48,6 +49,8 @@ def main():
     for key in ("added", "moved"):
         if named[key] != counts[key]:
             failures.append(f"{key} {counts[key]}, but {named[key]} cells named")
+    if counts["clock_tree_or_macros_moved"]:
+        failures.append(f"{counts['clock_tree_or_macros_moved']} clock tree cells or macros moved")
     if counts["base_cells"] <= 0:
         failures.append("the base has no cells")
     else:

@@ -541,7 +541,27 @@ foreach {corner delay} {slow max fast min} {
     }
   }
 }
+# the clock trees and macros keep their places and sizes through the repair
+set held {}
+foreach inst [$block getInsts] {
+  set clock 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock 1
+    }
+  }
+  if {$clock || [[$inst getMaster] isBlock]} {
+    lappend held [list $inst [$inst getPlacementStatus] [$inst isDoNotTouch]]
+  }
+}
 if {$repaired} {
+  foreach item $held {
+    lassign $item inst status untouchable
+    if {$status eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+    }
+    $inst setDoNotTouch 1
+  }
   repair_routed_timing -skip_layers -hold_margin $routed_hold_margin -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -route_args [list -droute_end_iter $route_iterations]
   set moved {}
@@ -558,6 +578,20 @@ if {$repaired} {
     if {$new_x != $x || $new_y != $y || [[$inst getMaster] getName] ne $kind} {
       lappend moved $name
     }
+  }
+  foreach item $held {
+    lassign $item inst status untouchable
+    $inst setPlacementStatus $status
+    $inst setDoNotTouch $untouchable
+  }
+}
+
+# no clock tree cell or macro may have moved
+set held_moved 0
+foreach item $held {
+  set inst [lindex $item 0]
+  if {[lsearch -exact $moved [$inst getName]] >= 0} {
+    incr held_moved
   }
 }
 
@@ -582,7 +616,8 @@ set added_names [lmap inst $added { $inst getName }]
 set lines [list "revision $revision" "base_cells $base_cells" \
   [format "added %d" [llength $added_names]] [format "moved %d" [llength $moved]] [format "removed %d" [llength $removed]] \
   [format "changed_pct %.3f" [expr {100.0 * ([llength $added_names] + [llength $moved]) / $base_cells}]] \
-  "nets_rerouted $rerouted" "nets_unrouted $unrouted" "timing_repair $repaired" "router_drc_violations $violations"]
+  "nets_rerouted $rerouted" "nets_unrouted $unrouted" "timing_repair $repaired" "router_drc_violations $violations" \
+  "clock_tree_or_macros_moved $held_moved"]
 foreach inst $added {
   lappend lines "added_cell [$inst getName] [[$inst getMaster] getName]"
 }
