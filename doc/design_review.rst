@@ -4,7 +4,7 @@ Asansol-TSR design review
 The plan was reviewed before design work by reading it against the
 requirements, working concrete cases through it and recomputing its budgets.
 A second reading added cases S1 to S3, and the review of the three-lane
-revision added V1 and V2. Every finding below held for the plan and is fixed
+revision added V1 to V3. Every finding below held for the plan and is fixed
 in the specification. The last column names the testbench run
 (``+test=NAME``), assertion or flow report that shows the case.
 
@@ -158,6 +158,14 @@ Serious findings
        data reads' address and phase are copied into registers of the SOVA's
        side (specification, Throughput).
      - held_release, in the run with backpressure
+   * - V3
+     - The north row (capture A, history, the AXI4-Lite window and metrics,
+       with three gaps and the end halos) needs 2,545.6 um, so a small 3:2
+       outline could not hold it.
+     - The floorplan takes the row's width from the macros' sizes and never
+       makes the core narrower. At three lanes the core is 2,768.6 um wide.
+     - check-floorplan, which refuses the placed layout cut to a 2,510 um
+       core
 
 Minor findings
 --------------
@@ -205,3 +213,76 @@ Minor findings
    * - The limits have no crossing entries or maximum delay.
      - The sign-off configuration lists each crossing with its scheme and
        bound, since the requirements give no figures for them.
+
+Findings on the eight-lane layout
+---------------------------------
+
+The block first signed off at LANES = 8 (route-2). Reading that layout
+against the requirements gave the findings below, each fixed at its cause in
+the three-lane design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - ID
+     - Finding
+     - Fix
+     - Covered by
+   * - L1
+     - At 8 lanes the block had 173,762 synthesized and 195,624 routed
+       cells against about 105,000 placed, and every LANES in the range lies
+       above that. Eight had been chosen only because it leaves no lane idle.
+     - LANES = 3, the value nearest the planned size, with full-rate lanes so
+       that the 1,100-cycle goal holds (specification, Sizing and
+       Throughput).
+     - first synthesis at LANES = 3 (148,928 cells); workload run,
+       burst_cycles 1,098; bench-lanes at LANES = 10; lint at 3, 8 and 10
+   * - L2
+     - One shared SOVA stands in for a SOVA in every lane.
+     - Its LLRs are equal, because the best hypothesis is picked by pilot
+       metric before any soft bit is used (specification, Detection lanes).
+     - model test test_shared_sova_equals_a_sova_in_every_lane over every
+       window of the generated cases
+   * - L3
+     - The search's selection tree held registers that synthesis proved
+       constant from reset, which the rtl check could accept only as
+       retimed.
+     - The lanes' results are scanned one a cycle with the metric writes,
+       so the search has no such register.
+     - sign-off's rtl check with no retimed entry
+   * - L4
+     - The IR analysis was fed along the whole TopMetal1 pins, not at the
+       chip's TopMetal2 crossings.
+     - The integration notes state the assumed TopMetal2 straps, and the
+       sign-off configuration feeds the grid at their crossings only.
+     - sign-off's ir check fed at 460 VDD and 414 VSS crossings: VDD 0.036%
+       (0.43 mV), VSS 0.030% (0.36 mV) (signoff-4)
+   * - L5
+     - The core had no Metal5 stripes, so between TopMetal1 stripes the
+       current ran on the Metal1 rails alone.
+     - Horizontal Metal5 stripes over the core, joined to TopMetal1, pitch
+       and width set from the Metal5 tracks they take (microarchitecture,
+       Power grid).
+     - Metal5 usage and overflow in the global-route report; sign-off's grid
+       and drc checks
+   * - L6
+     - Four radio-reset synchronizer flops stayed out of the scan chains,
+       because the radio reset into the core domain had no test-mode bypass.
+     - test_mode drives that reset from the radio_rst_n port, as it does
+       every reset, and the stitch step follows a test-mode multiplexer to
+       its test input only.
+     - check-scan counts every flop of the netlist on a chain and refuses a
+       short count
+   * - L7
+     - Two mutants of each draw survived.
+     - A survivor that the ports can show has a test that catches it (the
+       test_mode run for the radio reset held in test mode). The others
+       change only a clock gate's enable or a register that no port can
+       see, and the verification document gives each with its reason.
+       Three survivors of the three-lane draws stay open as listed misses.
+     - sign-off's mutants check (27 of 30 and 17 of 20)
+   * - L8
+     - Test inputs written by the project lay outside tests/cases/.
+     - They moved under tests/cases/.
+     - the make recipes that read them
