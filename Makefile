@@ -374,7 +374,7 @@ check-clock-tree: $(ROUTED_DEF) $(SIGNOFF_OUT)/report.json
 	@mkdir -p $(CLOCK_DIR)
 	DEF=$(ROUTED_DEF) SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef THREADS=$(THREADS) openroad -no_init -exit \
 	  checks/clock_tree.tcl > $(CLOCK_DIR)/routed.log 2>&1; status=$$?; \
-	  grep -E '^(domain|leaves|change|FAIL|check)' $(CLOCK_DIR)/routed.log; exit $$status
+	  grep -E '^(domain|leaves|change|canceller_loop|FAIL|check)' $(CLOCK_DIR)/routed.log; exit $$status
 	THREADS=$(THREADS) tests/cases/clock_tree/no_tree.sh $(FLOW_DIR)/5_stitch.def $(CLOCK_DIR)/no_tree.log
 
 # hand-off views of one revision of the routed layout: stream, abstract,
