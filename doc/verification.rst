@@ -24,7 +24,8 @@ Every file is read with $readmemh, one hexadecimal word per line.
        run after the last beat, 6: the SAMPLE_COUNT value written before
        beat 0, 7: the beat at which llr_ready rises (low before it, 0 for
        always high), 8: preload words, 9 to 12: expected LATE_COUNT,
-       DROP_COUNT, OVERFLOW_COUNT and SATURATION_COUNT at the end
+       DROP_COUNT, OVERFLOW_COUNT and SATURATION_COUNT at the end, 13:
+       register writes during the case (only in a case with writes.hex)
    * - samples.hex
      - 56 bits
      - one radio beat: rx_i0 [55:42], rx_q0 [41:28], rx_i1 [27:14],
@@ -47,6 +48,11 @@ Every file is read with $readmemh, one hexadecimal word per line.
      - 80 bits
      - [79:64] register byte offset of a 64-bit METRICS word
        (0x4000 + 8 x word), [63:0] its expected value at the end of the case
+   * - writes.hex
+     - 80 bits
+     - [79:48] the beat before which the bench makes it, [47:32] register
+       byte offset, [31:0] data of a write made during the case. The bench
+       holds the radio stream at that beat until the write has its response
 
 Every file may begin with comment lines (``//``), and the generator marks
 each file as generated. The bench resets the block, waits for
@@ -343,3 +349,101 @@ target also runs its check once on an input that must be refused.
        layout
      - a layout with one SRAM turned, and the placed layout with its core
        cut to 2,510 um (a 4.2 mm2 3:2 outline)
+
+Functional revisions
+--------------------
+
+The gear and erasure revisions are verified with the same testbench on their
+own cases. ``python3 model/generate.py --revision gear`` (or ``erasure``)
+writes them into tests/cases/gear/ and tests/cases/erasure/. Every base case
+is generated again for each revision, because the halved step changes the
+whitened samples of every window. The generator lists a revision's cases by
+name, so that a new base case must be added there as well. The model tests
+check that the committed cases of all three revisions are current.
+
+The erasure revision has two cases of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Contents
+   * - erasure
+     - one telegram of six bursts, four with added noise, and ERASE_THRESHOLD
+       preloaded to the third lowest SINR code of the six (101), so that two
+       bursts (codes 83 and 87) are erased and the one exactly at the threshold is
+       kept
+   * - erasure_write
+     - six bursts 400 beats apart with the threshold preloaded to 255, written
+       to 0 while burst 2 is in the search and back to 255 while burst 4 is,
+       so that bursts 2 and 3 are kept and the others erased. The generator
+       places each write between two combine starts under every timing
+       estimate of its scheduling model
+
+``python3 eco/design.py`` writes eco/gear/design.json and
+eco/erasure/design.json from design.json, and ``--check`` fails where a
+committed copy differs. They take the RTL copies in eco/REVISION/rtl/ and
+give every run ``+cases=tests/cases/REVISION``. The erasure runs also take
+``+revision=erasure``, under which sram_windows expects ERASE_THRESHOLD to
+hold 8 bits and to return to zero with an AXI reset, and the saturation run
+goes on with the erasure and erasure_write cases, so that the bench stays at
+twelve runs. signoff/tsr_gear.toml and signoff/tsr_erasure.toml are copies of
+signoff/tsr.toml with their own name and design, because an included file's
+design can't be replaced, and without the base's hand-off views. They must
+follow changes to signoff/tsr.toml.
+
+Sign-off's function checks on each revision
+(``signoff run signoff/tsr_gear.toml --only lock,design,bench,coverage,mutants``,
+on a checkout of commit 66e33c1 with the design descriptions of e6de144):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Bench
+     - Lines, branches
+     - Mutants, all modules
+     - Mutants, control logic
+   * - gear
+     - 12 of 12 runs pass
+     - 99.49%, 98.53%
+     - 26 of 30
+     - 17 of 20
+   * - erasure
+     - 12 of 12 runs pass
+     - 99.49%, 98.54%
+     - 26 of 30
+     - 16 of 20
+
+The draw follows the RTL's text, so each revision draws nearly the mutants
+of the base. Every survivor but one is a survivor of the three-lane base
+with the same change, listed under Mutants. The one of the gear revision's
+own file is all 14, bit 4 of a weight sum inverted where saturate16 compares
+it with 32767. It is equivalent: the compare of the 18-bit sum reads only
+bits 15 to 17, so no input can show it. The erasure
+revision adds control 102, the reset of the combiner's capture flag left
+out. It is equivalent too: the flag only gates the LLRs of a pass, and after
+any reset the search gives a pass's result, which loads the flag, before the
+first LLR of that pass.
+
+No mutant of either draw fell on the added lines, so each was also changed
+by hand in a copy of the erasure RTL and run in the simulator on the run
+with the erasure cases (``+test=saturation,erasure,erasure_write``), or on
+sram_windows for the register's reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Outcome
+   * - step halved from sample 32 (GEAR_SAMPLES 32)
+     - saturation fails, LLR beats and metrics differ
+   * - the sample count not held at 64, so that it wraps at 128
+     - saturation fails, LLR beats differ
+   * - no halving (the base's tsr_canceller_lms)
+     - saturation fails, LLR beats differ
+   * - ``<=`` in place of ``<`` in the threshold compare
+     - erasure fails, the four LLR beats of the burst at the threshold are
+       zero
+   * - ERASE_THRESHOLD without its reset
+     - sram_windows fails, the register reads unknown after reset
