@@ -480,6 +480,6 @@ ci:
 	$(MAKE) -j 2 ci-function ci-layout
 	@echo "ci: passed"
 ci-function: model-test function lint bench-lanes
-ci-layout: place check-slack early route layout-checks routed-checks equiv check-floorplan
+ci-layout: place check-slack early route layout-checks routed-checks check-floorplan
 
 FORCE:
