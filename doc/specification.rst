@@ -411,7 +411,8 @@ being collected, the quarter being transformed and the 64 power sums alone
 take about 5,800 flops.
 
 The outline is computed from the synthesized area (2.16 mm2 of cells and
-0.65 mm2 of SRAMs) at 55%, which gives a core of 2,768.6 by 1,848.4 um. The
+0.65 mm2 of SRAMs) at 55%, which gives a core of 2,768.6 by 1,848.4 um and
+a die of 2,809.0 by 1,893.8 um (5,319,609 um2, route-3). The
 north row needs 2,545.6 um with its gaps and end halos, so the outline holds
 it.
 

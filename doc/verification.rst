@@ -315,9 +315,11 @@ target also runs its check once on an input that must be refused.
      - Checks
      - Refused input
    * - check-scan
-     - a pattern shifts through every scan chain of the routed netlist, with
-       cells from Liberty
-     - a netlist with one flop's scan input cut
+     - every flop of the routed netlist is on a chain of the stitch report,
+       and a pattern shifts through every scan chain, with cells from
+       Liberty
+     - a stitch report one flop short, and a netlist with one flop's scan
+       input cut
    * - check-reset-x
      - after each reset's minimum length, no control output is unknown for
        800 core_clk cycles, in four states on the RTL and on the routed
@@ -326,7 +328,9 @@ target also runs its check once on an input that must be refused.
    * - check-clock-tree
      - insertion delay and skew per domain on the routed layout at the slow
        corner (at most 2.7 ns core_clk insertion and 0.6 ns skew), sinks per
-       leaf, and the free leaf slots within 50 um of each functional change
+       leaf, the free leaf slots within 50 um of each functional change (at
+       least twice its planned flops), and the canceller loop's setup slack
+       (at least a tenth of the period)
      - the stitched layout before clock tree synthesis
    * - check-utilization
      - utilization of the floorplan at 55% within half a point, and the

@@ -60,8 +60,30 @@ clock tree, clocks are ideal. Area is standard-cell area without the SRAMs
      - 0
      - 173,762 synthesized, 195,624 routed
      - 3.20
+   * - route-3a
+     - 407170d
+     - GDS and the whole sign-off (signoff-4a)
+     - +1.062 (sign-off, slow)
+     - 0
+     - +0.080 (fast)
+     - 0
+     - 0
+     - 148,928 synthesized, 168,000 routed
+     - 2.61
+   * - route-3
+     - 4266bc6 (flow of 66e33c1 on the RTL of 407170d)
+     - GDS and the whole sign-off (signoff-4, and signoff-5 from a clean
+       checkout, SIGNOFF PASS)
+     - +0.929 (sign-off, slow)
+     - 0
+     - +0.079 (fast)
+     - 0
+     - 0
+     - 148,928 synthesized, 167,730 routed
+     - 2.60
 
-Records: route-2 with the first whole sign-off run (``route-2.rst``, picture
+Records: route-3 at three lanes with the clean-checkout run and its own
+checks (``route-3.rst``, picture ``route-3.png``), route-2 with the first whole sign-off run (``route-2.rst``, picture
 ``route-2.png``), route-1 (``route-1.rst``), place-1 and place-2 (``place-1.rst``, ``place-2.rst``), and the
 mutant check that failed on the RTL as its reader took it
 (``mutants-1.rst``).
