@@ -81,8 +81,18 @@ clock tree, clocks are ideal. Area is standard-cell area without the SRAMs
      - 0
      - 148,928 synthesized, 167,730 routed
      - 2.60
+   * - idle-1
+     - 1e79398 (reverted)
+     - GDS, bench, power checks and CI
+     - +0.946 (flow report)
+     - 0
+     - +0.098 (flow report)
+     - 0
+     - 0
+     - 148,710 synthesized, 168,159 routed
+     - 2.60
 
-Records: route-3 at three lanes with the clean-checkout run and its own
+Records: idle-1, idle clock gates, reverted after CI (``idle-1.rst``), route-3 at three lanes with the clean-checkout run and its own
 checks (``route-3.rst``, picture ``route-3.png``), route-2 with the first whole sign-off run (``route-2.rst``, picture
 ``route-2.png``), route-1 (``route-1.rst``), place-1 and place-2 (``place-1.rst``, ``place-2.rst``), and the
 mutant check that failed on the RTL as its reader took it
