@@ -358,6 +358,7 @@ module tsr #(
     .irq                 (irq),
     .clk                 (core_clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .axi_rst_on_core_n   (axi_rst_on_core_n),
     .desc_push           (desc_push),
     .desc                (desc),

@@ -351,7 +351,18 @@ module tsr_capture (
   assign window_token = order_token[order_head];
   assign order_pop = window_valid & window_ready;
 
-  always_ff @(posedge clk) begin
+  // the queue's tokens change only at a pop, a jammer pick or a drop, and
+  // clocked on every edge they would take most of the idle power of the unit
+  logic order_clk;
+
+  tsr_clock_gate u_order_gate (
+    .clk         (clk),
+    .enable      (pop | spectrum_done | window_drop),
+    .test_enable (scan_en),
+    .gated_clk   (order_clk)
+  );
+
+  always_ff @(posedge order_clk) begin
     if (pop) begin
       order_token[order_tail] <= pushed_token;
     end

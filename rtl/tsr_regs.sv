@@ -25,6 +25,7 @@ module tsr_regs (
   // core domain
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 axi_rst_on_core_n,
 
   // capture
@@ -122,6 +123,7 @@ module tsr_regs (
   tsr_regs_core u_core (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .axi_rst_n           (axi_rst_on_core_n),
     .core_request        (core_request),
     .core_write          (core_write),

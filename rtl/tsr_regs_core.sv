@@ -1,6 +1,7 @@
 module tsr_regs_core (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 axi_rst_n,
 
   // request from the AXI domain
@@ -207,7 +208,21 @@ module tsr_regs_core (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // registers that only software accesses and reports load sit behind a gate
+  // of their own, because in idle they would take most of the unit's power
+  logic storage_clk;
+  logic storage_enable;
+
+  assign storage_enable = state != IDLE || report_pulse;
+
+  tsr_clock_gate u_storage_gate (
+    .clk         (clk),
+    .enable      (storage_enable),
+    .test_enable (scan_en),
+    .gated_clk   (storage_clk)
+  );
+
+  always_ff @(posedge storage_clk) begin
     if (execute_read) begin
       core_read_data <= register_read_data;
       core_error <= 1'b0;
@@ -233,7 +248,7 @@ module tsr_regs_core (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge storage_clk) begin
     if (push_write) begin
       desc.start <= desc_start;
       desc.last <= core_write_data[24];
@@ -333,7 +348,7 @@ module tsr_regs_core (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge storage_clk) begin
     if (report_push) begin
       report_entry[report_write_pointer] <= report_word;
     end
