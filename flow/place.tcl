@@ -83,6 +83,25 @@ report_stage 4_1_global
 
 # ports, design rules and setup before the tree, on ideal clocks
 buffer_ports
+# repair would take a port's buffer out again, since it drives one pin, and
+# leave the port on logic; the scan ports get theirs at stitching
+set clock_ports {core_clk s_axi_aclk radio_clk}
+set held 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {$name in $clock_ports || [string match {scan_in*} $name] || [string match {scan_out*} $name]} continue
+  foreach iterm [$net getITerms] {
+    set kind [[[$iterm getInst] getMaster] getName]
+    if {![regexp {^sg13g2_buf_} $kind]} {
+      error "place: port $name meets $kind with no buffer"
+    }
+    [$iterm getInst] setDoNotTouch 1
+    incr held
+  }
+}
+puts "place: $held port buffers held"
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 checkpoint 4_2_repair
