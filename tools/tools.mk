@@ -40,7 +40,7 @@ printf '%s\n' \
   "verilog_design2_top: 'tsr'" \
   "liberty_files: $(EQ_LIB_LIST)" \
   "mode: replace" \
-  "golden_x: free" \
+  "golden_x: dont_care" \
   "coarse_cells: true" \
   "clock: ['core_clk', 's_axi_aclk', 'radio_clk']" \
   "control_rule: off" \
