@@ -162,11 +162,33 @@ module tsr_canceller_lms (
 
   // shared multipliers, fed from a register that takes e in the second step and the weights otherwise;
   // the choice is made ahead of the register to keep the multiplexer out of the product paths, and
-  // the error is halved there from sample 64 on, which halves the step
+  // from sample 64 on the chosen e is halved behind it, which halves the step; the halving stands in
+  // a module of its own, so that synthesis builds the choice as the base has it and the change to
+  // the routed base is one multiplexer a bit
+  logic signed [15:0] operand_next_re [TAPS];
+  logic signed [15:0] operand_next_im [TAPS];
+  logic signed [15:0] operand_gear_re [TAPS];
+  logic signed [15:0] operand_gear_im [TAPS];
+  logic               halve;
+
+  assign halve = step[1] && sample_index[GEAR_BIT];
+
+  always_comb begin
+    for (int k = 0; k < TAPS; k++) begin
+      operand_next_re[k] = step[1] ? next_e_re : next_weight_re[k];
+      operand_next_im[k] = step[1] ? next_e_im : next_weight_im[k];
+    end
+  end
+
+  for (genvar k = 0; k < TAPS; k++) begin : g_gear
+    tsr_gear_halve u_halve_re (.value(operand_next_re[k]), .halve(halve), .result(operand_gear_re[k]));
+    tsr_gear_halve u_halve_im (.value(operand_next_im[k]), .halve(halve), .result(operand_gear_im[k]));
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < TAPS; k++) begin
-      operand_re[k] <= step[1] ? (sample_index[GEAR_BIT] ? next_e_re >>> 1 : next_e_re) : next_weight_re[k];
-      operand_im[k] <= step[1] ? (sample_index[GEAR_BIT] ? next_e_im >>> 1 : next_e_im) : next_weight_im[k];
+      operand_re[k] <= operand_gear_re[k];
+      operand_im[k] <= operand_gear_im[k];
     end
   end
 
@@ -184,4 +206,14 @@ module tsr_canceller_lms (
     end
   end
 
+endmodule
+
+// the gear-shift's halving of one operand: an arithmetic shift right by one
+// where halve is set
+module tsr_gear_halve (
+  input  logic signed [15:0] value,
+  input  logic               halve,
+  output logic signed [15:0] result
+);
+  assign result = halve ? value >>> 1 : value;
 endmodule
