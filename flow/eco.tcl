@@ -482,6 +482,34 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement -max_displacement $eco_displacement
+
+# the new cells come from synthesis at their smallest sizes: size and buffer
+# them (and them alone, every base cell held) for slew and setup on the
+# placement's wires, then legalize what that added
+set untouched {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added $inst] >= 0} continue
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend untouched $inst
+  }
+}
+set before_sizing [llength [$block getInsts]]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0
+# repair may have taken some of the new cells out again
+set added [lmap inst $added { expr {[catch {$inst getName}] ? [continue] : $inst} }]
+foreach inst [$block getInsts] {
+  if {![dict exists $statuses $inst] && [lsearch -exact $added $inst] < 0} {
+    lappend added $inst
+  }
+}
+foreach inst $untouched {
+  $inst setDoNotTouch 0
+}
+puts "eco: sizing of the new cells added [expr {[llength [$block getInsts]] - $before_sizing}] buffers"
+detailed_placement -max_displacement $eco_displacement
 dict for {inst status} $statuses {
   $inst setPlacementStatus $status
 }
@@ -541,6 +569,9 @@ foreach {corner delay} {slow max fast min} {
     }
   }
 }
+# the paths that broke, if any, as the change left them
+report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/eco_before_repair_setup.txt
+report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/eco_before_repair_hold.txt
 # the clock trees and macros keep their places and sizes through the repair
 set held {}
 foreach inst [$block getInsts] {
