@@ -200,7 +200,7 @@ proc resolve {reference inst} {
       if {![dict exists $::ties "$value $unit"]} {
         set name eco_${::revision}_tie_[dict size $::ties]
         set tie [new_inst [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}] $name]
-        set net [new_net $name]
+        set net [new_net ${name}_net]
         [$tie findITerm [expr {$value ? "L_HI" : "L_LO"}]] connect $net
         dict set ::ties "$value $unit" $net
       }
