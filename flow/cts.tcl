@@ -69,7 +69,7 @@ checkpoint 6_1_tree
 
 # setup at the slow corner, then hold at both; SRAM inputs need the wider hold margin
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $tree_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -22,7 +22,7 @@ detailed_route -output_drc $reports/8_route_drc.rpt -droute_end_iter $route_iter
 
 # hold on extracted wires: the estimates before routing priced the clock
 # wires high, which moved both the SRAMs' clocks and axi_clk against core_clk
-repair_routed_timing -hold_margin $routed_hold_margin -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+repair_routed_timing -setup_margin $tree_setup_margin -hold_margin $routed_hold_margin -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
   -route_args [list -droute_end_iter $route_iterations]
 
 # fill between the routed cells; it carries only the rails

@@ -74,6 +74,12 @@ set clock_skew 0.3
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root sg13g2_buf_16
 set hold_margin 0.1
+# setup slack that repair aims for after the clock tree and on the routed
+# wires: the tree's skew inside the canceller took 0.47 ns from its loop
+# (1.07 ns placed, 0.60 ns after the tree, 0.75 ns routed), which must keep
+# a tenth of the period (0.781 ns) for the gear-shift; the rest covers the
+# difference between the flow's and sign-off's extraction
+set tree_setup_margin 0.9
 
 # detailed route; decap cells stay out of the fill, since they break Metal1 spacing
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
