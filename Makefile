@@ -23,6 +23,16 @@ STAMPS := $(BUILD)/stamps
 PLACED_DEF := $(FLOW_DIR)/4_3_detail.def
 ROUTED_DEF := $(FLOW_DIR)/8_final.def
 
+# what the project's own checks judge: the base's layout by default, a
+# revision's when signoff-revision passes its own (see there)
+CHECK_DIR ?= $(BUILD)
+CHECK_DEF ?= $(ROUTED_DEF)
+CHECK_GDS ?= $(FLOW_DIR)/8_final.gds
+CHECK_RTL ?= $(RTL)
+CHAIN_REPORT ?= $(FLOW_DIR)/reports/5_stitch.txt
+SIGNOFF_VARS ?= -D build=$(BUILD)
+CLOCK_ENV ?=
+
 include tools/tools.mk
 
 .PHONY: all synth floorplan place stitch cts grt route gds equiv early lint check-floorplan check-slack cases model-test function \
@@ -195,7 +205,7 @@ check-eco: $(ECO_FLOW)/8_final.def
 	grep -q '^FAIL eco: .* over 1.0% of the base' $(ECO_DIR)/over_limit.log
 	! python3 checks/eco.py tests/cases/eco/missing.txt > $(ECO_DIR)/missing.log
 	grep -q '^FAIL eco: no count moved' $(ECO_DIR)/missing.log
-	@echo "check-eco: the revision is within its limit, and the crowded and the incomplete reports are refused"
+	@echo "check-eco: the revision is within its limit, and the crowded and the incomplete reports are refused
 
 # equivalence of a revision's routed netlist with its RTL, through its synthesis
 $(eval $(call stamp,eco_equiv_$(REVISION),$(ECO_DIR)/synth/tsr.v $(ECO_FLOW)/8_final.def $(ECO_RTL) tools/tools.mk \
@@ -244,16 +254,17 @@ check-floorplan: $(PLACED_DEF) $(ROUTED_DEF)
 	python3 tests/cases/floorplan/narrow_core.py $(PLACED_DEF) $(FLOW_DIR)/narrow.def
 	! DEF=$(FLOW_DIR)/narrow.def openroad -no_init -exit checks/floorplan.tcl > $(FLOW_DIR)/check_narrow.log 2>&1
 	grep '^FAIL north_row core .* um wide, the north row needs ' $(FLOW_DIR)/check_narrow.log
-	DEF=$(ROUTED_DEF) openroad -no_init -exit checks/floorplan.tcl > $(FLOW_DIR)/check_routed.log 2>&1; \
-	  status=$$?; grep -E '^(check|FAIL)' $(FLOW_DIR)/check_routed.log; exit $$status
-	@echo "check-floorplan: the placed and routed layouts pass, and the turned SRAM and the narrow core are refused"
+	@mkdir -p $(CHECK_DIR)
+	DEF=$(CHECK_DEF) openroad -no_init -exit checks/floorplan.tcl > $(CHECK_DIR)/check_routed.log 2>&1; \
+	  status=$$?; grep -E '^(check|FAIL)' $(CHECK_DIR)/check_routed.log; exit $$status
+	@echo "check-floorplan: the placed and routed layouts pass, and the turned SRAM and the narrow core are refused
 
 # placed slack against the pending list, and once on reports that it must refuse
 check-slack: $(PLACED_DEF)
 	python3 checks/slack.py $(REPORTS_DIR)/4_3_detail.txt signoff/pending
 	! python3 checks/slack.py tests/cases/slack/negative.txt /dev/null > /dev/null 2>&1
 	! python3 checks/slack.py tests/cases/slack/missing.txt /dev/null > /dev/null 2>&1
-	@echo "check-slack: negative and missing slack are refused"
+	@echo "check-slack: negative and missing slack are refused
 
 # reference model and its cases
 cases:
@@ -281,7 +292,7 @@ bench-lanes:
 	-$(call SIM_LANES_RUN,10,+test=held_release +cases=$(BENCH_LANES_DIR)/cases) > $(BENCH_LANES_DIR)/refused.log 2>&1
 	@! $(call BENCH_LANES_PASSED,$(BENCH_LANES_DIR)/refused.log)
 	grep -q '\[metrics\] METRICS offset' $(BENCH_LANES_DIR)/refused.log
-	@echo "bench-lanes: the run at LANES = 10 passes, and the changed metrics word is refused"
+	@echo "bench-lanes: the run at LANES = 10 passes, and the changed metrics word is refused
 
 # sign-off's checks of the placed layout that need no routing
 layout-checks: $(ROUTED_DEF)
@@ -289,8 +300,8 @@ layout-checks: $(ROUTED_DEF)
 
 # a shift through every scan chain of the routed netlist, in Verilator with
 # cells from Liberty; once more with one flop's scan input cut, which must fail
-SCAN_DIR := $(BUILD)/scan
-SCAN_LENGTHS = $$(awk '$$1 == "chain" { print $$5 }' $(REPORTS_DIR)/5_stitch.txt)
+SCAN_DIR := $(CHECK_DIR)/scan
+SCAN_LENGTHS = $$(awk '$$1 == "chain" { print $$5 }' $(CHAIN_REPORT))
 define SCAN_BUILD
 verilator --cc --exe --build -j $(THREADS) -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --top-module tsr \
   -CFLAGS -DSCAN_CHAINS=$$(awk '$$1 == "input" && $$NF == "scan_in;" { split($$2, range, /[\[:]/); print range[2] + 1 }' $(SCAN_DIR)/$(1).v) \
@@ -299,83 +310,92 @@ verilator --cc --exe --build -j $(THREADS) -O1 -Wno-fatal -Wno-lint -Wno-style -
 endef
 check-scan: $(ROUTED_DEF)
 	@mkdir -p $(SCAN_DIR)
-	DEF=$(ROUTED_DEF) NETLIST=$(SCAN_DIR)/tsr.v openroad -no_init -exit checks/scan/netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
+	DEF=$(CHECK_DEF) NETLIST=$(SCAN_DIR)/tsr.v openroad -no_init -exit checks/scan/netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
 	  || { tail -20 $(SCAN_DIR)/netlist.log; exit 1; }
 	yosys -q -p "read_liberty -ignore_miss_func $(firstword $(SLOW_LIBS)); write_verilog -noattr $(SCAN_DIR)/cells.v"
 	@for kind in $(SRAM_KINDS); do \
 	  awk '/^module/ { keep = 1 } /^`ifdef/ { exit } keep' $(KIT)/sg13g2_sram/verilog/$$kind.v; echo 'endmodule'; \
 	done > $(SCAN_DIR)/sram_stubs.v
-	python3 checks/scan/count.py $(SCAN_DIR)/tsr.v $(REPORTS_DIR)/5_stitch.txt
-	awk '$$1 == "chain" && !done { $$5 = $$5 - 1; done = 1 } { print }' $(REPORTS_DIR)/5_stitch.txt > $(SCAN_DIR)/short.txt
+	python3 checks/scan/count.py $(SCAN_DIR)/tsr.v $(CHAIN_REPORT)
+	awk '$$1 == "chain" && !done { $$5 = $$5 - 1; done = 1 } { print }' $(CHAIN_REPORT) > $(SCAN_DIR)/short.txt
 	! python3 checks/scan/count.py $(SCAN_DIR)/tsr.v $(SCAN_DIR)/short.txt > $(SCAN_DIR)/short.log
 	python3 checks/scan/cut.py $(SCAN_DIR)/tsr.v $(SCAN_DIR)/cut.v
 	$(call SCAN_BUILD,tsr)
 	$(SCAN_DIR)/tsr/Vtsr $(SCAN_LENGTHS)
 	$(call SCAN_BUILD,cut)
 	! $(SCAN_DIR)/cut/Vtsr $(SCAN_LENGTHS)
-	@echo "check-scan: every flop is on a chain and every chain shifts its pattern; a short count and a cut chain are refused"
+	@echo "check-scan: every flop is on a chain and every chain shifts its pattern; a short count and a cut chain are refused
 
 # utilization at the floorplan and after routing, and once on the placed
 # layout, which is not at the start utilization and must be refused
 check-utilization: $(ROUTED_DEF)
-	START_DEF=$(FLOW_DIR)/1_floorplan.def FINAL_DEF=$(ROUTED_DEF) openroad -no_init -exit checks/utilization.tcl \
-	  > $(FLOW_DIR)/check_utilization.log 2>&1; status=$$?; grep -E '^(utilization|FAIL)' $(FLOW_DIR)/check_utilization.log; \
+	@mkdir -p $(CHECK_DIR)
+	START_DEF=$(FLOW_DIR)/1_floorplan.def FINAL_DEF=$(CHECK_DEF) openroad -no_init -exit checks/utilization.tcl \
+	  > $(CHECK_DIR)/check_utilization.log 2>&1; status=$$?; grep -E '^(utilization|FAIL)' $(CHECK_DIR)/check_utilization.log; \
 	  exit $$status
-	! START_DEF=$(PLACED_DEF) openroad -no_init -exit checks/utilization.tcl > $(FLOW_DIR)/check_utilization_placed.log 2>&1
-	grep '^FAIL utilization start' $(FLOW_DIR)/check_utilization_placed.log
-	@echo "check-utilization: the floorplan is at its start utilization, and the placed layout is refused"
+	! START_DEF=$(PLACED_DEF) openroad -no_init -exit checks/utilization.tcl > $(CHECK_DIR)/check_utilization_placed.log 2>&1
+	grep '^FAIL utilization start' $(CHECK_DIR)/check_utilization_placed.log
+	@echo "check-utilization: the floorplan is at its start utilization, and the placed layout is refused
 
 # TopMetal2 spacing of the GDS, and once on small drawn cases, of which only
 # the close wide lines must be refused
-TM2_DIR := $(BUILD)/topmetal2
+TM2_DIR := $(CHECK_DIR)/topmetal2
 check-topmetal2: gds
-	$(PYTHON_EXE) checks/topmetal2.py $(FLOW_DIR)/8_final.gds tsr
+	$(PYTHON_EXE) checks/topmetal2.py $(CHECK_GDS) tsr
 	$(PYTHON_EXE) tests/cases/topmetal2/make_cases.py $(TM2_DIR)
 	for name in spaced short_run narrow; do $(PYTHON_EXE) checks/topmetal2.py $(TM2_DIR)/$$name.gds || exit 1; done
 	$(PYTHON_EXE) checks/topmetal2.py $(TM2_DIR)/close.gds > $(TM2_DIR)/close.log; test $$? -eq 1
 	grep -x 'violation space 4.000 run 60.000 box 6.000 0.000 10.000 60.000' $(TM2_DIR)/close.log
 	$(PYTHON_EXE) checks/topmetal2.py $(TM2_DIR)/missing.gds > $(TM2_DIR)/missing.log; test $$? -eq 2
-	@echo "check-topmetal2: the layout passes, and the close wide lines are refused"
+	@echo "check-topmetal2: the layout passes, and the close wide lines are refused
 
 SIGNOFF_OUT ?= $(BUILD)/signoff/tsr
 
 # idle standard-cell power against full load at the typical corner, from the
 # whole sign-off run's power and a power run on the idle run's activity
-IDLE_OUT := $(BUILD)/signoff/tsr_idle
+IDLE_OUT ?= $(BUILD)/signoff/tsr_idle
 check-idle-power: $(SIGNOFF_OUT)/report.json
-	signoff run signoff/tsr_idle.toml --only power --out $(IDLE_OUT) -j $(THREADS) -D build=$(BUILD) > $(BUILD)/idle_power.log 2>&1 \
-	  || { tail -20 $(BUILD)/idle_power.log; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	signoff run signoff/tsr_idle.toml --only power --out $(IDLE_OUT) -j $(THREADS) $(SIGNOFF_VARS) > $(CHECK_DIR)/idle_power.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/idle_power.log; exit 1; }
 	python3 checks/idle_power.py $(SIGNOFF_OUT)/report.json $(IDLE_OUT)/report.json
 	! python3 checks/idle_power.py tests/cases/idle_power/workload.json tests/cases/idle_power/idle_high.json > /dev/null
 	! python3 checks/idle_power.py tests/cases/idle_power/workload.json tests/cases/idle_power/idle_missing.json > /dev/null
-	@echo "check-idle-power: too high an idle power and a missing figure are refused"
+	@echo "check-idle-power: too high an idle power and a missing figure are refused
 
 # no control output unknown after reset, in four states on the RTL and the
 # routed netlist, and once on a netlist whose s_axi_bvalid has lost its reset
-RESET_X_DIR := $(BUILD)/reset_x
+RESET_X_DIR := $(CHECK_DIR)/reset_x
 check-reset-x: $(ROUTED_DEF)
 	@mkdir -p $(RESET_X_DIR)
-	DEF=$(ROUTED_DEF) NETLIST=$(RESET_X_DIR)/tsr.v openroad -no_init -exit checks/scan/netlist.tcl > $(RESET_X_DIR)/netlist_write.log 2>&1 \
+	DEF=$(CHECK_DEF) NETLIST=$(RESET_X_DIR)/tsr.v openroad -no_init -exit checks/scan/netlist.tcl > $(RESET_X_DIR)/netlist_write.log 2>&1 \
 	  || { tail -20 $(RESET_X_DIR)/netlist_write.log; exit 1; }
-	$(call RESET_X_RUN,$(RTL)) > $(RESET_X_DIR)/rtl.log 2>&1 || { tail -20 $(RESET_X_DIR)/rtl.log; exit 1; }
+	$(call RESET_X_RUN,$(CHECK_RTL)) > $(RESET_X_DIR)/rtl.log 2>&1 || { tail -20 $(RESET_X_DIR)/rtl.log; exit 1; }
 	grep '^RESET X PASS' $(RESET_X_DIR)/rtl.log
 	$(call RESET_X_RUN,$(RESET_X_DIR)/tsr.v,-nospecify) > $(RESET_X_DIR)/netlist.log 2>&1 || { tail -20 $(RESET_X_DIR)/netlist.log; exit 1; }
 	grep '^RESET X PASS' $(RESET_X_DIR)/netlist.log
 	python3 checks/reset_x/break_reset.py $(RESET_X_DIR)/tsr.v $(RESET_X_DIR)/broken.v s_axi_bvalid
 	! $(call RESET_X_RUN,$(RESET_X_DIR)/broken.v,-nospecify) > $(RESET_X_DIR)/broken.log 2>&1
 	grep '^ERROR: .*s_axi_bvalid is unknown' $(RESET_X_DIR)/broken.log
-	@echo "check-reset-x: no control output is unknown after reset, and the lost reset is refused"
+	@echo "check-reset-x: no control output is unknown after reset, and the lost reset is refused
 
 # insertion and skew per domain and the leaves of the routed layout at the
-# slow corner, from the whole sign-off run's parasitics, and once on the
-# stitched layout, which has no clock tree and must be refused
-CLOCK_DIR := $(BUILD)/clock_tree
+# slow corner, from the whole sign-off run's parasitics, and once each on the
+# stitched layout, which has no clock tree, and on the parasitics with one
+# loaded net taken out, which must be refused
+CLOCK_DIR := $(CHECK_DIR)/clock_tree
 check-clock-tree: $(ROUTED_DEF) $(SIGNOFF_OUT)/report.json
 	@mkdir -p $(CLOCK_DIR)
-	DEF=$(ROUTED_DEF) SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef THREADS=$(THREADS) openroad -no_init -exit \
+	DEF=$(CHECK_DEF) SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef THREADS=$(THREADS) $(CLOCK_ENV) openroad -no_init -exit \
 	  checks/clock_tree.tcl > $(CLOCK_DIR)/routed.log 2>&1; status=$$?; \
-	  grep -E '^(domain|leaves|change|canceller_loop|FAIL|check)' $(CLOCK_DIR)/routed.log; exit $$status
+	  grep -E '^(parasitics|domain|leaves|change|canceller_loop|FAIL|check)' $(CLOCK_DIR)/routed.log; exit $$status
 	THREADS=$(THREADS) tests/cases/clock_tree/no_tree.sh $(FLOW_DIR)/5_stitch.def $(CLOCK_DIR)/no_tree.log
+	python3 tests/cases/clock_tree/drop_net.py $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(CLOCK_DIR)/dropped.spef
+	! DEF=$(CHECK_DEF) SPEF=$(CLOCK_DIR)/dropped.spef THREADS=$(THREADS) $(CLOCK_ENV) openroad -no_init -exit checks/clock_tree.tcl \
+	  > $(CLOCK_DIR)/dropped.log 2>&1
+	grep '^FAIL parasitics: 1 loaded drivers without parasitics' $(CLOCK_DIR)/dropped.log
+	@rm -f $(CLOCK_DIR)/dropped.spef
+	@echo "check-clock-tree: the routed layout passes, and the layout without trees and the dropped net are refused
 
 # hand-off views of one revision of the routed layout: stream, abstract,
 # netlist, timing models and parasitics at three corners, and the modes'
@@ -452,21 +472,65 @@ check-views: handoff
 	grep -m 3 '^FAIL lib fast_1p32V_m40C .* min slack' $(VIEW_CASES)/slow_in_fast.log
 	! $(call VIEWS_CHECK,$(VIEW_CASES)/turned_pin) > $(VIEW_CASES)/turned_pin.log
 	grep '^FAIL lef pin llr_valid is input' $(VIEW_CASES)/turned_pin.log
-	@echo "check-views: the views pass, and the slow timing in the fast model and the turned pin are refused"
+	@echo "check-views: the views pass, and the slow timing in the fast model and the turned pin are refused
 
-# the whole sign-off: every stage from the RTL to GDS and the hand-off views,
-# the sign-off command, then the project's own checks, each of which runs
-# even when one before it failed; RECORD=--record renews runs/signoff.csv
-OWN_CHECKS := check-floorplan check-utilization check-scan check-clock-tree check-reset-x check-idle-power check-topmetal2 \
+# the whole sign-off of the three revisions: for each, every stage from the
+# RTL to GDS (the base) or the change stage on the revision before it, the
+# hand-off views, the sign-off command, then the project's own checks, each of
+# which runs even when one before it failed; RECORD=--record renews
+# runs/signoff.csv, and RELEASE=--release applies the release bars to the
+# base and the final revision (erasure), the two that are handed off
+OWN_CHECKS := equiv check-floorplan check-utilization check-scan check-clock-tree check-reset-x check-idle-power check-topmetal2 \
   check-views
 RECORD ?=
-signoff: gds handoff
-	signoff run signoff/tsr.toml --out $(SIGNOFF_OUT) -j $(THREADS) -D build=$(BUILD) $(RECORD) > $(BUILD)/signoff.log 2>&1; \
+RELEASE ?=
+REVISIONS := gear erasure
+signoff:
+	$(MAKE) -k signoff-base $(REVISIONS:%=signoff-%); status=$$?; \
+	  for name in base $(REVISIONS); do \
+	    printf 'signoff %-8s %s\n' $$name "$$(tail -n 1 $(BUILD)/signoff_$$name.verdict 2>/dev/null || echo 'not run')"; \
+	  done; exit $$status
+$(REVISIONS:%=signoff-%): signoff-%:
+	$(MAKE) signoff-revision REVISION=$*
+
+signoff-base: gds handoff
+	signoff run signoff/tsr.toml --out $(SIGNOFF_OUT) -j $(THREADS) -D build=$(BUILD) $(RECORD) $(RELEASE) > $(BUILD)/signoff.log 2>&1; \
 	  echo $$? > $(BUILD)/signoff.status; tail -3 $(BUILD)/signoff.log
 	$(MAKE) -k $(OWN_CHECKS); echo $$? > $(BUILD)/own_checks.status
+	@{ tail -n 1 $(BUILD)/signoff.log; test "$$(cat $(BUILD)/own_checks.status)" = 0 && echo "own checks passed" \
+	  || echo "an own check failed"; } | paste -sd ';' > $(BUILD)/signoff_base.verdict
 	@test "$$(cat $(BUILD)/signoff.status)" = 0 || { echo "signoff: the sign-off command failed"; exit 1; }
 	@test "$$(cat $(BUILD)/own_checks.status)" = 0 || { echo "signoff: an own check failed"; exit 1; }
 	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff.log || echo "signoff: not signed off, see signoff/pending"
+
+# a revision: its configuration includes the base's and adds what the change
+# stage kept frozen; the revision's design, its folder under the build and the
+# views that it is held to go in as sign-off's variables. The own checks judge
+# the revision's layout: its routed DEF and GDS, its RTL, the chains of its
+# change report, its clock tree with the reserved leaf slots spent and the
+# canceller loop at non-negative slack, and the final revision's views.
+REV_OUT = $(BUILD)/signoff/tsr_$(REVISION)
+REV_VIEWS = $(if $(filter erasure,$(REVISION)),erasure,base)
+REV_VARS = -D build=$(BUILD) -D design=$(ECO_DESIGN) -D tree=eco/$(REVISION) -D views=$(REV_VIEWS)
+REV_CHANGES_gear := erasure_threshold {u_regs.* u_combiner.*}
+REV_CHANGES_erasure :=
+REV_CHECKS = check-eco eco-equiv check-floorplan check-utilization check-scan check-clock-tree check-reset-x \
+  check-idle-power check-topmetal2 $(if $(filter erasure,$(REV_VIEWS)),check-views)
+.PHONY: signoff-base signoff-revision $(REVISIONS:%=signoff-%)
+signoff-revision: $(ECO_FLOW)/8_final.gds
+	$(if $(filter erasure,$(REV_VIEWS)),$(MAKE) handoff REVISION=$(REVISION))
+	signoff run signoff/tsr_$(REVISION).toml --out $(REV_OUT) -j $(THREADS) $(REV_VARS) $(RECORD) \
+	  $(if $(filter erasure,$(REVISION)),$(RELEASE)) \
+	  > $(ECO_DIR)/signoff.log 2>&1; echo $$? > $(ECO_DIR)/signoff.status; tail -3 $(ECO_DIR)/signoff.log
+	$(MAKE) -k $(REV_CHECKS) REVISION=$(REVISION) CHECK_DIR=$(ECO_DIR)/checks CHECK_DEF=$(ECO_FLOW)/8_final.def \
+	  CHECK_GDS=$(ECO_FLOW)/8_final.gds CHECK_RTL="$(ECO_RTL)" CHAIN_REPORT=$(ECO_FLOW)/reports/eco.txt \
+	  SIGNOFF_OUT=$(REV_OUT) IDLE_OUT=$(BUILD)/signoff/tsr_idle_$(REVISION) VIEWS_SIGNOFF=$(REV_OUT) \
+	  SIGNOFF_VARS="$(REV_VARS)" CLOCK_ENV="RESERVED_LIMIT=8 LOOP_MARGIN_NS=0 CHANGES='$(REV_CHANGES_$(REVISION))'"; \
+	  echo $$? > $(ECO_DIR)/own_checks.status
+	@{ tail -n 1 $(ECO_DIR)/signoff.log; test "$$(cat $(ECO_DIR)/own_checks.status)" = 0 && echo "own checks passed" \
+	  || echo "an own check failed"; } | paste -sd ';' > $(BUILD)/signoff_$(REVISION).verdict
+	@test "$$(cat $(ECO_DIR)/signoff.status)" = 0 || { echo "signoff: the sign-off command failed on $(REVISION)"; exit 1; }
+	@test "$$(cat $(ECO_DIR)/own_checks.status)" = 0 || { echo "signoff: an own check failed on $(REVISION)"; exit 1; }
 $(SIGNOFF_OUT)/report.json:
 	@echo "no whole sign-off run in $(SIGNOFF_OUT): run make signoff first"; exit 1
 

@@ -62,14 +62,49 @@ if {![regexp {Found \d+ unannotated drivers} $annotation]
     || ![regexp {Found \d+ partially unannotated drivers} $annotation]} {
   fail "parasitics: unparsed annotation report"
 }
+# a driver counts when its net has a load: a cell input or an output port
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr loads
+    }
+  }
+  return $loads
+}
 set bare {}
+set unloaded 0
 foreach line [split $annotation \n] {
   if {![regexp {^\s+(\S+)$} $line all driver]} continue
   set port [[ord::get_db_block] findBTerm $driver]
-  if {$port eq "NULL" || [$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]]} {
-    lappend bare $driver
+  if {$port ne "NULL"} {
+    if {[$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]]} {
+      lappend bare $driver
+    }
+    continue
   }
+  set iterm NULL
+  set slash [string last / $driver]
+  foreach name [list [string range $driver 0 [expr {$slash - 1}]] [string map {\\ {}} [string range $driver 0 [expr {$slash - 1}]]]] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $driver [expr {$slash + 1}] end]]
+      break
+    }
+  }
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![net_loads [$iterm getNet]]} {
+    incr unloaded
+    continue
+  }
+  lappend bare $driver
 }
+puts "parasitics: $unloaded drivers without a load and without parasitics left out"
+
 if {[llength $bare]} {
   fail "parasitics: [llength $bare] loaded drivers without parasitics, such as [join [lrange $bare 0 4] {, }]"
 }
@@ -138,9 +173,13 @@ foreach pin [all_registers -clock_pins] {
 }
 
 # leaf limits; the canceller, combiner and register unit keep two slots a
-# leaf for the flops of later functional changes
+# leaf for the flops of later functional changes; a revision that has taken
+# them in is held to the full limit (RESERVED_LIMIT)
 set leaf_limit 8
 set reserved_limit 6
+if {[info exists ::env(RESERVED_LIMIT)]} {
+  set reserved_limit $::env(RESERVED_LIMIT)
+}
 set reserved_units {u_canceller.* u_combiner.* u_regs.*}
 set limits {}
 set largest 0
@@ -276,7 +315,12 @@ if {![llength $worst]} {
   fail "canceller_loop: no path among [llength $registers] registers"
 } else {
   set slack [get_property [lindex $worst 0] slack]
+  # the base keeps a tenth of the period; a revision that holds the
+  # gear-shift has spent it, and is held to non-negative slack (LOOP_MARGIN_NS)
   set margin [expr {0.1 * 7.8125}]
+  if {[info exists ::env(LOOP_MARGIN_NS)]} {
+    set margin $::env(LOOP_MARGIN_NS)
+  }
   puts [format "canceller_loop slack_ns %.3f margin_ns %.3f" $slack $margin]
   if {$slack < $margin} {
     fail [format "canceller_loop: slack %.3f ns under %.3f ns" $slack $margin]

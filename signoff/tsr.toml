@@ -1,9 +1,15 @@
 include = "signoff/tsr.limits.toml"
-design = "design.json"
+design = "$design"
 related_clocks = [["core_clk", "axi_clk"]]
 
+# The base by default; make signoff runs each revision's configuration with
+# the revision's design, its folder under the build and the hand-off views
+# that it is held to given by -D
 [vars]
 build = "build"
+design = "design.json"
+tree = "."
+views = "base"
 
 [timing]
 # one core_clk period bounds every crossing and asynchronous input
@@ -71,23 +77,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after placement"
 
-# hand-off views of the base, written by make handoff from the routed layout
+# hand-off views, written by make handoff from the routed layout
 [[rebuilt]]
-committed = "handoff/base/tsr.lef"
-built = "$build/handoff/base/tsr.lef"
+committed = "handoff/$views/tsr.lef"
+built = "$build/handoff/$views/tsr.lef"
 
 [[rebuilt]]
-committed = "handoff/base/tsr_*.lib"
-built = "$build/handoff/base/tsr_*.lib"
+committed = "handoff/$views/tsr_*.lib"
+built = "$build/handoff/$views/tsr_*.lib"
 
 [[rebuilt]]
-committed = "handoff/base/tsr_*.sdc"
-built = "$build/handoff/base/tsr_*.sdc"
+committed = "handoff/$views/tsr_*.sdc"
+built = "$build/handoff/$views/tsr_*.sdc"
 
 [files]
-synth = "$build/synth/tsr.v"
-def = "$build/flow/8_final.def"
-gds = "$build/flow/8_final.gds"
+synth = "$build/$tree/synth/tsr.v"
+def = "$build/$tree/flow/8_final.def"
+gds = "$build/$tree/flow/8_final.gds"
 
 # the decks as at a release: the kit's extra rules run on one core and take
 # over an hour on a die of this size
