@@ -637,8 +637,8 @@ as before.
      - Added logic
    * - gear
      - ``tsr_canceller_lms``
-     - a 7-bit sample count, and a halving multiplexer on the error in front
-       of the shared multipliers
+     - a 7-bit sample count, and a halving multiplexer behind the operand
+       choice of the shared multipliers
    * - erasure
      - ``tsr_canceller_lms`` as in gear, ``tsr_combiner``, ``tsr_regs_axi``,
        ``tsr_regs``, ``tsr``
@@ -663,11 +663,17 @@ e(n) itself, which is written to the whitened buffer, and the clamp checks
 that mark a window saturated are those of the base.
 
 The count of the window's samples is cleared at the window's start, advances
-after each sample's weight update and holds at 64. Its top bit selects the
-halved error in the multiplexer that already loads e into the operand
-register of the shared multipliers. The recurrence therefore keeps its four
-cycles, and its error path gains one multiplexer level ahead of that
+after each sample's weight update and holds at 64. The operand register of
+the shared multipliers takes e in the second step of the recurrence and the
+weights otherwise, through the base's multiplexer. Behind that multiplexer,
+ahead of the register, a module of its own (``tsr_gear_halve``) shifts the
+chosen operand right by one where the count's top bit and the second step
+are both set, which is the halved error. The recurrence therefore keeps its
+four cycles, and its error path gains one multiplexer level ahead of that
 register. The products, the weight sums and their saturation are unchanged.
+The halving stands apart from the choice so that synthesis builds the choice
+as the base has it, and the routed base's nets of the choice carry it into
+the revision (run record eco-2).
 
 Burst erasure
 ~~~~~~~~~~~~~

@@ -330,8 +330,10 @@ target also runs its check once on an input that must be refused.
        corner (at most 2.7 ns core_clk insertion and 0.6 ns skew), sinks per
        leaf, the free leaf slots within 50 um of each functional change (at
        least twice its planned flops), and the canceller loop's setup slack
-       (at least a tenth of the period)
-     - the stitched layout before clock tree synthesis
+       (at least a tenth of the period on the base), with parasitics on
+       every driver that has a load
+     - the stitched layout before clock tree synthesis, and sign-off's
+       parasitics with one loaded net taken out
    * - check-utilization
      - utilization of the floorplan at 55% within half a point, and the
        routed figure
@@ -353,6 +355,21 @@ target also runs its check once on an input that must be refused.
        layout
      - a layout with one SRAM turned, and the placed layout with its core
        cut to 2,510 um (a 4.2 mm2 3:2 outline)
+   * - equiv
+     - the routed netlist proved equal to the synthesized one register by
+       register, and that to the RTL, by the equivalence tool in functional
+       mode (scan_en low, scan outputs off); an unknown of the RTL matches
+       either value, as in sign-off's own equivalence
+     - none of its own: only the tool's verdict equivalent (exit 0) passes,
+       and an undecided proof fails
+
+On a revision, ``make signoff`` runs the same checks on the revision's
+routed layout, GDS, RTL and the chains of its change report, with
+check-eco and eco-equiv in place of equiv, check-views on the final
+revision, and the clock tree check held to leaves of at most 8 sinks
+everywhere (the change has taken the slots kept in the canceller, combiner
+and register unit) and to non-negative slack on the canceller loop (the
+tenth of the period was kept for the gear-shift, which spends it).
 
 Functional revisions
 --------------------
@@ -391,10 +408,11 @@ give every run ``+cases=tests/cases/REVISION``. The erasure runs also take
 ``+revision=erasure``, under which sram_windows expects ERASE_THRESHOLD to
 hold 8 bits and to return to zero with an AXI reset, and the saturation run
 goes on with the erasure and erasure_write cases, so that the bench stays at
-twelve runs. signoff/tsr_gear.toml and signoff/tsr_erasure.toml are copies of
-signoff/tsr.toml with their own name and design, because an included file's
-design can't be replaced, and without the base's hand-off views. They must
-follow changes to signoff/tsr.toml.
+twelve runs. signoff/tsr_gear.toml and signoff/tsr_erasure.toml include
+signoff/tsr.toml, which takes the design, the revision's folder under the
+build and the hand-off views that a run is held to as sign-off variables;
+``make signoff`` gives each revision its own (``-D design=... -D tree=...
+-D views=...``), and each revision's file adds its [frozen] table.
 
 Sign-off's function checks on each revision
 (``signoff run signoff/tsr_gear.toml --only lock,design,bench,coverage,mutants``,
