@@ -288,21 +288,28 @@ foreach change $eco_ports {
   dict set touched $net 1
 }
 
-# first places: each new cell at the mean of the pins it connects, with
-# the new cells among them taken at their last place
+# first places: each new cell at the mean of the centres of the nets it
+# connects, each net's centre the mean of its other pins, with the new cells
+# among them taken at their last place; a net of more than eco_wide_net
+# pins (a select that reaches every bit of a bus) is left out where the cell
+# has narrower ones, since its centre would draw every cell of the bus to one
+# spot far from the registers that they feed
+set eco_wide_net 12
 set places {}
 foreach inst $added {
   dict set places $inst {}
 }
 for {set round 0} {$round < 20} {incr round} {
   foreach inst $added {
-    set sum_x 0
-    set sum_y 0
-    set count 0
+    set centres {}
+    set wide {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
       if {[[$iterm getMTerm] getName] in {CLK SCE SCD}} continue
+      set sum_x 0
+      set sum_y 0
+      set count 0
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
         if {$neighbour eq $inst} continue
@@ -316,9 +323,25 @@ for {set round 0} {$round < 20} {incr round} {
         set sum_y [expr {$sum_y + [lindex $place 1]}]
         incr count
       }
+      if {!$count} continue
+      set centre [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+      if {[llength [$net getITerms]] > $eco_wide_net} {
+        lappend wide $centre
+      } else {
+        lappend centres $centre
+      }
     }
-    if {$count} {
-      dict set places $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    if {![llength $centres]} {
+      set centres $wide
+    }
+    if {[llength $centres]} {
+      set sum_x 0
+      set sum_y 0
+      foreach centre $centres {
+        set sum_x [expr {$sum_x + [lindex $centre 0]}]
+        set sum_y [expr {$sum_y + [lindex $centre 1]}]
+      }
+      dict set places $inst [list [expr {$sum_x / [llength $centres]}] [expr {$sum_y / [llength $centres]}]]
     }
   }
 }
@@ -485,7 +508,10 @@ detailed_placement -max_displacement $eco_displacement
 
 # the new cells come from synthesis at their smallest sizes: size and buffer
 # them (and them alone, every base cell held) for slew and setup on the
-# placement's wires, then legalize what that added
+# placement's wires, then legalize what that added; the margin covers the
+# routed wires and sign-off's extraction, which found 0.26 ns more on the
+# gear revision's loop than the placement's estimate
+set eco_setup_margin 0.4
 set untouched {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $added $inst] >= 0} continue
@@ -497,7 +523,7 @@ foreach inst [$block getInsts] {
 set before_sizing [llength [$block getInsts]]
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $eco_setup_margin
 # repair may have taken some of the new cells out again
 set added [lmap inst $added { expr {[catch {$inst getName}] ? [continue] : $inst} }]
 foreach inst [$block getInsts] {
