@@ -205,7 +205,7 @@ check-eco: $(ECO_FLOW)/8_final.def
 	grep -q '^FAIL eco: .* over 1.0% of the base' $(ECO_DIR)/over_limit.log
 	! python3 checks/eco.py tests/cases/eco/missing.txt > $(ECO_DIR)/missing.log
 	grep -q '^FAIL eco: no count moved' $(ECO_DIR)/missing.log
-	@echo "check-eco: the revision is within its limit, and the crowded and the incomplete reports are refused
+	@echo "check-eco: the revision is within its limit, and the crowded and the incomplete reports are refused"
 
 # equivalence of a revision's routed netlist with its RTL, through its synthesis
 $(eval $(call stamp,eco_equiv_$(REVISION),$(ECO_DIR)/synth/tsr.v $(ECO_FLOW)/8_final.def $(ECO_RTL) tools/tools.mk \
@@ -257,14 +257,14 @@ check-floorplan: $(PLACED_DEF) $(ROUTED_DEF)
 	@mkdir -p $(CHECK_DIR)
 	DEF=$(CHECK_DEF) openroad -no_init -exit checks/floorplan.tcl > $(CHECK_DIR)/check_routed.log 2>&1; \
 	  status=$$?; grep -E '^(check|FAIL)' $(CHECK_DIR)/check_routed.log; exit $$status
-	@echo "check-floorplan: the placed and routed layouts pass, and the turned SRAM and the narrow core are refused
+	@echo "check-floorplan: the placed and routed layouts pass, and the turned SRAM and the narrow core are refused"
 
 # placed slack against the pending list, and once on reports that it must refuse
 check-slack: $(PLACED_DEF)
 	python3 checks/slack.py $(REPORTS_DIR)/4_3_detail.txt signoff/pending
 	! python3 checks/slack.py tests/cases/slack/negative.txt /dev/null > /dev/null 2>&1
 	! python3 checks/slack.py tests/cases/slack/missing.txt /dev/null > /dev/null 2>&1
-	@echo "check-slack: negative and missing slack are refused
+	@echo "check-slack: negative and missing slack are refused"
 
 # reference model and its cases
 cases:
@@ -292,7 +292,7 @@ bench-lanes:
 	-$(call SIM_LANES_RUN,10,+test=held_release +cases=$(BENCH_LANES_DIR)/cases) > $(BENCH_LANES_DIR)/refused.log 2>&1
 	@! $(call BENCH_LANES_PASSED,$(BENCH_LANES_DIR)/refused.log)
 	grep -q '\[metrics\] METRICS offset' $(BENCH_LANES_DIR)/refused.log
-	@echo "bench-lanes: the run at LANES = 10 passes, and the changed metrics word is refused
+	@echo "bench-lanes: the run at LANES = 10 passes, and the changed metrics word is refused"
 
 # sign-off's checks of the placed layout that need no routing
 layout-checks: $(ROUTED_DEF)
@@ -324,7 +324,7 @@ check-scan: $(ROUTED_DEF)
 	$(SCAN_DIR)/tsr/Vtsr $(SCAN_LENGTHS)
 	$(call SCAN_BUILD,cut)
 	! $(SCAN_DIR)/cut/Vtsr $(SCAN_LENGTHS)
-	@echo "check-scan: every flop is on a chain and every chain shifts its pattern; a short count and a cut chain are refused
+	@echo "check-scan: every flop is on a chain and every chain shifts its pattern; a short count and a cut chain are refused"
 
 # utilization at the floorplan and after routing, and once on the placed
 # layout, which is not at the start utilization and must be refused
@@ -335,7 +335,7 @@ check-utilization: $(ROUTED_DEF)
 	  exit $$status
 	! START_DEF=$(PLACED_DEF) openroad -no_init -exit checks/utilization.tcl > $(CHECK_DIR)/check_utilization_placed.log 2>&1
 	grep '^FAIL utilization start' $(CHECK_DIR)/check_utilization_placed.log
-	@echo "check-utilization: the floorplan is at its start utilization, and the placed layout is refused
+	@echo "check-utilization: the floorplan is at its start utilization, and the placed layout is refused"
 
 # TopMetal2 spacing of the GDS, and once on small drawn cases, of which only
 # the close wide lines must be refused
@@ -347,7 +347,7 @@ check-topmetal2: gds
 	$(PYTHON_EXE) checks/topmetal2.py $(TM2_DIR)/close.gds > $(TM2_DIR)/close.log; test $$? -eq 1
 	grep -x 'violation space 4.000 run 60.000 box 6.000 0.000 10.000 60.000' $(TM2_DIR)/close.log
 	$(PYTHON_EXE) checks/topmetal2.py $(TM2_DIR)/missing.gds > $(TM2_DIR)/missing.log; test $$? -eq 2
-	@echo "check-topmetal2: the layout passes, and the close wide lines are refused
+	@echo "check-topmetal2: the layout passes, and the close wide lines are refused"
 
 SIGNOFF_OUT ?= $(BUILD)/signoff/tsr
 
@@ -361,7 +361,7 @@ check-idle-power: $(SIGNOFF_OUT)/report.json
 	python3 checks/idle_power.py $(SIGNOFF_OUT)/report.json $(IDLE_OUT)/report.json
 	! python3 checks/idle_power.py tests/cases/idle_power/workload.json tests/cases/idle_power/idle_high.json > /dev/null
 	! python3 checks/idle_power.py tests/cases/idle_power/workload.json tests/cases/idle_power/idle_missing.json > /dev/null
-	@echo "check-idle-power: too high an idle power and a missing figure are refused
+	@echo "check-idle-power: too high an idle power and a missing figure are refused"
 
 # no control output unknown after reset, in four states on the RTL and the
 # routed netlist, and once on a netlist whose s_axi_bvalid has lost its reset
@@ -377,7 +377,7 @@ check-reset-x: $(ROUTED_DEF)
 	python3 checks/reset_x/break_reset.py $(RESET_X_DIR)/tsr.v $(RESET_X_DIR)/broken.v s_axi_bvalid
 	! $(call RESET_X_RUN,$(RESET_X_DIR)/broken.v,-nospecify) > $(RESET_X_DIR)/broken.log 2>&1
 	grep '^ERROR: .*s_axi_bvalid is unknown' $(RESET_X_DIR)/broken.log
-	@echo "check-reset-x: no control output is unknown after reset, and the lost reset is refused
+	@echo "check-reset-x: no control output is unknown after reset, and the lost reset is refused"
 
 # insertion and skew per domain and the leaves of the routed layout at the
 # slow corner, from the whole sign-off run's parasitics, and once each on the
@@ -395,7 +395,7 @@ check-clock-tree: $(ROUTED_DEF) $(SIGNOFF_OUT)/report.json
 	  > $(CLOCK_DIR)/dropped.log 2>&1
 	grep '^FAIL parasitics: 1 loaded drivers without parasitics' $(CLOCK_DIR)/dropped.log
 	@rm -f $(CLOCK_DIR)/dropped.spef
-	@echo "check-clock-tree: the routed layout passes, and the layout without trees and the dropped net are refused
+	@echo "check-clock-tree: the routed layout passes, and the layout without trees and the dropped net are refused"
 
 # hand-off views of one revision of the routed layout: stream, abstract,
 # netlist, timing models and parasitics at three corners, and the modes'
@@ -472,7 +472,7 @@ check-views: handoff
 	grep -m 3 '^FAIL lib fast_1p32V_m40C .* min slack' $(VIEW_CASES)/slow_in_fast.log
 	! $(call VIEWS_CHECK,$(VIEW_CASES)/turned_pin) > $(VIEW_CASES)/turned_pin.log
 	grep '^FAIL lef pin llr_valid is input' $(VIEW_CASES)/turned_pin.log
-	@echo "check-views: the views pass, and the slow timing in the fast model and the turned pin are refused
+	@echo "check-views: the views pass, and the slow timing in the fast model and the turned pin are refused"
 
 # the whole sign-off of the three revisions: for each, every stage from the
 # RTL to GDS (the base) or the change stage on the revision before it, the
