@@ -69,13 +69,15 @@ following straps.
      - 200 um
      - 150 um, then every 200 um
 
-At the 8-lane outline (2,045 um high) that gives ten straps of each net and
-500 feed points a net. The straps are sized for the block's current, about
-105 mA at 125.6 mW and 1.2 V (route-2, sign-off run signoff-1), or
-17 mA/mm2 over its 6.21 mm2. A strap then carries 3.4 uA for each micron of
-its length, and at 1.45 mohm/um (0.0145 ohm/sq over 10 um) a strap fed from
-both ends of the 3,036 um wide die drops I r L^2 / 8 = 5.6 mV (0.47%) at its
-middle, which leaves most of the chip's own budget to its ring and pads.
+At the three-lane outline (1,893.78 um high) that gives ten VDD straps
+(50 to 1,850 um) and nine VSS straps (150 to 1,750 um), so 460 VDD and 414
+VSS feed points on the 46 TopMetal1 stripes of each net. The straps are
+sized for the block's current, about 80 mA at 95.6 mW and 1.2 V (route-5,
+sign-off's power check at the typical corner), or 15 mA/mm2 over its
+5.32 mm2. A strap then carries 3.0 uA for each micron of its length, and at
+1.45 mohm/um (0.0145 ohm/sq over 10 um) a strap fed from both ends of the
+2,808 um wide die drops I r L^2 / 8 = 4.3 mV (0.36%) at its middle,
+which leaves most of the chip's own budget to its ring and pads.
 Straps of a net 100 um apart from the other net's keep far more than the
 5 um that TM2.bR asks between TopMetal2 lines wider than 5 um where they run
 side by side for over 50 um.
@@ -83,6 +85,12 @@ side by side for over 50 um.
 A chip whose straps lie elsewhere must move the block by a multiple of
 200 um in y, or renew the feed points (``signoff/power_sources.py``) and
 repeat the IR analysis.
+
+The block's own share of the drop, from those feed points to its cells with
+the straps taken as ideal supplies, is 0.368 mV (0.031%) on VDD and
+0.341 mV (0.028%) on VSS (sign-off's IR check in signoff-7, base). The
+chip's budget for its straps, ring and pads is the rest of the 3% that the
+requirements allow, less the strap's own drop above.
 
 Ports and budgets
 -----------------
@@ -188,30 +196,38 @@ there.
    :header-rows: 1
 
    * - Clock pin
-     - Tree at slow (models)
+     - Insertion, slow, late (clock tree check)
      - Mean arrival slow
      - Mean arrival typical
      - Mean arrival fast
    * - core_clk
-     - 1.42 to 1.76 ns
-     - 1.666 ns
-     - 1.080 ns
-     - 0.741 ns
+     - 1.800 to 2.136 ns
+     - 1.682 ns
+     - 1.091 ns
+     - 0.750 ns
    * - s_axi_aclk
-     - 1.92 to 1.93 ns
-     - 1.899 ns
-     - 1.198 ns
-     - 0.817 ns
+     - 2.080 to 2.106 ns
+     - 1.952 ns
+     - 1.230 ns
+     - 0.840 ns
    * - radio_clk
-     - 0.50 to 0.51 ns
-     - 0.482 ns
-     - 0.309 ns
-     - 0.214 ns
+     - 0.630 to 0.646 ns
+     - 0.509 ns
+     - 0.326 ns
+     - 0.226 ns
+
+The mean arrivals are those that ``make handoff`` writes beside each model
+(``tsr_CORNER.clocks``); the insertion is the clock tree check's, on
+sign-off's parasitics with the late derate. Both are of the base in
+signoff-7; the final revision adds flops on existing leaves and keeps the
+trees.
 
 With the budgets and sign-off's loads (10 fF on each output, 20 fF on the
 AXI outputs and irq) and driver (sg13g2_buf_4 on each input), the models
-give the following worst slack. Sign-off's own worst port slack of each
-interface lies within 0.1 ns of these at both corners. ``make check-views``
+give the following worst slack (check-views in signoff-7, base). Sign-off's
+own worst port slack of each interface lies within 0.13 ns of these at the
+slow corner and 0.06 ns at the fast one, the models being the more
+optimistic by at most 0.127 ns. ``make check-views``
 fails a port whose slack from the models exceeds sign-off's by more than
 0.15 ns (2% of the core_clk period), and an interface whose worst slack
 differs from sign-off's by more than that. It puts the driving cell's delay
@@ -225,26 +241,26 @@ at a launch and early at a capture, as sign-off does.
      - Setup slack, slow corner
      - Hold slack, fast corner
    * - rx_* and scan_in[19] (radio_clk)
-     - 20.46 ns
-     - 0.197 ns
+     - 20.40 ns
+     - 0.196 ns
    * - llr_ready and scan_in 0 to 17 (core_clk)
      - 1.96 ns
-     - 0.171 ns
+     - 0.181 ns
    * - llr_* outputs (core_clk)
-     - 3.79 ns
-     - 0.110 ns
+     - 3.75 ns
+     - 0.140 ns
    * - s_axi_* inputs and scan_in[18] (s_axi_aclk)
-     - 4.65 ns
+     - 4.45 ns
      - 0.136 ns
    * - s_axi_* outputs and irq (s_axi_aclk)
-     - 6.03 ns
-     - 0.122 ns
+     - 6.00 ns
+     - 0.114 ns
 
 Pin skew between core_clk and s_axi_aclk
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Inside the block the registers of s_axi_aclk are clocked later than the
-mean of core_clk (0.23 ns at the slow corner, 0.08 ns at the fast one). That
+mean of core_clk (0.27 ns at the slow corner, 0.09 ns at the fast one). That
 offset is part of the block's sign-off. The 150 ps between the two pins that
 Clocks allows is signed off as extra uncertainty on the transfers between
 the two clocks (0.40 ns for setup, 0.20 ns for hold, against 0.25 ns and
