@@ -102,17 +102,19 @@ clock tree, clocks are ideal. Area is standard-cell area without the SRAMs
      - 148,710 synthesized, 168,088 routed
      - 2.60
    * - route-5
-     - 32b6e51 (RTL of be5e525)
-     - GDS, hand-off views, the revisions' change stage (eco-2)
-     - +1.100 (flow report); canceller loop +1.120
+     - 32b6e51 (RTL of be5e525); rebuilt by signoff-7 on 20cd362
+     - GDS, hand-off views, the revisions' change stage (eco-2), the whole
+       sign-off under the release bars (signoff-7, SIGNOFF PASS)
+     - +1.121 (sign-off, slow); canceller loop +1.121
      - 0
-     - +0.098 (flow report)
+     - +0.086 (fast)
      - 0
      - 0
      - 148,710 synthesized, 168,702 routed
      - 2.62
 
-Records: route-4 and route-5, held port buffers and the canceller loop's margin (``route-4.rst``),
+Records: signoff-7, make signoff RELEASE=--release from a clean checkout (``signoff-7.rst``, picture ``route-5.png``),
+route-4 and route-5, held port buffers and the canceller loop's margin (``route-4.rst``),
 eco-2, gear and erasure patched into route-5 (``eco-2.rst``), idle-1, idle clock gates, reverted after CI (``idle-1.rst``), route-3 at three lanes with the clean-checkout run and its own
 checks (``route-3.rst``, picture ``route-3.png``), route-2 with the first whole sign-off run (``route-2.rst``, picture
 ``route-2.png``), route-1 (``route-1.rst``), place-1 and place-2 (``place-1.rst``, ``place-2.rst``), and the
