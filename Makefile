@@ -31,6 +31,7 @@ CHECK_GDS ?= $(FLOW_DIR)/8_final.gds
 CHECK_RTL ?= $(RTL)
 CHAIN_REPORT ?= $(FLOW_DIR)/reports/5_stitch.txt
 SIGNOFF_VARS ?= -D build=$(BUILD)
+IDLE_VARS ?=
 CLOCK_ENV ?=
 
 include tools/tools.mk
@@ -356,7 +357,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/tsr
 IDLE_OUT ?= $(BUILD)/signoff/tsr_idle
 check-idle-power: $(SIGNOFF_OUT)/report.json
 	@mkdir -p $(CHECK_DIR)
-	signoff run signoff/tsr_idle.toml --only power --out $(IDLE_OUT) -j $(THREADS) $(SIGNOFF_VARS) > $(CHECK_DIR)/idle_power.log 2>&1 \
+	signoff run signoff/tsr_idle.toml --only power --out $(IDLE_OUT) -j $(THREADS) $(SIGNOFF_VARS) $(IDLE_VARS) > $(CHECK_DIR)/idle_power.log 2>&1 \
 	  || { tail -20 $(CHECK_DIR)/idle_power.log; exit 1; }
 	python3 checks/idle_power.py $(SIGNOFF_OUT)/report.json $(IDLE_OUT)/report.json
 	! python3 checks/idle_power.py tests/cases/idle_power/workload.json tests/cases/idle_power/idle_high.json > /dev/null
@@ -512,6 +513,8 @@ signoff-base: gds handoff
 REV_OUT = $(BUILD)/signoff/tsr_$(REVISION)
 REV_VIEWS = $(if $(filter erasure,$(REVISION)),erasure,base)
 REV_VARS = -D build=$(BUILD) -D design=$(ECO_DESIGN) -D tree=eco/$(REVISION) -D views=$(REV_VIEWS)
+REV_IDLE_gear := test=idle,cases=gear
+REV_IDLE_erasure := test=idle,cases=erasure,revision=erasure
 REV_CHANGES_gear := erasure_threshold {u_regs.* u_combiner.*}
 REV_CHANGES_erasure :=
 REV_CHECKS = check-eco eco-equiv check-floorplan check-utilization check-scan check-clock-tree check-reset-x \
@@ -525,7 +528,7 @@ signoff-revision: $(ECO_FLOW)/8_final.gds
 	$(MAKE) -k $(REV_CHECKS) REVISION=$(REVISION) CHECK_DIR=$(ECO_DIR)/checks CHECK_DEF=$(ECO_FLOW)/8_final.def \
 	  CHECK_GDS=$(ECO_FLOW)/8_final.gds CHECK_RTL="$(ECO_RTL)" CHAIN_REPORT=$(ECO_FLOW)/reports/eco.txt \
 	  SIGNOFF_OUT=$(REV_OUT) IDLE_OUT=$(BUILD)/signoff/tsr_idle_$(REVISION) VIEWS_SIGNOFF=$(REV_OUT) \
-	  SIGNOFF_VARS="$(REV_VARS)" CLOCK_ENV="RESERVED_LIMIT=8 LOOP_MARGIN_NS=0 CHANGES='$(REV_CHANGES_$(REVISION))'"; \
+	  SIGNOFF_VARS="$(REV_VARS)" IDLE_VARS="-D idle_run=$(REV_IDLE_$(REVISION))" CLOCK_ENV="RESERVED_LIMIT=8 LOOP_MARGIN_NS=0 CHANGES='$(REV_CHANGES_$(REVISION))'"; \
 	  echo $$? > $(ECO_DIR)/own_checks.status
 	@{ tail -n 1 $(ECO_DIR)/signoff.log; test "$$(cat $(ECO_DIR)/own_checks.status)" = 0 && echo "own checks passed" \
 	  || echo "an own check failed"; } | paste -sd ';' > $(BUILD)/signoff_$(REVISION).verdict
