@@ -211,10 +211,34 @@ proc resolve {reference inst} {
       if {$net eq "NULL"} {
         error "eco: no net $value in the base"
       }
-      return $net
+      return [behind_port_buffer $net]
     }
   }
   error "eco: unknown reference $reference"
+}
+
+# an input port's net carries the same values as its buffer's output, and
+# a new load on it would meet the port with no buffer between: such a load
+# takes the buffer's output instead
+proc behind_port_buffer {net} {
+  set inputs 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      incr inputs
+    }
+  }
+  if {!$inputs} {
+    return $net
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+      set output [[$iterm getInst] findITerm X]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        return [$output getNet]
+      }
+    }
+  }
+  error "eco: input port net [$net getName] has no buffer to take a new load"
 }
 
 proc attach {iterm net} {
