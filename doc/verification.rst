@@ -414,9 +414,9 @@ build and the hand-off views that a run is held to as sign-off variables;
 ``make signoff`` gives each revision its own (``-D design=... -D tree=...
 -D views=...``), and each revision's file adds its [frozen] table.
 
-Sign-off's function checks on each revision
-(``signoff run signoff/tsr_gear.toml --only lock,design,bench,coverage,mutants``,
-on a checkout of commit 66e33c1 with the design descriptions of e6de144):
+Sign-off's function checks on each revision, from the whole sign-off runs
+of signoff-7 (``make signoff RELEASE=--release`` from a clean checkout of
+commit 20cd362):
 
 .. list-table::
    :header-rows: 1
@@ -427,31 +427,32 @@ on a checkout of commit 66e33c1 with the design descriptions of e6de144):
      - Mutants, all modules
      - Mutants, control logic
    * - gear
-     - 12 of 12 runs pass
+     - 12 of 12 runs pass (17 items)
      - 99.49%, 98.53%
-     - 26 of 30
+     - 27 of 30
      - 17 of 20
    * - erasure
-     - 12 of 12 runs pass
-     - 99.49%, 98.54%
-     - 26 of 30
+     - 12 of 12 runs pass (17 items)
+     - 99.49%, 98.53%
+     - 27 of 30
      - 16 of 20
 
 The draw follows the RTL's text, so each revision draws nearly the mutants
-of the base. Every survivor but one is a survivor of the three-lane base
-with the same change, listed under Mutants. The one of the gear revision's
-own file is all 14, bit 4 of a weight sum inverted where saturate16 compares
-it with 32767. It is equivalent: the compare of the 18-bit sum reads only
-bits 15 to 17, so no input can show it. The erasure
-revision adds control 102, the reset of the combiner's capture flag left
-out. It is equivalent too: the flag only gates the LLRs of a pass, and after
-any reset the search gives a pass's result, which loads the flag, before the
-first LLR of that pass.
+of the base. Every survivor of gear's draw is a survivor of the base with
+the same change, listed under Mutants (gear's all-modules survivor 27 is
+the base's 26). Erasure's draw has the same survivors and adds control 102,
+the reset of the combiner's capture flag left out, which is the earlier
+draws' survivor of that name: the flag only gates the LLRs of a pass, and
+after any reset the search gives a pass's result, which loads the flag,
+before the first LLR of that pass.
 
-No mutant of either draw fell on the added lines, so each was also changed
-by hand in a copy of the erasure RTL and run in the simulator on the run
-with the erasure cases (``+test=saturation,erasure,erasure_write``), or on
-sram_windows for the register's reset:
+In the earlier draws no mutant fell on the added lines, so each was also
+changed by hand in a copy of the erasure RTL and run in the simulator on
+the run with the erasure cases (``+test=saturation,erasure,erasure_write``),
+or on sram_windows for the register's reset. These hand changes were run on
+the erasure RTL as it was before commit deaaf20 moved the halving behind
+the operand choice into ``tsr_gear_halve``, and were not run again on the
+current RTL:
 
 .. list-table::
    :header-rows: 1

@@ -1,8 +1,10 @@
 eco-2: gear and erasure patched into route-5
 ============================================
 
-The change stage (``make eco``) of commit be8756f on route-5, 8
-threads: gear patched into the routed base, erasure into the gear result.
+The change stage (``make eco``) of commit be8756f (gear) and of the commit
+after 572e96d that keeps new loads off input ports' nets (erasure) on
+route-5, 8 threads: gear patched into the routed base, erasure into the
+gear result.
 The same stage ran first on route-4 and on route-5 with earlier versions of
 the stage (eco-2a, eco-2b), which found the causes below.
 
@@ -67,15 +69,22 @@ Results
    * - erasure into gear
      - 8, 12
      - 132
-     - 160, 0, 62
+     - 161, 0, 62
      - 0.095% of 169,192
      - 2
      - +0.535, +0.535
      - no
      - 0
 
-From the base to the final revision: 745 cells added and none moved,
-0.44% of route-5's 168,711. Sign-off's slack check on the gear revision:
+From the base to the final revision: 746 cells added and none moved,
+0.44% of route-5's 168,711.
+
+Erasure in signoff-7 failed sign-off's port_buffers item on s_axi_aresetn:
+the new threshold flops' resets had been tied to the port's own net, which
+carries the same values as its buffer's output, so the comparison by values
+took it. The stage now gives a new load on an input port's net the port
+buffer's output instead; the erasure patch then adds 161 cells (160
+before), and s_axi_aresetn drives its buffer alone. Sign-off's slack check on the gear revision:
 36 of 36 items, worst setup slack +0.346 ns (func, slow corner), in the run that recorded the revision's figures (``--only`` bench, size, placement, routing, power, slack, exceptions, constrained and sdc, with ``--record``).
 
 New flops and their leaves (sinks after the change): sample_index[0] and

@@ -93,3 +93,149 @@ Hand-off files of the base that are built, not committed
   c106b89d8ab069738731dd1f54db8c163ce4ed02e29ff83d2038d99119d1cd54  tsr_slow_1p08V_125C.spef
   4c27adb1431b1b38b3fae272929e829a2794bd1210e76b7cd0c254373f7100ed  tsr_typ_1p20V_25C.spef
   54c10e0d37638066455945482af0904126fb4180fa59626288739b15fb515fdf  tsr_fast_1p32V_m40C.spef
+
+Gear
+----
+
+The change stage rebuilt gear exactly as eco-2 (the same routed DEF), and
+the whole sign-off run of gear ended at 07:59, its own checks at 08:15.
+Sign-off failed one item, equiv's registers, and passed every other check::
+
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  PASS  rebuilt      6 of 6 items passed, 1 s
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 24 s
+  PASS  structure    7 of 7 items passed, 92 s
+  PASS  placement    3 of 3 items passed, 278 s
+  PASS  antenna      1 of 1 items passed, 420 s
+  PASS  grid         7 of 7 items passed, 443 s
+  PASS  frozen       6 of 6 items passed, 510 s
+  PASS  crossings    6 of 6 items passed, 537 s
+  PASS  bench        17 of 17 items passed, 558 s
+  PASS  parasitics   3 of 3 items passed, 1072 s
+  PASS  electrical   19 of 19 items passed, 1072 s
+  PASS  slack        36 of 36 items passed, 1076 s
+  PASS  corners      12 of 12 items passed, 1076 s
+  PASS  lvs          11 of 11 items passed, 1457 s
+  PASS  coverage     3 of 3 items passed, 1514 s
+  PASS  macros       11 of 11 items passed, 1601 s
+  PASS  routing      6 of 6 items passed, 1647 s
+  PASS  power        5 of 5 items passed, 1660 s
+  PASS  rtl          7 of 7 items passed, 1684 s
+  PASS  gatesim      24 of 24 items passed, 1705 s
+  PASS  exceptions   3 of 3 items passed, 1881 s
+  PASS  constrained  19 of 19 items passed, 1881 s
+  PASS  clocks       22 of 22 items passed, 1881 s
+  PASS  sdc          24 of 24 items passed, 1881 s
+  PASS  drc          3 of 3 items passed, 1886 s
+  PASS  mutants      2 of 2 items passed, 2019 s
+  PASS  ir           2 of 2 items passed, 2090 s
+  ERROR equiv        5 of 6 items passed, 2256 s
+          error registers: 377 of 19630 registers' next states are undecided: u_canceller.u_lms.e_im[0], u_cance
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       17 of 17 items passed, 0 s
+  figures: bench_burst_cycles=1098 synth_cells=1.49e+05 die_area_um2=5.3177e+06 core_area_um2=5.1158e+06 cell_ar
+  SIGNOFF FAIL tsr-gear (not signed off): 30 passed; failed: equiv; not applicable: lock, levels, faults
+
+The undecided registers are those of the canceller's LMS unit: 108 each of
+product_rr and product_ii, 64 each of operand_re and operand_im, 16 each of
+e_re and e_im, and saturated (build/signoff/tsr_gear/equiv/points.txt).
+Sign-off's search stops at 50,000 conflicts, and the multipliers of the
+resynthesized revision and of the patched base differ in structure. The
+equivalence tool proves the routed revision equal to its synthesis
+register by register, and that to the RTL (own check eco-equiv, below), so
+signoff/pending now lists the item with a 'tool:' reason.
+
+Own checks of gear: all passed but the idle power check, whose sign-off
+run named the base's idling bench run, which the revision's bench does not
+have::
+
+  eco: added 585 moved 0 of 168711 (0.347%); check eco: passed; the crowded
+    and the incomplete reports refused
+  eco-equiv: EQUIVALENT (exit 0), synthesized against RTL and routed against
+    synthesized (register by register)
+  check floorplan: all passed on build/eco/gear/flow/8_final.def
+  utilization start 54.9%, check passed
+  scan count: 19626 flops in the netlist, 19626 on 20 chains; every chain shifts
+  domain core_clk sinks 18975 insertion_min 1.800 insertion_max 2.136 skew 0.336
+  leaves 3449 sinks 19635 largest 8 over_limit 0
+  change erasure_threshold cells 6498 leaves 886 free_slots 2369 needed 32
+  canceller_loop slack_ns 0.346 margin_ns 0.000
+  RESET X PASS on the revision's RTL and routed netlist
+  topmetal2: no violation
+  ERROR power: power.workload is plusargs, or one of the bench's runs:
+    test=workload,cases=gear, test=idle,cases=gear, ...
+
+The idle power check was run again after commit 572e96d (the idling run as
+a sign-off variable) on this run's gear layout and sign-off report, from
+the workspace (``make check-idle-power`` with the revision's variables)::
+
+  idle_power workload 92.149 mW of cells (95.643 mW in all), idle 11.155 mW
+    of cells (11.269 mW in all), ratio 12.1%
+  check-idle-power: too high an idle power and a missing figure are refused
+
+Erasure
+-------
+
+The change stage rebuilt erasure exactly as eco-2 had it before the port fix
+(160 cells added), and the whole sign-off run of erasure, under the release
+bars, ended at 08:54. It failed two items::
+
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  PASS  rebuilt      6 of 6 items passed, 1 s
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 25 s
+  PASS  structure    7 of 7 items passed, 84 s
+  PASS  placement    3 of 3 items passed, 349 s
+  PASS  bench        17 of 17 items passed, 453 s
+  PASS  frozen       6 of 6 items passed, 459 s
+  PASS  antenna      1 of 1 items passed, 475 s
+  PASS  crossings    6 of 6 items passed, 484 s
+  PASS  grid         7 of 7 items passed, 496 s
+  FAIL  electrical   18 of 19 items passed, 1252 s
+          fail port_buffers: 1 ports meet logic with no buffer or pad between: s_axi_aresetn
+  PASS  parasitics   3 of 3 items passed, 1254 s
+  PASS  corners      12 of 12 items passed, 1257 s
+  PASS  slack        36 of 36 items passed, 1257 s
+  PASS  coverage     3 of 3 items passed, 1288 s
+  PASS  drc          3 of 3 items passed, 1328 s
+  PASS  lvs          11 of 11 items passed, 1335 s
+  ERROR equiv        5 of 6 items passed, 1360 s
+          error registers: 377 of 19638 registers' next states are undecided: u_canceller.u_lms.e_im[0], u_cance
+  PASS  power        5 of 5 items passed, 1371 s
+  PASS  macros       11 of 11 items passed, 1439 s
+  PASS  exceptions   3 of 3 items passed, 1540 s
+  PASS  constrained  19 of 19 items passed, 1540 s
+  PASS  clocks       22 of 22 items passed, 1540 s
+  PASS  sdc          24 of 24 items passed, 1540 s
+  PASS  routing      6 of 6 items passed, 1578 s
+  PASS  gatesim      24 of 24 items passed, 1701 s
+  PASS  rtl          7 of 7 items passed, 1900 s
+  PASS  mutants      2 of 2 items passed, 1918 s
+  PASS  ir           2 of 2 items passed, 2061 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       17 of 17 items passed, 0 s
+  figures: bench_burst_cycles=1098 synth_cells=1.4957e+05 die_area_um2=5.3177e+06 core_area_um2=5.1158e+06 cell_
+  SIGNOFF FAIL tsr-erasure (not signed off): 29 passed; failed: equiv, electrical; not applicable: lock, levels,
+
+equiv is the same tool limit as gear's, listed in signoff/pending. The
+port_buffers failure was the layout's: the new threshold flops' resets were
+tied to s_axi_aresetn's own net. The change stage now gives such a load the
+port buffer's output (eco-2); erasure rebuilt with it outside the checkout
+on signoff-7's gear layout adds 161 cells, and sign-off's electrical check
+on it gave 19 of 19 items passed (``--only electrical``, port_buffers included). Its hand-off views were rebuilt and committed;
+the built files' sums (build/handoff/erasure/manifest.sha256)::
+
+  afad18c769ac351579387c509061e03bb644d51293f3d7e0325cd9a7aa66f4bd  tsr.gds
+  8e693e1f3eee216987cb91f7b0c9f26c20acf939829d60cd73f0db922b96393d  tsr.v
+  9773ca3bafef00b4bd882358c77ecc2f94339832dffab23e22c21a786e4d40c7  tsr_slow_1p08V_125C.spef
+  ed2d6246b0da7dfc176e92522d7ee4a525e3f8d9a46a571e1407f03fa5e68919  tsr_typ_1p20V_25C.spef
+  394d167feaef487946808469ee4590b94faa4ff998eabfd768e0a5af74464011  tsr_fast_1p32V_m40C.spef
+
+The whole sign-off run and the own checks of the final erasure layout are
+still to be run; signoff-7's own checks of erasure ran on the layout before
+the port fix.
