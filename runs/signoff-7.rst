@@ -236,6 +236,11 @@ the built files' sums (build/handoff/erasure/manifest.sha256)::
   ed2d6246b0da7dfc176e92522d7ee4a525e3f8d9a46a571e1407f03fa5e68919  tsr_typ_1p20V_25C.spef
   394d167feaef487946808469ee4590b94faa4ff998eabfd768e0a5af74464011  tsr_fast_1p32V_m40C.spef
 
-The whole sign-off run and the own checks of the final erasure layout are
-still to be run; signoff-7's own checks of erasure ran on the layout before
-the port fix.
+signoff-7's own checks of erasure, on the layout before the port fix,
+passed every one but idle power, which failed as gear's did (the base's
+idling run named): check-eco, eco-equiv (equivalent in both steps),
+floorplan, utilization, scan (19,634 flops on 20 chains, every chain
+shifts), clock tree (canceller loop +0.346 ns), reset-x, TopMetal2 and
+views. The whole sign-off run and the own checks of the final erasure
+layout, after the port fix, are still to be run. The make run ended with
+exit status 2, the revisions having failed.
