@@ -112,6 +112,29 @@ clock tree, clocks are ideal. Area is standard-cell area without the SRAMs
      - 0
      - 148,710 synthesized, 168,702 routed
      - 2.62
+   * - eco-2 gear (signoff-7)
+     - 20cd362 (change stage of be8756f)
+     - change stage on route-5 and the whole sign-off: 30 passed, equiv
+       undecided (pending, tool)
+     - +0.346 (sign-off, slow); canceller loop +0.346
+     - 0
+     - +0.086 (fast)
+     - 0
+     - 0
+     - 169,183 placed (585 added, 0 moved)
+     - 2.63
+   * - eco-2 erasure (signoff-7)
+     - 20cd362; port fix 46e3f34
+     - change stage on gear and the whole sign-off under the release bars:
+       29 passed, equiv undecided (pending, tool), port_buffers failed
+       (fixed in 46e3f34, electrical 19 of 19 after, no whole run yet)
+     - +0.346 (sign-off, slow)
+     - 0
+     - +0.086 (fast)
+     - 0
+     - 0
+     - 169,281 placed (160 added; 161 after the fix)
+     - 2.63
 
 Records: signoff-7, make signoff RELEASE=--release from a clean checkout (``signoff-7.rst``, picture ``route-5.png``),
 route-4 and route-5, held port buffers and the canceller loop's margin (``route-4.rst``),
