@@ -87,6 +87,10 @@ ECO_PROOF = rm -rf $(3) && mkdir -p $(3)/in && python3 tools/remove_ports.py $(2
 # one run of the bench on the RTL, with its plusargs
 SIM_RUN = poppy sim -f tb/files.f --top tsr_tb --cache $(BUILD)/sim $(1)
 
+# one run of the bench from another file list (a changed copy of the RTL), in
+# its own cache folder: list, cache folder, plusargs
+SIM_FILES_RUN = poppy sim -f $(1) --top tsr_tb --threads 2 --build-threads 2 --cache $(2) $(3)
+
 # one run of the bench at another lane count, set on the second top
 SIM_LANES_RUN = poppy sim -f tb/files.f tb/tsr_lanes.sv --top tsr_tb --top tsr_lanes -GLANES=$(1) \
   --threads 4 --build-threads 4 --cache $(BUILD)/bench_lanes/cache $(2)
