@@ -295,6 +295,27 @@ bench-lanes:
 	grep -q '\[metrics\] METRICS offset' $(BENCH_LANES_DIR)/refused.log
 	@echo "bench-lanes: the run at LANES = 10 passes, and the changed metrics word is refused"
 
+# hand changes of the lines that the revisions add, each run in the simulator
+# on a changed copy of the final revision's RTL: the unchanged copies must pass
+# and every change must fail its run
+HAND_DIR := $(BUILD)/hand
+.PHONY: hand-changes
+hand-changes:
+	@mkdir -p $(HAND_DIR)
+	python3 tests/hand_changes.py $(HAND_DIR) > $(HAND_DIR)/runs.txt
+	@status=0; while read name test expect; do \
+	  $(call SIM_FILES_RUN,$(HAND_DIR)/$$name/files.f,$(HAND_DIR)/$$name/cache,+test=$$test +cases=tests/cases/erasure +revision=erasure) \
+	    > $(HAND_DIR)/$$name/run.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(HAND_DIR)/$$name/run.log | tail -n 1); \
+	  case "$$verdict" in "BENCH PASS") got=pass ;; "BENCH FAIL"*) got=fail ;; *) got="no verdict" ;; esac; \
+	  errors=$$(grep -E '^ERROR' $(HAND_DIR)/$$name/run.log | sed -E 's/^ERROR [0-9.]+ ns \[([a-z_]+)\].*/\1/' | sort | uniq -c \
+	    | awk '{printf "%s%s %s", (NR > 1 ? ", " : ""), $$1, $$2}'); \
+	  printf '%-24s %-34s expected %s, %s %s\n' $$name $$test $$expect "$$got" "$$errors"; \
+	  test "$$got" = "$$expect" || status=1; \
+	done < $(HAND_DIR)/runs.txt; \
+	test $$status = 0 || { echo "hand-changes: a run did not end as expected"; exit 1; }
+	@echo "hand-changes: the unchanged copies pass, and each hand change fails its run"
+
 # sign-off's checks of the placed layout that need no routing
 layout-checks: $(ROUTED_DEF)
 	signoff run signoff/tsr.toml --only placement,macros,grid,size,structure,crossings --out $(BUILD)/signoff/tsr.layout -j $(THREADS)
@@ -518,7 +539,7 @@ REV_IDLE_erasure := test=idle,cases=erasure,revision=erasure
 REV_CHANGES_gear := erasure_threshold {u_regs.* u_combiner.*}
 REV_CHANGES_erasure :=
 REV_CHECKS = check-eco eco-equiv check-floorplan check-utilization check-scan check-clock-tree check-reset-x \
-  check-idle-power check-topmetal2 $(if $(filter erasure,$(REV_VIEWS)),check-views)
+  check-idle-power check-topmetal2 $(if $(filter erasure,$(REV_VIEWS)),check-views hand-changes)
 .PHONY: signoff-base signoff-revision $(REVISIONS:%=signoff-%)
 signoff-revision: $(ECO_FLOW)/8_final.gds
 	$(if $(filter erasure,$(REV_VIEWS)),$(MAKE) handoff REVISION=$(REVISION))
@@ -546,7 +567,7 @@ routed-checks: gds
 ci:
 	$(MAKE) -j 2 ci-function ci-layout
 	@echo "ci: passed"
-ci-function: model-test function lint bench-lanes
+ci-function: model-test function lint bench-lanes hand-changes
 ci-layout: place check-slack early route layout-checks routed-checks check-floorplan
 
 FORCE:

@@ -446,27 +446,36 @@ draws' survivor of that name: the flag only gates the LLRs of a pass, and
 after any reset the search gives a pass's result, which loads the flag,
 before the first LLR of that pass.
 
-In the earlier draws no mutant fell on the added lines, so each was also
-changed by hand in a copy of the erasure RTL and run in the simulator on
-the run with the erasure cases (``+test=saturation,erasure,erasure_write``),
-or on sram_windows for the register's reset. These hand changes were run on
-the erasure RTL as it was before commit deaaf20 moved the halving behind
-the operand choice into ``tsr_gear_halve``, and were not run again on the
-current RTL:
+In the earlier draws no mutant fell on the added lines, so each is changed
+by hand in a copy of the erasure RTL and run in the simulator on the run
+with the erasure cases (``+test=saturation,erasure,erasure_write``), or on
+sram_windows for the register's reset. ``make hand-changes`` writes the
+copies (tests/hand_changes.py), runs each, and fails unless both unchanged
+copies pass and every change fails; an edit whose text is not found once in
+its file stops it. It was run on the current RTL, with the halving in
+``tsr_gear_halve``, and was seen to fail once with the unchanged copy
+expected to fail and once with an edit's text missing. CI and the final
+revision's own checks in ``make signoff`` run it. Outcomes of that
+run (error counts by the bench's check names):
 
 .. list-table::
    :header-rows: 1
 
    * - Change
      - Outcome
+   * - none (both runs)
+     - both pass
    * - step halved from sample 32 (GEAR_SAMPLES 32)
-     - saturation fails, LLR beats and metrics differ
+     - saturation run fails and stops at 25 errors: 18 metrics words, 5 LLR
+       beat checks, 2 reports
    * - the sample count not held at 64, so that it wraps at 128
-     - saturation fails, LLR beats differ
+     - saturation run fails: 15 LLR beat checks
    * - no halving (the base's tsr_canceller_lms)
-     - saturation fails, LLR beats differ
+     - saturation run fails and stops at 25 errors: 18 metrics words, 5 LLR
+       beat checks, 2 reports
    * - ``<=`` in place of ``<`` in the threshold compare
-     - erasure fails, the four LLR beats of the burst at the threshold are
-       zero
+     - saturation run fails: the four LLR beats of the burst at the
+       threshold are zero (5 LLR checks)
    * - ERASE_THRESHOLD without its reset
-     - sram_windows fails, the register reads unknown after reset
+     - sram_windows fails: the register reads unknown after reset, and
+       AXI read data is unknown

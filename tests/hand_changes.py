@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+"""Hand changes of the lines that the two revisions add, for the bench.
+
+Sign-off's mutant draws did not fall on the lines that the gear-shift and the
+burst erasure add, so each of those lines is changed here by hand in a copy
+of the final revision's RTL (the erasure revision, which holds both). For
+each change this writes OUT/NAME/ with the changed copies and a file list in
+the form of tb/files.f, and prints one line a run: name, bench test, and
+whether the bench must pass (the unchanged copy) or fail.
+
+    python3 tests/hand_changes.py OUT > OUT/runs.txt
+
+An edit whose text is not found exactly once in its file stops the script,
+so that a change of the RTL cannot leave a run untested.
+"""
+import json
+import pathlib
+import shutil
+import sys
+
+DESIGN = "eco/erasure/design.json"
+FILES = "tb/files.f"
+RUN = "saturation,erasure,erasure_write"
+
+# name, file, text, replacement (None: the base's file), test, expected outcome
+CHANGES = [
+    ("unchanged", None, None, None, RUN, "pass"),
+    ("unchanged_registers", None, None, None, "sram_windows", "pass"),
+    ("gear_from_32", "tsr_canceller_lms.sv",
+     "GEAR_SAMPLES = 64;", "GEAR_SAMPLES = 32;", RUN, "fail"),
+    ("gear_count_wraps", "tsr_canceller_lms.sv",
+     "end else if (step[3] && !sample_index[GEAR_BIT]) begin", "end else if (step[3]) begin", RUN, "fail"),
+    ("no_halving", "tsr_canceller_lms.sv", None, None, RUN, "fail"),
+    ("threshold_at_or_under", "tsr_combiner.sv",
+     "best_sinr < erase_threshold", "best_sinr <= erase_threshold", RUN, "fail"),
+    ("threshold_no_reset", "tsr_regs_axi.sv",
+     "      erase_threshold <= 8'd0;\n", "", "sram_windows", "fail"),
+]
+
+
+def main():
+    out = pathlib.Path(sys.argv[1])
+    design = json.load(open(DESIGN))
+    copies = {pathlib.Path(f).name: f for f in design["files"] if f.startswith("eco/")}
+    listed = open(FILES).read().splitlines()
+    for name, file, text, replacement, test, expect in CHANGES:
+        folder = out / name
+        if folder.exists():
+            shutil.rmtree(folder)
+        folder.mkdir(parents=True)
+        for base, path in copies.items():
+            shutil.copy(path, folder / base)
+        if file is not None:
+            target = folder / file
+            if text is None:
+                shutil.copy(pathlib.Path("rtl") / file, target)
+            else:
+                source = target.read_text()
+                if source.count(text) != 1:
+                    sys.exit(f"hand_changes: {name}: the text to change is in {file} {source.count(text)} times, not once")
+                target.write_text(source.replace(text, replacement))
+        lines = []
+        for line in listed:
+            base = pathlib.Path(line).name
+            lines.append(str(folder / base) if line.startswith("rtl/") and base in copies else line)
+        (folder / "files.f").write_text("\n".join(lines) + "\n")
+        print(name, test, expect)
+
+
+if __name__ == "__main__":
+    main()
