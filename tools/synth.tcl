@@ -1,5 +1,7 @@
-lassign $argv out_dir lanes threads
-set sources [lrange $argv 3 end]
+# a revision names the operator choices of the synthesis that it is patched
+# from; the base passes -
+lassign $argv out_dir lanes threads like
+set sources [lrange $argv 4 end]
 source [file dirname [info script]]/../flow/settings.tcl
 file mkdir $out_dir
 
@@ -32,7 +34,15 @@ set_keep_hierarchy -all -across
 read_rtl -top tsr -parameter LANES=$lanes {*}$sources
 read_sdc -read_dir /opt/signoff constraints/tsr.sdc
 
-synthesize -stages $out_dir/stages
+# a revision builds its operators as the synthesis of the layout that it
+# patches built them, so that the proofs of the patched layout against the
+# revision's synthesis meet the same arithmetic; every run reports its choices
+if {$like ne "-"} {
+  synthesize -stages $out_dir/stages -like $like
+} else {
+  synthesize -stages $out_dir/stages
+}
+report_choices > $out_dir/choices.txt
 write_hints $out_dir/hints
 write_netlist -flat -paths $out_dir/tsr.v
 report_results > $out_dir/results.txt

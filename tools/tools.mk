@@ -1,7 +1,8 @@
 # synthesis
-# with no arguments the base; a revision passes its folder and RTL
+# with no arguments the base; a revision passes its folder, RTL and the
+# operator choices of the synthesis that it is patched from (-like)
 SYNTH_RUN = gatesyn --run-record $(or $(1),$(SYNTH_DIR))/run.json tools/synth.tcl $(or $(1),$(SYNTH_DIR)) $(LANES) $(THREADS) \
-  $(or $(2),$(RTL))
+  $(or $(3),-) $(or $(2),$(RTL))
 SYNTH_LINT = gatesyn lint --top tsr -G LANES=$(1) --ours $(LINT_DIR)/kit_stubs.v --empty-blackboxes $(RTL)
 SYNTH_ELAB = gatesyn elab --top tsr -G LANES=$(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) -o $(LINT_DIR)/elab_$(1).v $(RTL)
 
