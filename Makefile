@@ -158,10 +158,18 @@ $(ECO_BASE_SYNTH): $(ECO_BASE_FLOW)/8_final.def
 endif
 $(ECO_BASE_FLOW)/8_final.odb: $(ECO_BASE_FLOW)/8_final.def
 
-$(eval $(call stamp,eco_synth_$(REVISION),$(ECO_DESIGN) $(ECO_RTL) $(SDC) tools/synth.tcl tools/tools.mk flow/settings.tcl,lanes $(LANES)))
+# the revision's synthesis builds its operators as the synthesis that it is
+# patched from did (its choices file), so that the patched layout and the
+# revision's netlist hold the same arithmetic where the RTL is unchanged
+ECO_BASE_CHOICES := $(dir $(ECO_BASE_SYNTH))choices.txt
+$(ECO_BASE_CHOICES): $(ECO_BASE_SYNTH)
+	@test -s $@ || { echo "no operator choices beside $(ECO_BASE_SYNTH): synthesize it again"; exit 1; }
+$(eval $(call stamp,eco_synth_$(REVISION),$(ECO_DESIGN) $(ECO_RTL) $(SDC) tools/synth.tcl tools/tools.mk flow/settings.tcl \
+  $(ECO_BASE_CHOICES),lanes $(LANES)))
 $(ECO_DIR)/synth/tsr.v: $(STAMPS)/eco_synth_$(REVISION).sum
 	@mkdir -p $(@D)
-	$(call SYNTH_RUN,$(@D),$(ECO_RTL)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(call SYNTH_RUN,$(@D),$(ECO_RTL),$(ECO_BASE_CHOICES)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|FLOW-063' $(@D)/synth.log
 	@cat $(@D)/units.txt
 
 $(eval $(call stamp,eco_$(REVISION),$(ECO_BASE_SYNTH) $(ECO_BASE_FLOW)/8_final.odb $(ECO_DIR)/synth/tsr.v \
