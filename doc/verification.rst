@@ -230,6 +230,10 @@ of the RTL, so the three-lane RTL drew anew.
    * - 3 lanes, with test_mode and the held last_then_new
      - 27 of 30
      - 17 of 20
+   * - the same RTL and bench in signoff-8 (commit 1e2b130)
+     - 27 of 30
+     - 16 of 20: the same draw, but control 102, which signoff-7's run
+       proved equivalent, counted as a survivor
 
 Every survivor of these draws, with the run that now catches it or the reason
 that no test at the ports can:
@@ -288,6 +292,14 @@ that no test at the ports can:
      - None, it is equivalent. absolute_valid follows tail_active, which
        lasts nine cycles, and peak_valid follows absolute_valid, so one of
        the two is high with it. The same assertion checked it.
+   * - control 102 (3 lanes, signoff-8 and erasure's draw in signoff-7)
+     - tsr_combiner.sv line 92: the reset of the combiner's capture flag
+       left out
+     - None, it is equivalent at the ports: the flag only gates the LLRs of
+       a pass, and after any reset the search gives a pass's result, which
+       loads the flag, before the first LLR of that pass. Sign-off's mutant
+       check proved it equivalent in signoff-7's base run and counted it as
+       a survivor in signoff-8's.
    * - control 93 (3 lanes)
      - tsr.sv line 170: the core's radio reset held high in test mode
      - test_mode
@@ -415,8 +427,8 @@ build and the hand-off views that a run is held to as sign-off variables;
 -D views=...``), and each revision's file adds its [frozen] table.
 
 Sign-off's function checks on each revision, from the whole sign-off runs
-of signoff-7 (``make signoff RELEASE=--release`` from a clean checkout of
-commit 20cd362):
+of signoff-8 (``make signoff RELEASE=--release`` from a clean checkout of
+commit 1e2b130, Release 1.0):
 
 .. list-table::
    :header-rows: 1
@@ -429,22 +441,22 @@ commit 20cd362):
    * - gear
      - 12 of 12 runs pass (17 items)
      - 99.49%, 98.53%
-     - 27 of 30
-     - 17 of 20
+     - 27 of 30 (one more proved equivalent)
+     - 17 of 20 (one more proved equivalent)
    * - erasure
      - 12 of 12 runs pass (17 items)
-     - 99.49%, 98.53%
-     - 27 of 30
+     - 99.49%, 98.54%
+     - 27 of 30 (one more proved equivalent)
      - 16 of 20
 
 The draw follows the RTL's text, so each revision draws nearly the mutants
-of the base. Every survivor of gear's draw is a survivor of the base with
-the same change, listed under Mutants (gear's all-modules survivor 27 is
-the base's 26). Erasure's draw has the same survivors and adds control 102,
-the reset of the combiner's capture flag left out, which is the earlier
-draws' survivor of that name: the flag only gates the LLRs of a pass, and
-after any reset the search gives a pass's result, which loads the flag,
-before the first LLR of that pass.
+of the base. Every survivor of the revisions' draws is a survivor of the
+base with the same change, listed under Mutants (their all-modules
+survivor 27 is the base's 26): gear's are all 15, 21 and 27 and control
+103, 107 and 109; erasure's are the same and control 102, the reset of the
+combiner's capture flag left out, which the base's draw in signoff-8 also
+counts as a survivor. The same draws in signoff-7 gave the same mutant
+counts.
 
 In the earlier draws no mutant fell on the added lines, so each is changed
 by hand in a copy of the erasure RTL and run in the simulator on the run

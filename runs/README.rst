@@ -102,9 +102,11 @@ clock tree, clocks are ideal. Area is standard-cell area without the SRAMs
      - 148,710 synthesized, 168,088 routed
      - 2.60
    * - route-5
-     - 32b6e51 (RTL of be5e525); rebuilt by signoff-7 on 20cd362
-     - GDS, hand-off views, the revisions' change stage (eco-2), the whole
-       sign-off under the release bars (signoff-7, SIGNOFF PASS)
+     - 32b6e51 (RTL of be5e525); rebuilt by signoff-7 on 20cd362 and by
+       signoff-8 on 1e2b130 (Release 1.0), byte for byte
+     - GDS, hand-off views, the revisions' change stage (eco-2, eco-3), the
+       whole sign-off under the release bars (signoff-7 and signoff-8,
+       SIGNOFF PASS)
      - +1.121 (sign-off, slow); canceller loop +1.121
      - 0
      - +0.086 (fast)
@@ -135,8 +137,35 @@ clock tree, clocks are ideal. Area is standard-cell area without the SRAMs
      - 0
      - 169,281 placed (160 added; 161 after the fix)
      - 2.63
+   * - eco-3 gear (signoff-8)
+     - 1e2b130 (change stage of e6e45ca)
+     - change stage on route-5 with the base's operator choices, and the
+       whole sign-off: 30 passed, equiv open on 216 LMS products (pending,
+       tool), SIGNOFF OPEN; every own check passed
+     - +0.344 (sign-off, slow); canceller loop +0.344
+     - 0
+     - +0.086 (fast)
+     - 0
+     - 0
+     - 169,205 placed (606 added, 0 moved)
+     - 2.63
+   * - eco-3 erasure (signoff-8)
+     - 1e2b130
+     - change stage on gear with gear's operator choices, and the whole
+       sign-off under the release bars: 30 passed, equiv's pending item (216
+       LMS products, tool) fails the release bars, SIGNOFF FAIL; every own
+       check passed
+     - +0.344 (sign-off, slow); canceller loop +0.344
+     - 0
+     - +0.086 (fast)
+     - 0
+     - 0
+     - 169,299 placed (156 added, 0 moved)
+     - 2.63
 
-Records: signoff-7, make signoff RELEASE=--release from a clean checkout (``signoff-7.rst``, picture ``route-5.png``),
+Records: signoff-8, Release 1.0, make signoff RELEASE=--release from a clean checkout (``signoff-8.rst``),
+eco-3, gear and erasure patched into route-5 from syntheses with the base's operator choices (``eco-3.rst``),
+signoff-7, make signoff RELEASE=--release from a clean checkout (``signoff-7.rst``, picture ``route-5.png``),
 route-4 and route-5, held port buffers and the canceller loop's margin (``route-4.rst``),
 eco-2, gear and erasure patched into route-5 (``eco-2.rst``), idle-1, idle clock gates, reverted after CI (``idle-1.rst``), route-3 at three lanes with the clean-checkout run and its own
 checks (``route-3.rst``, picture ``route-3.png``), route-2 with the first whole sign-off run (``route-2.rst``, picture

@@ -1,5 +1,5 @@
 eco-3: gear and erasure patched into route-5 from syntheses with the base's operator choices
-==========================================================================================
+============================================================================================
 
 The change stage (``make eco REVISION=erasure``, which builds gear first)
 of commit e6e45ca on route-5, 8 threads, in a build whose base stages are
