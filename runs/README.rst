@@ -163,7 +163,7 @@ clock tree, clocks are ideal. Area is standard-cell area without the SRAMs
      - 169,299 placed (156 added, 0 moved)
      - 2.63
 
-Records: signoff-8, Release 1.0, make signoff RELEASE=--release from a clean checkout (``signoff-8.rst``),
+Records: signoff-8, Release 1.0, make signoff RELEASE=--release from a clean checkout (``signoff-8.rst``, picture ``erasure-signoff-8.png``),
 eco-3, gear and erasure patched into route-5 from syntheses with the base's operator choices (``eco-3.rst``),
 signoff-7, make signoff RELEASE=--release from a clean checkout (``signoff-7.rst``, picture ``route-5.png``),
 route-4 and route-5, held port buffers and the canceller loop's margin (``route-4.rst``),

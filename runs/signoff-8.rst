@@ -171,6 +171,12 @@ Own checks of gear, all passed (``make -k``, status 0):
 Erasure (final)
 ---------------
 
+.. image:: erasure-signoff-8.png
+
+The final revision's routed layout in signoff-8 (``flow/image.tcl`` on
+build/eco/erasure/flow/8_final.def, 1,200 pixels wide); the change stage
+adds cells in place, so it matches the base's at this scale.
+
 The change stage rebuilt erasure exactly as eco-3 (the same routed DEF), and
 ``make handoff REVISION=erasure`` built views equal to the committed ones
 (compared file by file; sign-off's rebuilt check passed). The whole
