@@ -85,7 +85,8 @@ figure = "bench_burst_cycles"
 max = 1100
 
 # die outline: the 3:2 outline at 55% starting utilization of the netlist
-# frozen at LANES = 8 (3,035.52 x 2,044.98 um); a smaller netlist lies inside it
+# frozen at LANES = 3 (2,808.00 x 1,893.78 um = 5,317,734 um2); a job may
+# shrink it, never grow it
 [[goal]]
 figure = "die_area_um2"
-max = 6207578
+max = 5318000
