@@ -165,30 +165,16 @@ module tsr_canceller_lms (
   // from sample 64 on the chosen e is halved behind it, which halves the step; the halving stands in
   // a module of its own, so that synthesis builds the choice as the base has it and the change to
   // the routed base is one multiplexer a bit
-  logic signed [15:0] operand_next_re [TAPS];
-  logic signed [15:0] operand_next_im [TAPS];
-  logic signed [15:0] operand_gear_re [TAPS];
-  logic signed [15:0] operand_gear_im [TAPS];
-  logic               halve;
+  logic signed [15:0] gear_e_re;
+  logic signed [15:0] gear_e_im;
 
-  assign halve = step[1] && sample_index[GEAR_BIT];
-
-  always_comb begin
-    for (int k = 0; k < TAPS; k++) begin
-      operand_next_re[k] = step[1] ? next_e_re : next_weight_re[k];
-      operand_next_im[k] = step[1] ? next_e_im : next_weight_im[k];
-    end
-  end
-
-  for (genvar k = 0; k < TAPS; k++) begin : g_gear
-    tsr_gear_halve u_halve_re (.value(operand_next_re[k]), .halve(halve), .result(operand_gear_re[k]));
-    tsr_gear_halve u_halve_im (.value(operand_next_im[k]), .halve(halve), .result(operand_gear_im[k]));
-  end
+  tsr_gear_halve u_halve_re (.value(next_e_re), .halve(sample_index[GEAR_BIT]), .result(gear_e_re));
+  tsr_gear_halve u_halve_im (.value(next_e_im), .halve(sample_index[GEAR_BIT]), .result(gear_e_im));
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < TAPS; k++) begin
-      operand_re[k] <= operand_gear_re[k];
-      operand_im[k] <= operand_gear_im[k];
+      operand_re[k] <= step[1] ? gear_e_re : next_weight_re[k];
+      operand_im[k] <= step[1] ? gear_e_im : next_weight_im[k];
     end
   end
 
