@@ -224,7 +224,7 @@ $(ECO_DIR)/equiv/passed: $(STAMPS)/eco_equiv_$(REVISION).sum
 	@mkdir -p $(@D)
 	DEF=$(ECO_FLOW)/8_final.def NETLIST=$(@D)/tsr.v openroad -no_init -exit checks/scan/netlist.tcl > $(@D)/netlist.log 2>&1 \
 	  || { tail -20 $(@D)/netlist.log; exit 1; }
-	$(call EQ_RUN,$(@D)/tsr.v,$(ECO_DIR)/synth,$(ECO_RTL),$(realpath $(BUILD))/eco/$(REVISION)/eqcheck)
+	$(call EQ_RUN,$(@D)/tsr.v,$(ECO_DIR)/synth,$(ECO_RTL),$(realpath $(BUILD))/eco/$(REVISION)/equiv/work)
 	@touch $@
 
 # sign-off's early checks on the netlist and on the placed layout
