@@ -45,6 +45,7 @@ if {$like ne "-"} {
 report_choices > $out_dir/choices.txt
 write_hints $out_dir/hints
 write_netlist -flat -paths $out_dir/tsr.v
+report_estimate -path_count 4 > $out_dir/estimate.txt
 report_results > $out_dir/results.txt
 report_design_area > $out_dir/area.txt
 report_cell_usage -flat > $out_dir/cells.txt
