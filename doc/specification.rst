@@ -665,15 +665,21 @@ that mark a window saturated are those of the base.
 The count of the window's samples is cleared at the window's start, advances
 after each sample's weight update and holds at 64. The operand register of
 the shared multipliers takes e in the second step of the recurrence and the
-weights otherwise, through the base's multiplexer. Behind that multiplexer,
-ahead of the register, a module of its own (``tsr_gear_halve``) shifts the
-chosen operand right by one where the count's top bit and the second step
-are both set, which is the halved error. The recurrence therefore keeps its
-four cycles, and its error path gains one multiplexer level ahead of that
-register. The products, the weight sums and their saturation are unchanged.
-The halving stands apart from the choice so that synthesis builds the choice
-as the base has it, and the routed base's nets of the choice carry it into
-the revision (run record eco-2).
+weights otherwise, through the base's multiplexer. Ahead of that
+multiplexer, a module of its own (``tsr_gear_halve``, one for each part of
+e) shifts e right by one once the count's top bit is set, which is the
+halved error; the multiplexer passes it only in the second step, so the
+weights reach the register as in the base. The recurrence therefore keeps
+its four cycles, and its error path gains one multiplexer level ahead of the
+base's multiplexer. The products, the weight sums and their saturation are
+unchanged. The operand registers keep the base's multiplexer as their
+driver, so that the revision's synthesis maps the choice and the sixteen
+products of the LMS unit as the base's synthesis did, and the routed base's
+nets of the choice carry the change into the revision (run record eco-4).
+In the first arrangement of the revision (run records eco-2 and eco-3) the
+halving stood behind the multiplexer, ahead of each operand register, and
+the revision's synthesis recoded eight of the products on the other operand
+(see the tool notes).
 
 Burst erasure
 ~~~~~~~~~~~~~
