@@ -137,13 +137,28 @@ $(BUILD)/equiv/passed: $(STAMPS)/equiv.sum
 # revision's RTL is synthesized as the base was, and the cones of its changed
 # registers are patched into the routed database of the revision before it
 REVISION ?= gear
+REVISIONS := gear erasure
 ECO_FROM_gear := base
 ECO_FROM_erasure := gear
 ECO_FROM ?= $(ECO_FROM_$(REVISION))
-ECO_DESIGN_gear ?= eco/gear/design.json
-ECO_DESIGN_erasure ?= eco/erasure/design.json
-ECO_DESIGN ?= $(or $(ECO_DESIGN_$(REVISION)),eco/$(REVISION)/design.json)
-ECO_RTL := $(if $(wildcard $(ECO_DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))'))
+
+# a revision's RTL is that of the revision before it with the revision's own
+# patches (eco/REVISION/NAME.sv.patch) applied exactly and its added modules
+# (eco/REVISION/NAME.sv), copied into the build with the design file that
+# lists them; the copies are then held to the patches line by line
+eco_chain = $(if $(filter base,$(ECO_FROM_$(1))),,$(call eco_chain,$(ECO_FROM_$(1)))) $(1)
+eco_from_design = $(if $(filter base,$(ECO_FROM_$(1))),design.json,$(BUILD)/eco/$(ECO_FROM_$(1))/design.json)
+eco_from_rtl = $(if $(filter base,$(ECO_FROM_$(1))),$(RTL),$(ECO_RTL_$(ECO_FROM_$(1))))
+define revision_rtl
+ECO_RTL_$(1) := $$(shell python3 eco/design.py list $(BUILD)/eco $(call eco_chain,$(1)))
+$$(filter $(BUILD)/eco/$(1)/rtl/%,$$(ECO_RTL_$(1))) $(BUILD)/eco/$(1)/design.json &: $(call eco_from_design,$(1)) \
+    $(call eco_from_rtl,$(1)) $(wildcard eco/$(1)/*.sv eco/$(1)/*.sv.patch) design.json eco/design.py checks/revision_lines.py
+	python3 eco/design.py build $(1) $(call eco_from_design,$(1)) $(BUILD)/eco/$(1)
+	python3 checks/revision_lines.py $(call eco_from_design,$(1)) $(BUILD)/eco/$(1)/design.json eco/$(1)
+endef
+$(foreach revision,$(REVISIONS),$(eval $(call revision_rtl,$(revision))))
+ECO_DESIGN := $(BUILD)/eco/$(REVISION)/design.json
+ECO_RTL := $(ECO_RTL_$(REVISION))
 ECO_DIR := $(BUILD)/eco/$(REVISION)
 ECO_FLOW := $(ECO_DIR)/flow
 ifeq ($(ECO_FROM),base)
@@ -153,7 +168,7 @@ else
 ECO_BASE_SYNTH := $(BUILD)/eco/$(ECO_FROM)/synth/tsr.v
 ECO_BASE_FLOW := $(BUILD)/eco/$(ECO_FROM)/flow
 $(ECO_BASE_FLOW)/8_final.def: FORCE
-	$(MAKE) eco REVISION=$(ECO_FROM) ECO_FROM=$(ECO_FROM_$(ECO_FROM)) ECO_DESIGN=$(ECO_DESIGN_$(ECO_FROM))
+	$(MAKE) eco REVISION=$(ECO_FROM) ECO_FROM=$(ECO_FROM_$(ECO_FROM))
 $(ECO_BASE_SYNTH): $(ECO_BASE_FLOW)/8_final.def
 endif
 $(ECO_BASE_FLOW)/8_final.odb: $(ECO_BASE_FLOW)/8_final.def
@@ -215,6 +230,40 @@ check-eco: $(ECO_FLOW)/8_final.def
 	! python3 checks/eco.py tests/cases/eco/missing.txt > $(ECO_DIR)/missing.log
 	grep -q '^FAIL eco: no count moved' $(ECO_DIR)/missing.log
 	@echo "check-eco: the revision is within its limit, and the crowded and the incomplete reports are refused"
+
+# the revision's copies held to its patches, and once each on a copy with a
+# stray edit and on an edited copy of a file without a patch, which the check
+# must refuse, and on a file moved down one line, to which the build must
+# refuse to apply the file's patch
+LINES_DIR = $(ECO_DIR)/lines
+LINES_FROM = $(call eco_from_design,$(REVISION))
+LINES_PATCHED = $(notdir $(basename $(firstword $(wildcard eco/$(REVISION)/*.sv.patch))))
+LINES_SOURCE = $(filter %/$(LINES_PATCHED),$(call eco_from_rtl,$(REVISION)))
+LINES_UNCHANGED = $(firstword $(filter rtl/%,$(ECO_RTL)))
+.PHONY: check-revision-lines
+check-revision-lines: $(ECO_DESIGN)
+	python3 checks/revision_lines.py $(LINES_FROM) $(ECO_DESIGN) eco/$(REVISION)
+	rm -rf $(LINES_DIR) && mkdir -p $(LINES_DIR)/stray $(LINES_DIR)/unpatched/rtl $(LINES_DIR)/moved
+	cp -r $(ECO_DIR)/rtl $(LINES_DIR)/stray/rtl
+	sed -i '1s|$$| // stray|' $(LINES_DIR)/stray/rtl/$(LINES_PATCHED)
+	sed 's|"$(ECO_DIR)/rtl/|"$(LINES_DIR)/stray/rtl/|' $(ECO_DESIGN) > $(LINES_DIR)/stray/design.json
+	! python3 checks/revision_lines.py $(LINES_FROM) $(LINES_DIR)/stray/design.json eco/$(REVISION) > $(LINES_DIR)/stray.log
+	grep '^FAIL $(LINES_PATCHED) line 1: differs from the revision before it outside ' $(LINES_DIR)/stray.log
+	cp $(ECO_DIR)/rtl/* $(LINES_DIR)/unpatched/rtl/
+	sed '1s|$$| // stray|' $(LINES_UNCHANGED) > $(LINES_DIR)/unpatched/rtl/$(notdir $(LINES_UNCHANGED))
+	sed -e 's|"$(ECO_DIR)/rtl/|"$(LINES_DIR)/unpatched/rtl/|' \
+	  -e 's|"$(LINES_UNCHANGED)"|"$(LINES_DIR)/unpatched/rtl/$(notdir $(LINES_UNCHANGED))"|' \
+	  $(ECO_DESIGN) > $(LINES_DIR)/unpatched/design.json
+	! python3 checks/revision_lines.py $(LINES_FROM) $(LINES_DIR)/unpatched/design.json eco/$(REVISION) > $(LINES_DIR)/unpatched.log
+	grep '^FAIL $(notdir $(LINES_UNCHANGED)) line 1: differs from $(LINES_UNCHANGED), and eco/$(REVISION) has no patch' \
+	  $(LINES_DIR)/unpatched.log
+	{ echo; cat $(LINES_SOURCE); } > $(LINES_DIR)/moved/$(LINES_PATCHED)
+	sed 's|"$(LINES_SOURCE)"|"$(LINES_DIR)/moved/$(LINES_PATCHED)"|' $(LINES_FROM) > $(LINES_DIR)/moved/from.json
+	! python3 eco/design.py build $(REVISION) $(LINES_DIR)/moved/from.json $(LINES_DIR)/moved/out > $(LINES_DIR)/moved.log 2>&1
+	grep '^eco: eco/$(REVISION)/$(LINES_PATCHED).patch does not apply exactly' $(LINES_DIR)/moved.log
+	grep -m 1 '(offset 1 line)' $(LINES_DIR)/moved.log
+	@echo "check-revision-lines: the copies differ from the revision before it in their patches' lines alone, and the stray edit," \
+	  "the unpatched copy and the moved file are refused"
 
 # equivalence of a revision's routed netlist with its RTL, through its synthesis
 $(eval $(call stamp,eco_equiv_$(REVISION),$(ECO_DIR)/synth/tsr.v $(ECO_FLOW)/8_final.def $(ECO_RTL) tools/tools.mk \
@@ -308,9 +357,9 @@ bench-lanes:
 # and every change must fail its run
 HAND_DIR := $(BUILD)/hand
 .PHONY: hand-changes
-hand-changes:
+hand-changes: $(BUILD)/eco/erasure/design.json
 	@mkdir -p $(HAND_DIR)
-	python3 tests/hand_changes.py $(HAND_DIR) > $(HAND_DIR)/runs.txt
+	python3 tests/hand_changes.py $(HAND_DIR) $(BUILD)/eco/erasure/design.json > $(HAND_DIR)/runs.txt
 	@status=0; while read name test expect; do \
 	  $(call SIM_FILES_RUN,$(HAND_DIR)/$$name/files.f,$(HAND_DIR)/$$name/cache,+test=$$test +cases=tests/cases/erasure +revision=erasure) \
 	    > $(HAND_DIR)/$$name/run.log 2>&1; \
@@ -514,7 +563,6 @@ OWN_CHECKS := equiv check-floorplan check-utilization check-scan check-clock-tre
   check-views
 RECORD ?=
 RELEASE ?=
-REVISIONS := gear erasure
 signoff:
 	$(MAKE) -k signoff-base $(REVISIONS:%=signoff-%); status=$$?; \
 	  for name in base $(REVISIONS); do \
@@ -546,10 +594,10 @@ REV_IDLE_gear := test=idle,cases=gear
 REV_IDLE_erasure := test=idle,cases=erasure,revision=erasure
 REV_CHANGES_gear := erasure_threshold {u_regs.* u_combiner.*}
 REV_CHANGES_erasure :=
-REV_CHECKS = check-eco eco-equiv check-floorplan check-utilization check-scan check-clock-tree check-reset-x \
+REV_CHECKS = check-revision-lines check-eco eco-equiv check-floorplan check-utilization check-scan check-clock-tree check-reset-x \
   check-idle-power check-topmetal2 $(if $(filter erasure,$(REV_VIEWS)),check-views hand-changes)
 .PHONY: signoff-base signoff-revision $(REVISIONS:%=signoff-%)
-signoff-revision: $(ECO_FLOW)/8_final.gds
+signoff-revision: $(ECO_FLOW)/8_final.gds $(ECO_DESIGN)
 	$(if $(filter erasure,$(REV_VIEWS)),$(MAKE) handoff REVISION=$(REVISION))
 	signoff run signoff/tsr_$(REVISION).toml --out $(REV_OUT) -j $(THREADS) $(REV_VARS) $(RECORD) \
 	  $(if $(filter erasure,$(REVISION)),$(RELEASE)) \

@@ -624,10 +624,12 @@ Functional revisions
 Two functional changes follow the netlist freeze as cumulative revisions.
 The base revision is the RTL in rtl/. The gear revision halves the
 canceller's step part-way through each window, and the erasure revision adds
-the burst erasure threshold to the gear revision. A revision keeps each module
-that it changes as a whole copy in eco/REVISION/rtl/ and lists those copies in
-place of the base files in eco/REVISION/design.json, so that the base builds
-as before.
+the burst erasure threshold to the gear revision. A revision is kept as its
+own changed lines: a patch for each file that it changes (eco/REVISION/\*.sv.patch,
+applied exactly to the file of the revision before it) and a file for each
+module that it adds. make builds the revision's files and its design file in
+the build folder, so that the base builds as before, and checks that each
+built file differs from the one before it in the patch's lines alone.
 
 .. list-table::
    :header-rows: 1
@@ -637,8 +639,8 @@ as before.
      - Added logic
    * - gear
      - ``tsr_canceller_lms``
-     - a 7-bit sample count, and a halving multiplexer behind the operand
-       choice of the shared multipliers
+     - a 7-bit sample count, and a halving multiplexer on e ahead of the
+       operand choice of the shared multipliers (``tsr_gear_halve``, added)
    * - erasure
      - ``tsr_canceller_lms`` as in gear, ``tsr_combiner``, ``tsr_regs_axi``,
        ``tsr_regs``, ``tsr``

@@ -413,10 +413,17 @@ The erasure revision has two cases of its own:
        places each write between two combine starts under every timing
        estimate of its scheduling model
 
-``python3 eco/design.py`` writes eco/gear/design.json and
-eco/erasure/design.json from design.json, and ``--check`` fails where a
-committed copy differs. They take the RTL copies in eco/REVISION/rtl/ and
-give every run ``+cases=tests/cases/REVISION``. The erasure runs also take
+make writes each revision's design file, build/eco/REVISION/design.json,
+with eco/design.py from design.json. It lists the revision's RTL, which make
+builds beside it in build/eco/REVISION/rtl/ from the patches and added
+modules in eco/REVISION/, and gives every run
+``+cases=tests/cases/REVISION``. Every such build runs
+checks/revision_lines.py, which fails where a copy differs from the file of the revision before it
+outside the lines of its patch, or where a file without a patch is copied
+with a change. ``make check-revision-lines``, one of each revision's own
+checks, runs it again and requires it to refuse a copy with a stray edit
+and an unpatched copy, and the build to refuse a patch that applies only at
+an offset. The erasure runs also take
 ``+revision=erasure``, under which sram_windows expects ERASE_THRESHOLD to
 hold 8 bits and to return to zero with an AXI reset, and the saturation run
 goes on with the erasure and erasure_write cases, so that the bench stays at

@@ -1,8 +1,9 @@
 # The burst erasure on top of the step gear-shift, patched into the gear
 # revision's routed layout by the change stage (make eco REVISION=erasure).
 # make signoff-erasure runs this file with the revision's variables:
-# -D design=eco/erasure/design.json -D tree=eco/erasure -D views=erasure.
-# Run alone, it would judge the base.
+# -D design=build/eco/erasure/design.json (written by make beside the
+# revision's patched RTL) -D tree=eco/erasure -D views=erasure. Run alone, it
+# would judge the base.
 include = "signoff/tsr.toml"
 name = "tsr-erasure"
 

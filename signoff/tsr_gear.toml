@@ -1,8 +1,9 @@
 # The step gear-shift, patched into the base's routed layout by the change
 # stage (make eco REVISION=gear). make signoff-gear runs this file with the
-# revision's variables: -D design=eco/gear/design.json -D tree=eco/gear
-# -D views=base (the revision has no views of its own, so the base's stay
-# held to the ones built). Run alone, it would judge the base.
+# revision's variables: -D design=build/eco/gear/design.json (written by make
+# beside the revision's patched RTL) -D tree=eco/gear -D views=base (the
+# revision has no views of its own, so the base's stay held to the ones
+# built). Run alone, it would judge the base.
 include = "signoff/tsr.toml"
 name = "tsr-gear"
 

@@ -3,12 +3,13 @@
 
 Sign-off's mutant draws did not fall on the lines that the gear-shift and the
 burst erasure add, so each of those lines is changed here by hand in a copy
-of the final revision's RTL (the erasure revision, which holds both). For
-each change this writes OUT/NAME/ with the changed copies and a file list in
-the form of tb/files.f, and prints one line a run: name, bench test, and
-whether the bench must pass (the unchanged copy) or fail.
+of the final revision's RTL (the erasure revision, which holds both), as
+make builds it with its design file. For each change this writes OUT/NAME/
+with the changed copies and a file list in the form of tb/files.f, and
+prints one line a run: name, bench test, and whether the bench must pass
+(the unchanged copy) or fail.
 
-    python3 tests/hand_changes.py OUT > OUT/runs.txt
+    python3 tests/hand_changes.py OUT BUILD/eco/erasure/design.json > OUT/runs.txt
 
 An edit whose text is not found exactly once in its file stops the script,
 so that a change of the RTL cannot leave a run untested.
@@ -18,7 +19,6 @@ import pathlib
 import shutil
 import sys
 
-DESIGN = "eco/erasure/design.json"
 FILES = "tb/files.f"
 RUN = "saturation,erasure,erasure_write"
 
@@ -39,10 +39,18 @@ CHANGES = [
 
 
 def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: hand_changes.py OUT DESIGN")
     out = pathlib.Path(sys.argv[1])
-    design = json.load(open(DESIGN))
-    copies = {pathlib.Path(f).name: f for f in design["files"] if f.startswith("eco/")}
+    design = pathlib.Path(sys.argv[2])
+    own = design.parent / "rtl"
+    files = json.load(open(design))["files"]
+    copies = {pathlib.Path(f).name: f for f in files if pathlib.Path(f).parent == own}
+    if not copies:
+        sys.exit(f"hand_changes: {design} lists no copy in {own}")
     listed = open(FILES).read().splitlines()
+    names = [pathlib.Path(line).name for line in listed]
+    order = [pathlib.Path(f).name for f in files]
     for name, file, text, replacement, test, expect in CHANGES:
         folder = out / name
         if folder.exists():
@@ -59,9 +67,13 @@ def main():
                 if source.count(text) != 1:
                     sys.exit(f"hand_changes: {name}: the text to change is in {file} {source.count(text)} times, not once")
                 target.write_text(source.replace(text, replacement))
+        # modules that the revisions add go ahead of the file that follows them in the design
         lines = []
         for line in listed:
             base = pathlib.Path(line).name
+            if line.startswith("rtl/") and base in order:
+                lines += [str(folder / name) for name in order[: order.index(base)]
+                          if name in copies and name not in names and str(folder / name) not in lines]
             lines.append(str(folder / base) if line.startswith("rtl/") and base in copies else line)
         (folder / "files.f").write_text("\n".join(lines) + "\n")
         print(name, test, expect)
