@@ -92,10 +92,8 @@ module tsr_canceller (
   logic                    read_buffer_1;
   logic                    read_buffer_2;
 
-  logic signed [15:0]      notch1_re;
-  logic signed [15:0]      notch1_im;
-  logic signed [15:0]      notch2_re;
-  logic signed [15:0]      notch2_im;
+  logic signed [15:0]      notch_re;
+  logic signed [15:0]      notch_im;
   logic signed [15:0]      e_re;
   logic signed [15:0]      e_im;
   logic [127:0]            weights;
@@ -323,28 +321,19 @@ module tsr_canceller (
   );
 
   // notches and canceller
-  tsr_notch u_notch1 (
-    .clk       (datapath_clk),
-    .start     (start),
-    .bin_valid (token.jam0_valid),
-    .bin       (token.jam0_bin),
-    .load      (strobe[NOTCH1_LOAD]),
-    .x_re      (capture_read_data[15:0]),
-    .x_im      (capture_read_data[31:16]),
-    .y_re      (notch1_re),
-    .y_im      (notch1_im)
-  );
-
-  tsr_notch u_notch2 (
-    .clk       (datapath_clk),
-    .start     (start),
-    .bin_valid (token.jam1_valid),
-    .bin       (token.jam1_bin),
-    .load      (strobe[NOTCH2_LOAD]),
-    .x_re      (notch1_re),
-    .x_im      (notch1_im),
-    .y_re      (notch2_re),
-    .y_im      (notch2_im)
+  tsr_notch u_notches (
+    .clk          (datapath_clk),
+    .start        (start),
+    .first_valid  (token.jam0_valid),
+    .first_bin    (token.jam0_bin),
+    .second_valid (token.jam1_valid),
+    .second_bin   (token.jam1_bin),
+    .first_load   (strobe[NOTCH1_LOAD]),
+    .second_load  (strobe[NOTCH2_LOAD]),
+    .x_re         (capture_read_data[15:0]),
+    .x_im         (capture_read_data[31:16]),
+    .y_re         (notch_re),
+    .y_im         (notch_im)
   );
 
   tsr_canceller_lms u_lms (
@@ -354,8 +343,8 @@ module tsr_canceller (
     .weight_index (load_index_2),
     .weight_data  (weights_read_data),
     .sample       (strobe[LMS_SAMPLE]),
-    .x_re         (notch2_re),
-    .x_im         (notch2_im),
+    .x_re         (notch_re),
+    .x_im         (notch_im),
     .e_re         (e_re),
     .e_im         (e_im),
     .weights      (weights),

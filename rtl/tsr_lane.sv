@@ -36,41 +36,24 @@ module tsr_lane (
   localparam logic [31:0] QUARTER = quarter_table();
   localparam logic [6:0]  LAST_SAMPLE = 7'(TIMING_FIRST + TIMINGS - 1 + 4 * PILOT_SYMBOLS - 1);
 
-  // input registers and phase
+  // The search expects a pass's results a fixed time after its samples, so
+  // result_valid is held back by the cycles that the pipeline below saves.
+  localparam int RESULT_DELAY = 4;
+
+  // input registers, phase and its table entries
   logic               input_valid;
   logic [6:0]         input_index;
   logic signed [15:0] input_re;
   logic signed [15:0] input_im;
   logic [8:0]         step;
   logic [8:0]         phase;
+  logic [8:0]         next_phase;
   logic [4:0]         offset;
+  logic signed [11:0] sine;
+  logic signed [11:0] cosine;
 
   assign offset = {~hypothesis[4], hypothesis[3:0]};
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      input_valid <= 1'b0;
-    end else begin
-      input_valid <= sample_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    input_re <= sample[15:0];
-    input_im <= sample[31:16];
-    if (sample_valid) begin
-      if (sample_first) begin
-        input_index <= 7'(TIMING_FIRST);
-        step <= {{4{offset[4]}}, offset};
-        phase <= {offset[4], offset[4], offset, 2'b00};
-      end else begin
-        input_index <= input_index + 7'd1;
-        phase <= phase + step;
-      end
-    end
-  end
-
-  // derotation: quarter-wave table, products, sum
   localparam logic [10:0] SINE [129] = '{
     11'd0,    11'd25,   11'd50,   11'd75,   11'd100,  11'd126,  11'd151,  11'd176,
     11'd201,  11'd226,  11'd251,  11'd275,  11'd300,  11'd325,  11'd350,  11'd375,
@@ -99,22 +82,51 @@ module tsr_lane (
     sine_of = angle[8] ? -{1'b0, value} : {1'b0, value};
   endfunction
 
-  logic                valid_1;
-  logic [6:0]          index_1;
-  logic signed [11:0]  sine;
-  logic signed [11:0]  cosine;
-  logic signed [15:0]  re_1;
-  logic signed [15:0]  im_1;
-  logic                valid_2;
-  logic [6:0]          index_2;
-  logic signed [27:0]  re_cosine;
-  logic signed [27:0]  im_sine;
-  logic signed [27:0]  im_cosine;
-  logic signed [27:0]  re_sine;
-  logic                valid_3;
-  logic [6:0]          index_3;
-  logic signed [15:0]  y_re;
-  logic signed [15:0]  y_im;
+  always_comb begin
+    if (!sample_valid) begin
+      next_phase = phase;
+    end else if (sample_first) begin
+      next_phase = {offset[4], offset[4], offset, 2'b00};
+    end else begin
+      next_phase = phase + step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= sample_valid;
+    end
+  end
+
+  // the table entries are looked up from the next phase, so that they are
+  // ready with the sample in the input register
+  always_ff @(posedge clk) begin
+    input_re <= sample[15:0];
+    input_im <= sample[31:16];
+    phase <= next_phase;
+    sine <= sine_of(next_phase);
+    cosine <= sine_of(next_phase + 9'd128);
+    if (sample_valid) begin
+      if (sample_first) begin
+        input_index <= 7'(TIMING_FIRST);
+        step <= {{4{offset[4]}}, offset};
+      end else begin
+        input_index <= input_index + 7'd1;
+      end
+    end
+  end
+
+  // derotation: products and their sums in one step
+  logic               valid_y;
+  logic [6:0]         index_y;
+  logic signed [27:0] re_cosine;
+  logic signed [27:0] im_sine;
+  logic signed [27:0] im_cosine;
+  logic signed [27:0] re_sine;
+  logic signed [15:0] y_re;
+  logic signed [15:0] y_im;
 
   function automatic logic signed [15:0] saturate(input logic signed [28:0] sum);
     logic signed [17:0] shifted;
@@ -128,32 +140,21 @@ module tsr_lane (
     end
   endfunction
 
+  assign re_cosine = input_re * cosine;
+  assign im_sine = input_im * sine;
+  assign im_cosine = input_im * cosine;
+  assign re_sine = input_re * sine;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_1 <= 1'b0;
-      valid_2 <= 1'b0;
-      valid_3 <= 1'b0;
+      valid_y <= 1'b0;
     end else begin
-      valid_1 <= input_valid;
-      valid_2 <= valid_1;
-      valid_3 <= valid_2;
+      valid_y <= input_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    index_1 <= input_index;
-    sine <= sine_of(phase);
-    cosine <= sine_of(phase + 9'd128);
-    re_1 <= input_re;
-    im_1 <= input_im;
-
-    index_2 <= index_1;
-    re_cosine <= re_1 * cosine;
-    im_sine <= im_1 * sine;
-    im_cosine <= im_1 * cosine;
-    re_sine <= re_1 * sine;
-
-    index_3 <= index_2;
+    index_y <= input_index;
     y_re <= saturate(29'(re_cosine) + 29'(im_sine));
     y_im <= saturate(29'(im_cosine) - 29'(re_sine));
   end
@@ -162,8 +163,6 @@ module tsr_lane (
   // B = y(s) + y(s+1) + 2y(s+2) + 2y(s+3)
   logic signed [15:0] history_re [3];
   logic signed [15:0] history_im [3];
-  logic               group_valid;
-  logic [6:0]         group_start;
   logic signed [17:0] a_re;
   logic signed [17:0] a_im;
   logic signed [18:0] b_re;
@@ -182,15 +181,6 @@ module tsr_lane (
             + 19'(y_re) + 19'(y_re);
     b_im <= 19'(history_im[2]) + 19'(history_im[1]) + 19'(history_im[0]) + 19'(history_im[0])
             + 19'(y_im) + 19'(y_im);
-    group_start <= index_3 - 7'd3;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      group_valid <= 1'b0;
-    end else begin
-      group_valid <= valid_3 && index_3 >= 7'(TIMING_FIRST + 3);
-    end
   end
 
   // terms into three rings: timings 4 to 7, 8 to 11, and 12
@@ -204,15 +194,11 @@ module tsr_lane (
   assign falling_re = 20'(a_re) - 20'(b_im);
   assign falling_im = 20'(a_im) + 20'(b_re);
 
-  function automatic logic signed [39:0] turned_term(input logic [6:0] symbol,
+  function automatic logic signed [39:0] turned_term(input logic rising, input logic [1:0] quarter,
                                                      input logic signed [19:0] up_re, input logic signed [19:0] up_im,
                                                      input logic signed [19:0] down_re, input logic signed [19:0] down_im);
-    logic               rising;
-    logic [1:0]         quarter;
     logic signed [19:0] re;
     logic signed [19:0] im;
-    rising = PILOT[PILOT_SYMBOLS-1-int'(symbol[3:0])];
-    quarter = QUARTER[2*symbol[3:0] +: 2];
     re = rising ? up_re : down_re;
     im = rising ? up_im : down_im;
     case (quarter)
@@ -223,25 +209,18 @@ module tsr_lane (
     endcase
   endfunction
 
+  // each ring's symbol, its direction and its quarter are registered with
+  // the group sums, to keep their decode out of the ring sums
+  logic [6:0]         group_start;
   logic               update [3];
   logic               start [3];
+  logic               rising [3];
+  logic [1:0]         quarter [3];
   logic signed [19:0] term_re [3];
   logic signed [19:0] term_im [3];
   logic               tail_start;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int r = 0; r < 3; r++) begin
-        update[r] <= 1'b0;
-      end
-      tail_start <= 1'b0;
-    end else begin
-      update[0] <= group_valid && group_start <= 7'd67;
-      update[1] <= group_valid && group_start >= 7'd8 && group_start <= 7'd71;
-      update[2] <= group_valid && group_start >= 7'd12 && group_start[1:0] == 2'd0;
-      tail_start <= group_valid && group_start == 7'd67;
-    end
-  end
+  assign group_start = index_y - 7'd3;
 
   always_ff @(posedge clk) begin
     logic [6:0] symbol [3];
@@ -250,7 +229,28 @@ module tsr_lane (
     symbol[2] = 7'((group_start - 7'd12) >> 2);
     for (int r = 0; r < 3; r++) begin
       start[r] <= symbol[r] == 7'd0;
-      {term_im[r], term_re[r]} <= turned_term(symbol[r], rising_re, rising_im, falling_re, falling_im);
+      rising[r] <= PILOT[PILOT_SYMBOLS-1-int'(symbol[r][3:0])];
+      quarter[r] <= QUARTER[2*symbol[r][3:0] +: 2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int r = 0; r < 3; r++) begin
+        update[r] <= 1'b0;
+      end
+      tail_start <= 1'b0;
+    end else begin
+      update[0] <= valid_y && index_y >= 7'(TIMING_FIRST + 3) && group_start <= 7'd67;
+      update[1] <= valid_y && index_y >= 7'(TIMING_FIRST + 3) && group_start >= 7'd8 && group_start <= 7'd71;
+      update[2] <= valid_y && index_y >= 7'(TIMING_FIRST + 3) && group_start >= 7'd12 && group_start[1:0] == 2'd0;
+      tail_start <= valid_y && index_y >= 7'(TIMING_FIRST + 3) && group_start == 7'd67;
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < 3; r++) begin
+      {term_im[r], term_re[r]} = turned_term(rising[r], quarter[r], rising_re, rising_im, falling_re, falling_im);
     end
   end
 
@@ -280,18 +280,28 @@ module tsr_lane (
 
   // After the last term of the first ring, its head holds timings 4 to 7 in
   // turn, then the second ring's head 8 to 11, then the third ring 12.
+  // the ring that the count reads is kept beside it, to keep its decode out
+  // of the magnitude's path
   logic [3:0] tail_count;
   logic       tail_active;
+  logic [1:0] tail_ring;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail_active <= 1'b0;
       tail_count <= '0;
+      tail_ring <= '0;
     end else if (tail_start) begin
       tail_active <= 1'b1;
       tail_count <= '0;
+      tail_ring <= '0;
     end else if (tail_active) begin
       tail_count <= tail_count + 4'd1;
+      if (tail_count == 4'd3) begin
+        tail_ring <= 2'd1;
+      end else if (tail_count == 4'd7) begin
+        tail_ring <= 2'd2;
+      end
       if (tail_count == 4'(TIMINGS - 1)) begin
         tail_active <= 1'b0;
       end
@@ -301,8 +311,6 @@ module tsr_lane (
   // correlation magnitude, larger part plus half the smaller
   logic signed [23:0] correlation_re;
   logic signed [23:0] correlation_im;
-  logic               absolute_valid;
-  logic [3:0]         absolute_timing;
   logic [23:0]        absolute_re;
   logic [23:0]        absolute_im;
   logic               peak_valid;
@@ -310,10 +318,10 @@ module tsr_lane (
   logic [23:0]        peak;
 
   always_comb begin
-    if (tail_count < 4'd4) begin
+    if (tail_ring == 2'd0) begin
       correlation_re = ring_a_re[0];
       correlation_im = ring_a_im[0];
-    end else if (tail_count < 4'd8) begin
+    end else if (tail_ring == 2'd1) begin
       correlation_re = ring_b_re[0];
       correlation_im = ring_b_im[0];
     end else begin
@@ -322,21 +330,19 @@ module tsr_lane (
     end
   end
 
+  assign absolute_re = 24'(correlation_re[23] ? -25'(correlation_re) : 25'(correlation_re));
+  assign absolute_im = 24'(correlation_im[23] ? -25'(correlation_im) : 25'(correlation_im));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      absolute_valid <= 1'b0;
       peak_valid <= 1'b0;
     end else begin
-      absolute_valid <= tail_active;
-      peak_valid <= absolute_valid;
+      peak_valid <= tail_active;
     end
   end
 
   always_ff @(posedge clk) begin
-    absolute_timing <= tail_count;
-    absolute_re <= 24'(correlation_re[23] ? -25'(correlation_re) : 25'(correlation_re));
-    absolute_im <= 24'(correlation_im[23] ? -25'(correlation_im) : 25'(correlation_im));
-    peak_timing <= absolute_timing;
+    peak_timing <= tail_count;
     if (absolute_re >= absolute_im) begin
       peak <= absolute_re + {1'b0, absolute_im[23:1]};
     end else begin
@@ -344,33 +350,45 @@ module tsr_lane (
     end
   end
 
-  // energy over the 64 samples of each timing, delayed to meet its peak
+  // energy over the 64 samples of each timing, taken from the oldest group
+  // sample so that it meets its peak; each sample's place in the sum travels
+  // with it (first sample, into the delay, out of the delay)
+  logic [2:0]  energy_valid;
+  logic [2:0]  energy_mark [3];
+  logic        abs_valid;
+  logic [2:0]  abs_mark;
   logic [15:0] sample_abs_re;
   logic [15:0] sample_abs_im;
-  logic [6:0]  magnitude_index;
   logic        magnitude_valid;
+  logic [2:0]  magnitude_mark;
   logic [16:0] magnitude;
   logic [16:0] magnitude_delay [8];
   logic [21:0] energy;
-  logic [21:0] energy_delay [5];
-  logic        abs_valid;
-  logic [6:0]  abs_index;
+  logic        energy_first;
+  logic        energy_push;
+  logic        energy_pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      energy_valid <= '0;
       abs_valid <= 1'b0;
       magnitude_valid <= 1'b0;
     end else begin
-      abs_valid <= valid_3;
+      energy_valid <= {energy_valid[1:0], valid_y};
+      abs_valid <= energy_valid[2];
       magnitude_valid <= abs_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    abs_index <= index_3;
-    sample_abs_re <= 16'(y_re[15] ? -17'(y_re) : 17'(y_re));
-    sample_abs_im <= 16'(y_im[15] ? -17'(y_im) : 17'(y_im));
-    magnitude_index <= abs_index;
+    energy_mark[0] <= {index_y == 7'(TIMING_FIRST), index_y < 7'(TIMING_FIRST + TIMINGS - 1),
+                       index_y >= 7'(TIMING_FIRST + 4 * PILOT_SYMBOLS)};
+    energy_mark[1] <= energy_mark[0];
+    energy_mark[2] <= energy_mark[1];
+    abs_mark <= energy_mark[2];
+    sample_abs_re <= 16'(history_re[2][15] ? -17'(history_re[2]) : 17'(history_re[2]));
+    sample_abs_im <= 16'(history_im[2][15] ? -17'(history_im[2]) : 17'(history_im[2]));
+    magnitude_mark <= abs_mark;
     if (sample_abs_re >= sample_abs_im) begin
       magnitude <= 17'(sample_abs_re) + 17'(sample_abs_im[15:1]);
     end else begin
@@ -378,11 +396,7 @@ module tsr_lane (
     end
   end
 
-  logic energy_push;
-  logic energy_pop;
-
-  assign energy_push = magnitude_index < 7'(TIMING_FIRST + TIMINGS - 1);
-  assign energy_pop = magnitude_index >= 7'(TIMING_FIRST + 4 * PILOT_SYMBOLS);
+  assign {energy_first, energy_push, energy_pop} = magnitude_mark;
 
   always_ff @(posedge clk) begin
     if (magnitude_valid && (energy_push || energy_pop)) begin
@@ -392,12 +406,7 @@ module tsr_lane (
       end
     end
     if (magnitude_valid) begin
-      energy <= (magnitude_index == 7'(TIMING_FIRST) ? 22'd0 : energy) + 22'(magnitude)
-                - (energy_pop ? 22'(magnitude_delay[7]) : 22'd0);
-    end
-    energy_delay[0] <= energy;
-    for (int i = 1; i < 5; i++) begin
-      energy_delay[i] <= energy_delay[i-1];
+      energy <= (energy_first ? 22'd0 : energy) + 22'(magnitude) - (energy_pop ? 22'(magnitude_delay[7]) : 22'd0);
     end
   end
 
@@ -406,22 +415,25 @@ module tsr_lane (
     if (peak_valid && (peak_timing == 4'd0 || peak > result_peak)) begin
       result_timing <= peak_timing;
       result_peak <= peak;
-      result_energy <= energy_delay[4];
+      result_energy <= energy;
       result_metric <= peak[23:20] != 4'd0 ? 16'hffff : peak[19:4];
     end
   end
 
+  logic [RESULT_DELAY-1:0] result_pipe;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      result_pipe <= '0;
       result_valid <= 1'b0;
     end else begin
-      result_valid <= peak_valid && peak_timing == 4'(TIMINGS - 1);
+      result_pipe <= {result_pipe[RESULT_DELAY-2:0], peak_valid && peak_timing == 4'(TIMINGS - 1)};
+      result_valid <= result_pipe[RESULT_DELAY-1];
     end
   end
 
-  assign busy = input_valid | valid_1 | valid_2 | valid_3 | group_valid | abs_valid | magnitude_valid
-                | update[0] | update[1] | update[2] | tail_start | tail_active | absolute_valid | peak_valid
-                | result_valid;
+  assign busy = input_valid | valid_y | update[0] | update[1] | update[2] | tail_start | (energy_valid != '0) | abs_valid | magnitude_valid
+                | tail_active | peak_valid | (result_pipe != '0) | result_valid;
 
   // checks start one edge after reset, because a random start state can reach
   // the first edge before the reset synchronizer has cleared

@@ -1,9 +1,12 @@
 module tsr_notch (
   input  logic               clk,
   input  logic               start,
-  input  logic               bin_valid,
-  input  logic [5:0]         bin,
-  input  logic               load,
+  input  logic               first_valid,
+  input  logic [5:0]         first_bin,
+  input  logic               second_valid,
+  input  logic [5:0]         second_bin,
+  input  logic               first_load,
+  input  logic               second_load,
   input  logic signed [15:0] x_re,
   input  logic signed [15:0] x_im,
   output logic signed [15:0] y_re,
@@ -78,57 +81,99 @@ module tsr_notch (
     return result;
   endfunction
 
-  logic [3:0]         step;
+  // Both notches run on one set of multipliers and sums. A sample takes four
+  // cycles in each notch (products of a, y, products of y, a), and the second
+  // notch takes its sample three cycles after the first, so the two never
+  // multiply or sum in the same cycle.
+  logic [3:0]         step [2];
+  logic [1:0]         valid;
+  logic [5:0]         bin [2];
   logic signed [15:0] x_re_q;
   logic signed [15:0] x_im_q;
-  logic [5:0]         phase;
+  logic signed [15:0] input_re [2];
+  logic signed [15:0] input_im [2];
+  logic [5:0]         phase [2];
+  logic [5:0]         next_phase [2];
+  logic [5:0]         table_phase;
   logic signed [11:0] cos_q;
   logic signed [11:0] sin_q;
-  logic signed [23:0] amplitude_re;
-  logic signed [23:0] amplitude_im;
-  logic signed [23:0] next_amplitude_re;
-  logic signed [23:0] next_amplitude_im;
+  logic signed [23:0] amplitude_re [2];
+  logic signed [23:0] amplitude_im [2];
+  logic signed [23:0] next_amplitude_re [2];
+  logic signed [23:0] next_amplitude_im [2];
+  logic signed [15:0] notch_re [2];
+  logic signed [15:0] notch_im [2];
   logic signed [23:0] operand_re;
   logic signed [23:0] operand_im;
   logic signed [35:0] product_re_cos;
   logic signed [35:0] product_im_sin;
   logic signed [35:0] product_re_sin;
   logic signed [35:0] product_im_cos;
+  logic               second_y;
+  logic               second_a;
+  logic               second_turn;
+  logic signed [15:0] sum_input_re;
+  logic signed [15:0] sum_input_im;
+  logic signed [23:0] sum_amplitude_re;
+  logic signed [23:0] sum_amplitude_im;
   logic signed [39:0] sum_y_re;
   logic signed [39:0] sum_y_im;
   logic signed [39:0] sum_a_re;
   logic signed [39:0] sum_a_im;
   logic signed [15:0] next_y_re;
   logic signed [15:0] next_y_im;
-  logic [5:0]         next_phase;
+  logic signed [23:0] updated_re;
+  logic signed [23:0] updated_im;
 
-  // one sample every four cycles: products of a, y, products of y, a
+  assign valid = {second_valid, first_valid};
+  assign bin[0] = first_bin;
+  assign bin[1] = second_bin;
+
   always_ff @(posedge clk) begin
-    step <= {step[2:0], load};
+    step[0] <= {step[0][2:0], first_load};
+    step[1] <= {step[1][2:0], second_load};
   end
 
+  // the second notch reads the first one's output, which holds until the
+  // first notch's next sample
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (first_load) begin
       x_re_q <= x_re;
       x_im_q <= x_im;
     end
   end
 
-  // reference phase and its table entry
-  assign next_phase = phase + bin;
+  assign input_re[0] = x_re_q;
+  assign input_im[0] = x_im_q;
+  assign input_re[1] = notch_re[0];
+  assign input_im[1] = notch_im[0];
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      phase <= '0;
-      cos_q <= cosine(6'd0);
-      sin_q <= cosine(6'd48);
-    end else if (step[3]) begin
-      phase <= next_phase;
-      cos_q <= cosine(next_phase);
-      sin_q <= cosine(next_phase - 6'd16);
+  // reference phases, and the table entry of the notch that multiplies next
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      if (start) begin
+        next_phase[k] = '0;
+      end else if (step[k][3]) begin
+        next_phase[k] = phase[k] + bin[k];
+      end else begin
+        next_phase[k] = phase[k];
+      end
     end
   end
 
+  always_ff @(posedge clk) begin
+    phase <= next_phase;
+  end
+
+  assign second_turn = second_load || step[1][1];
+  assign table_phase = second_turn ? next_phase[1] : next_phase[0];
+
+  always_ff @(posedge clk) begin
+    cos_q <= cosine(table_phase);
+    sin_q <= cosine(table_phase - 6'd16);
+  end
+
+  // shared multipliers
   always_ff @(posedge clk) begin
     product_re_cos <= operand_re * cos_q;
     product_im_sin <= operand_im * sin_q;
@@ -137,32 +182,49 @@ module tsr_notch (
   end
 
   // x - asr(j, 19) as one sum, where the added ones turn the floor of -j into a ceiling
-  assign sum_y_re = (40'(x_re_q) <<< JAMMER_SHIFT) + FLOOR_TO_CEILING - 40'(product_re_cos) + 40'(product_im_sin);
-  assign sum_y_im = (40'(x_im_q) <<< JAMMER_SHIFT) + FLOOR_TO_CEILING - 40'(product_re_sin) - 40'(product_im_cos);
+  assign second_y = step[1][1];
+  assign sum_input_re = second_y ? input_re[1] : input_re[0];
+  assign sum_input_im = second_y ? input_im[1] : input_im[0];
+  assign sum_y_re = (40'(sum_input_re) <<< JAMMER_SHIFT) + FLOOR_TO_CEILING - 40'(product_re_cos)
+                    + 40'(product_im_sin);
+  assign sum_y_im = (40'(sum_input_im) <<< JAMMER_SHIFT) + FLOOR_TO_CEILING - 40'(product_re_sin)
+                    - 40'(product_im_cos);
   assign next_y_re = saturate16(sum_y_re >>> JAMMER_SHIFT);
   assign next_y_im = saturate16(sum_y_im >>> JAMMER_SHIFT);
 
   always_ff @(posedge clk) begin
-    if (step[1]) begin
-      y_re <= next_y_re;
-      y_im <= next_y_im;
+    for (int k = 0; k < 2; k++) begin
+      if (step[k][1]) begin
+        notch_re[k] <= next_y_re;
+        notch_im[k] <= next_y_im;
+      end
     end
   end
 
+  assign y_re = notch_re[1];
+  assign y_im = notch_im[1];
+
   // amplitude update
-  assign sum_a_re = (40'(amplitude_re) <<< STEP_SHIFT) + 40'(product_re_cos) + 40'(product_im_sin);
-  assign sum_a_im = (40'(amplitude_im) <<< STEP_SHIFT) + 40'(product_im_cos) - 40'(product_re_sin);
+  assign second_a = step[1][3];
+  assign sum_amplitude_re = second_a ? amplitude_re[1] : amplitude_re[0];
+  assign sum_amplitude_im = second_a ? amplitude_im[1] : amplitude_im[0];
+  assign sum_a_re = (40'(sum_amplitude_re) <<< STEP_SHIFT) + 40'(product_re_cos) + 40'(product_im_sin);
+  assign sum_a_im = (40'(sum_amplitude_im) <<< STEP_SHIFT) + 40'(product_im_cos) - 40'(product_re_sin);
+  assign updated_re = saturate24(sum_a_re >>> STEP_SHIFT);
+  assign updated_im = saturate24(sum_a_im >>> STEP_SHIFT);
 
   always_comb begin
-    if (start || (step[3] && !bin_valid)) begin
-      next_amplitude_re = '0;
-      next_amplitude_im = '0;
-    end else if (step[3]) begin
-      next_amplitude_re = saturate24(sum_a_re >>> STEP_SHIFT);
-      next_amplitude_im = saturate24(sum_a_im >>> STEP_SHIFT);
-    end else begin
-      next_amplitude_re = amplitude_re;
-      next_amplitude_im = amplitude_im;
+    for (int k = 0; k < 2; k++) begin
+      if (start || (step[k][3] && !valid[k])) begin
+        next_amplitude_re[k] = '0;
+        next_amplitude_im[k] = '0;
+      end else if (step[k][3]) begin
+        next_amplitude_re[k] = updated_re;
+        next_amplitude_im[k] = updated_im;
+      end else begin
+        next_amplitude_re[k] = amplitude_re[k];
+        next_amplitude_im[k] = amplitude_im[k];
+      end
     end
   end
 
@@ -171,11 +233,20 @@ module tsr_notch (
     amplitude_im <= next_amplitude_im;
   end
 
-  // shared multipliers, fed from a register that takes y in the second step and the amplitude otherwise;
-  // the choice is made ahead of the register to keep the multiplexer out of the product paths
+  // operand register of the notch that multiplies next: y after its second
+  // step, the amplitude otherwise; the choice is made ahead of the register
+  // to keep the multiplexer out of the product paths
   always_ff @(posedge clk) begin
-    operand_re <= step[1] ? 24'(next_y_re) : next_amplitude_re;
-    operand_im <= step[1] ? 24'(next_y_im) : next_amplitude_im;
+    if (step[0][1] || step[1][1]) begin
+      operand_re <= 24'(next_y_re);
+      operand_im <= 24'(next_y_im);
+    end else if (second_load) begin
+      operand_re <= next_amplitude_re[1];
+      operand_im <= next_amplitude_im[1];
+    end else begin
+      operand_re <= next_amplitude_re[0];
+      operand_im <= next_amplitude_im[0];
+    end
   end
 
 endmodule

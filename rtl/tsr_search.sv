@@ -332,13 +332,18 @@ module tsr_search #(
     end
   end
 
+  // one log8 for both levels: the peak's as the noise is taken, the noise's a cycle later
+  logic [7:0] level;
+
+  assign level = log8(level_ready ? noise : best_peak);
+
   always_ff @(posedge search_clk) begin
     if (noise_ready) begin
       noise <= noise_difference < 25'sd1 ? 24'd1 : noise_difference[23:0];
+      peak_level <= level;
     end
     if (level_ready) begin
-      peak_level <= log8(best_peak);
-      noise_level <= log8(noise);
+      noise_level <= level;
     end
   end
 
@@ -610,6 +615,8 @@ module tsr_search #(
   logic        memory_enable;
   logic        memory_write;
   logic [8:0]  memory_address;
+  logic [15:0] memory_metric;
+  logic [3:0]  memory_quarter;
   logic [63:0] memory_write_data;
   logic [63:0] memory_write_mask;
   logic        memory_hold;
@@ -643,8 +650,8 @@ module tsr_search #(
         memory_write <= 1'b1;
         memory_address <= (window_token.slot ? 9'(8 * BURSTS) : 9'd0) + {1'b0, window_token.burst, 3'b000}
                           + 9'(scan_hypothesis[4:2]);
-        memory_write_data <= {4{lane_metric[scan_lane]}};
-        memory_write_mask <= 64'hffff << {scan_hypothesis[1:0], 4'b0000};
+        memory_metric <= lane_metric[scan_lane];
+        memory_quarter <= 4'b0001 << scan_hypothesis[1:0];
       end else if (sw_request && !sw_busy) begin
         memory_enable <= 1'b1;
         memory_write <= 1'b0;
@@ -655,6 +662,14 @@ module tsr_search #(
       end else begin
         memory_enable <= 1'b0;
       end
+    end
+  end
+
+  // one metric register and one mask bit a quarter of the word, spread over the word
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      memory_write_data[16*q +: 16] = memory_metric;
+      memory_write_mask[16*q +: 16] = {16{memory_quarter[q]}};
     end
   end
 

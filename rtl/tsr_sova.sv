@@ -19,26 +19,26 @@ module tsr_sova (
   localparam logic [23:0] UNREACHED = 24'hc00000;
   localparam int STORED = SOVA_WINDOW - 2;
 
-  // symbol and its multiples
-  logic signed [23:0] x2;
-  logic signed [23:0] x5;
-  logic signed [23:0] x6;
-  logic signed [23:0] y5;
-  logic signed [23:0] y6;
-  logic signed [23:0] y8;
-  logic signed [23:0] sum_xy;
-  logic signed [23:0] difference_yx;
+  // symbol and its multiples, each register as wide as its range
+  logic signed [16:0] x2;
+  logic signed [18:0] x5;
+  logic signed [18:0] x6;
+  logic signed [18:0] y5;
+  logic signed [18:0] y6;
+  logic signed [18:0] y8;
+  logic signed [16:0] sum_xy;
+  logic signed [16:0] difference_yx;
 
   always_ff @(posedge clk) begin
     if (symbol_valid) begin
-      x2 <= 24'($signed({symbol_re, 1'b0}));
-      x5 <= 24'($signed({symbol_re, 2'b00})) + 24'($signed(symbol_re));
-      x6 <= 24'($signed({symbol_re, 2'b00})) + 24'($signed({symbol_re, 1'b0}));
-      y5 <= 24'($signed({symbol_im, 2'b00})) + 24'($signed(symbol_im));
-      y6 <= 24'($signed({symbol_im, 2'b00})) + 24'($signed({symbol_im, 1'b0}));
-      y8 <= 24'($signed({symbol_im, 3'b000}));
-      sum_xy <= 24'($signed(symbol_re)) + 24'($signed(symbol_im));
-      difference_yx <= 24'($signed(symbol_im)) - 24'($signed(symbol_re));
+      x2 <= $signed({symbol_re, 1'b0});
+      x5 <= 19'($signed({symbol_re, 2'b00})) + 19'($signed(symbol_re));
+      x6 <= 19'($signed({symbol_re, 2'b00})) + 19'($signed({symbol_re, 1'b0}));
+      y5 <= 19'($signed({symbol_im, 2'b00})) + 19'($signed(symbol_im));
+      y6 <= 19'($signed({symbol_im, 2'b00})) + 19'($signed({symbol_im, 1'b0}));
+      y8 <= $signed({symbol_im, 3'b000});
+      sum_xy <= 17'($signed(symbol_re)) + 17'($signed(symbol_im));
+      difference_yx <= 17'($signed(symbol_im)) - 17'($signed(symbol_re));
     end
   end
 
@@ -58,25 +58,25 @@ module tsr_sova (
   logic [23:0] branch_step [4];
 
   assign branch0_x[0] = '0;
-  assign branch0_y[0] = -y8;
-  assign branch1_x[0] = x2;
-  assign branch1_y[0] = -y8;
-  assign branch_step[0] = x2;
-  assign branch0_x[1] = x5;
-  assign branch0_y[1] = -y6;
-  assign branch1_x[1] = x6;
-  assign branch1_y[1] = -y5;
-  assign branch_step[1] = sum_xy;
-  assign branch0_x[2] = x6;
-  assign branch0_y[2] = y5;
-  assign branch1_x[2] = x5;
-  assign branch1_y[2] = y6;
-  assign branch_step[2] = difference_yx;
-  assign branch0_x[3] = x2;
-  assign branch0_y[3] = y8;
+  assign branch0_y[0] = -24'(y8);
+  assign branch1_x[0] = 24'(x2);
+  assign branch1_y[0] = -24'(y8);
+  assign branch_step[0] = 24'(x2);
+  assign branch0_x[1] = 24'(x5);
+  assign branch0_y[1] = -24'(y6);
+  assign branch1_x[1] = 24'(x6);
+  assign branch1_y[1] = -24'(y5);
+  assign branch_step[1] = 24'(sum_xy);
+  assign branch0_x[2] = 24'(x6);
+  assign branch0_y[2] = 24'(y5);
+  assign branch1_x[2] = 24'(x5);
+  assign branch1_y[2] = 24'(y6);
+  assign branch_step[2] = 24'(difference_yx);
+  assign branch0_x[3] = 24'(x2);
+  assign branch0_y[3] = 24'(y8);
   assign branch1_x[3] = '0;
-  assign branch1_y[3] = y8;
-  assign branch_step[3] = -x2;
+  assign branch1_y[3] = 24'(y8);
+  assign branch_step[3] = -24'(x2);
 
   // add, compare, select for the four states
   logic [23:0]       new_metric [4];
