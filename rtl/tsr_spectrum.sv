@@ -59,110 +59,264 @@ module tsr_spectrum (
     .gated_clk   (gated_clk)
   );
 
-  // transform of each quarter
-  logic             history_hold;
-  logic             quarter_loaded;
-  logic [1:0]       loaded_quarter;
-  logic [5:0]       loaded_channel;
-  logic             bin_valid;
-  logic [1:0]       bin_quarter;
-  logic [3:0]       bin_group;
-  logic [3:0][31:0] bin_values;
-  logic             fft_active;
+  // samples waiting for the transform, in order; a window that opens while
+  // the previous one drains waits here for the position to come back to 0
+  localparam int QUEUE_DEPTH = 32;
 
-  tsr_fft64 u_fft (
-    .clk             (gated_clk),
-    .rst_n           (rst_n),
-    .sample_valid    (sample_valid),
-    .sample_position (sample_position),
-    .sample_data     (sample_data),
-    .sample_channel  (sample_channel),
-    .abort           (abort),
-    .final_hold      (history_hold),
-    .quarter_loaded  (quarter_loaded),
-    .loaded_quarter  (loaded_quarter),
-    .loaded_channel  (loaded_channel),
-    .bin_valid      (bin_valid),
-    .bin_quarter    (bin_quarter),
-    .bin_group      (bin_group),
-    .bin_values            (bin_values),
-    .active          (fft_active)
+  typedef struct packed {
+    logic [1:0]  tag;
+    logic        first;
+    logic        last;
+    logic [27:0] sample;
+  } entry_t;
+
+  entry_t     queue [QUEUE_DEPTH];
+  logic [5:0] write_pointer;
+  logic [5:0] read_pointer;
+  logic [5:0] open_pointer;
+  logic [5:0] queue_count;
+  logic       queue_empty;
+  logic [1:0] open_tag;
+  logic       open_queued;
+  logic       arrival_first;
+  entry_t     arrival;
+  entry_t     head;
+
+  assign queue_count = write_pointer - read_pointer;
+  assign queue_empty = queue_count == 6'd0;
+  assign arrival_first = sample_position == 8'd0;
+  assign head = queue[read_pointer[4:0]];
+
+  always_comb begin
+    arrival.tag = arrival_first ? open_tag + 2'd1 : open_tag;
+    arrival.first = arrival_first;
+    arrival.last = sample_position == 8'd255;
+    arrival.sample = sample_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (sample_valid) begin
+      queue[write_pointer[4:0]] <= arrival;
+    end
+  end
+
+  // feed of the transform: samples in order, and after a window's last sample
+  // a drain of bubbles at the core rate until the position is 0 again
+  logic       enter;
+  logic       drain_step;
+  logic       next_step;
+  logic [5:0] position;
+  logic       draining;
+  logic       drain_final;
+  logic       entering_open;
+  logic       history_loaded;
+
+  assign enter = ~queue_empty & ~draining & ~abort & ~(head.last & ~history_loaded);
+  assign drain_step = draining & ~(drain_final & ~history_loaded);
+  assign next_step = enter | drain_step;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      open_tag <= '0;
+      open_queued <= 1'b0;
+    end else begin
+      if (abort) begin
+        write_pointer <= open_queued ? open_pointer : read_pointer;
+        open_queued <= 1'b0;
+      end else if (sample_valid) begin
+        write_pointer <= write_pointer + 6'd1;
+        if (arrival_first) begin
+          open_tag <= open_tag + 2'd1;
+          open_queued <= 1'b1;
+        end
+      end
+      if (enter) begin
+        read_pointer <= read_pointer + 6'd1;
+        if (head.first) begin
+          open_queued <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (sample_valid && arrival_first) begin
+      open_pointer <= write_pointer;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      position <= '0;
+      draining <= 1'b0;
+      drain_final <= 1'b0;
+      entering_open <= 1'b0;
+    end else begin
+      if (next_step) begin
+        position <= position + 6'd1;
+      end
+      if (abort && entering_open) begin
+        draining <= position != 6'd0;
+        drain_final <= 1'b0;
+      end else if (enter && head.last) begin
+        draining <= 1'b1;
+        drain_final <= 1'b1;
+      end else if (drain_step && position == 6'd63) begin
+        draining <= 1'b0;
+        drain_final <= 1'b0;
+      end
+      if (abort) begin
+        entering_open <= 1'b0;
+      end else if (enter) begin
+        entering_open <= head.first | (entering_open & ~head.last);
+      end
+    end
+  end
+
+  // transform, one word a step
+  logic               step;
+  logic               step_valid;
+  logic [1:0]         step_tag;
+  logic [27:0]        step_sample;
+  logic [3:0]         step_history;
+  logic               bin_valid;
+  logic [1:0]         bin_tag;
+  logic [5:0]         bin_index;
+  logic signed [15:0] bin_re;
+  logic signed [15:0] bin_im;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      step <= 1'b0;
+      step_valid <= 1'b0;
+      step_history <= '0;
+    end else begin
+      step <= next_step;
+      step_valid <= enter;
+      step_history <= {step_history[2:0], step};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (next_step) begin
+      step_tag <= head.tag;
+      step_sample <= head.sample;
+    end
+  end
+
+  // a sample staged in the cycle of an abort of its window enters as a bubble.
+  // The transform and the large banks below run on the core clock, so that
+  // synthesis gates their registers by their own enables; behind the unit's
+  // gate every enabled bit would keep a multiplexer.
+  tsr_fft_stream u_fft (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .step        (step),
+    .in_valid    (step_valid & ~(abort & (step_tag == open_tag))),
+    .in_tag      (step_tag),
+    .in_re       (16'(signed'(step_sample[27:14]))),
+    .in_im       (16'(signed'(step_sample[13:0]))),
+    .discard     (abort),
+    .discard_tag (open_tag),
+    .out_valid   (bin_valid),
+    .out_tag     (bin_tag),
+    .out_bin     (bin_index),
+    .out_re      (bin_re),
+    .out_im      (bin_im)
   );
 
   // squares
-  logic             square_valid;
-  logic [1:0]       square_quarter;
-  logic [3:0]       square_group;
-  logic [3:0][30:0] square_re;
-  logic [3:0][30:0] square_im;
+  logic        square_valid;
+  logic [1:0]  square_tag;
+  logic [5:0]  square_bin;
+  logic [29:0] square_power;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       square_valid <= 1'b0;
     end else begin
-      square_valid <= bin_valid;
+      square_valid <= bin_valid & ~(abort & (bin_tag == open_tag));
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (bin_valid) begin
-      square_quarter <= bin_quarter;
-      square_group <= bin_group;
-      for (int lane = 0; lane < 4; lane++) begin
-        square_re[lane] <= square_of(bin_values[lane][15:0]);
-        square_im[lane] <= square_of(bin_values[lane][31:16]);
-      end
+      square_tag <= bin_tag;
+      square_bin <= bin_index;
+      square_power <= 30'(square_of(bin_re) + square_of(bin_im));
     end
   end
 
-  // power over the quarters, one rotating register of 16 bins a lane. The
-  // reachable power stays below 2^30, so 32 bits do not wrap.
-  logic [31:0]      accumulator [4][16];
-  logic [3:0][31:0] power;
+  // power over the quarters, in a register that turns once a quarter. A bin
+  // stays below 2^28 and a window below 2^30, because no stage grows a value
+  // by more than the twiddle's 1.00005 and a rounding.
+  logic [29:0] accumulator [64];
+  logic        accept;
+  logic [7:0]  bin_count;
+  logic [1:0]  count_tag;
+  logic [29:0] power;
 
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      power[lane] = 32'(square_re[lane]) + 32'(square_im[lane])
-                  + ((square_quarter == 2'd0) ? 32'd0 : accumulator[lane][0]);
+  assign accept = square_valid & ~(abort & (square_tag == open_tag));
+  assign power = square_power + ((bin_count[7:6] == 2'd0) ? 30'd0 : accumulator[0]);
+
+  for (genvar i = 0; i < 64; i++) begin : g_accumulator
+    logic [29:0] sum;
+
+    always_ff @(posedge clk) begin
+      if (accept) begin
+        sum <= (i == 63) ? power : accumulator[(i + 1) % 64];
+      end
+    end
+
+    assign accumulator[i] = sum;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      bin_count <= '0;
+    end else if (abort && bin_count != 8'd0 && count_tag == open_tag) begin
+      bin_count <= '0;
+    end else if (accept) begin
+      bin_count <= bin_count + 8'd1;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (square_valid) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        for (int i = 0; i < 15; i++) begin
-          accumulator[lane][i] <= accumulator[lane][i + 1];
-        end
-        accumulator[lane][15] <= power[lane];
-      end
+    if (accept && bin_count == 8'd0) begin
+      count_tag <= square_tag;
     end
   end
 
   // levels of the last quarter
-  logic             level_valid;
-  logic [3:0]       level_group;
-  logic [3:0][31:0] level_power;
+  logic        level_valid;
+  logic        level_last;
+  logic [5:0]  level_bin;
+  logic [29:0] level_power;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       level_valid <= 1'b0;
     end else begin
-      level_valid <= square_valid & (square_quarter == 2'd3);
+      level_valid <= accept & (bin_count[7:6] == 2'd3);
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (square_valid) begin
-      level_group <= square_group;
+    if (accept) begin
+      level_last <= bin_count == 8'd255;
+      level_bin <= square_bin;
       level_power <= power;
     end
   end
 
-  logic [7:0]      history [64];
-  logic            log_valid;
-  logic [3:0]      log_group;
-  logic [3:0][7:0] log_level;
-  logic [3:0][7:0] log_history;
+  logic [7:0] history [64];
+  logic       log_valid;
+  logic       log_last;
+  logic [5:0] log_bin;
+  logic [7:0] log_level;
+  logic [7:0] log_history;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -174,52 +328,43 @@ module tsr_spectrum (
 
   always_ff @(posedge gated_clk) begin
     if (level_valid) begin
-      log_group <= level_group;
-      for (int lane = 0; lane < 4; lane++) begin
-        log_level[lane] <= log8(level_power[lane]);
-        log_history[lane] <= history[{2'(lane), level_group}];
-      end
+      log_last <= level_last;
+      log_bin <= level_bin;
+      log_level <= log8(32'(level_power));
+      log_history <= history[level_bin];
     end
   end
 
-  // history update, h' = h + asr(L - h, 2)
-  logic            update_valid;
-  logic [3:0]      update_group;
-  logic [3:0][7:0] update_level;
-  logic [3:0][7:0] update_history;
-  logic signed [8:0] level_difference [4];
-  logic signed [8:0] level_step [4];
+  // history update, h' = h + asr(L - h, 2), and the score S = max(L, h')
+  logic signed [8:0] level_difference;
+  logic signed [8:0] level_step;
+  logic [7:0]        updated;
+  logic [63:0][7:0]  score;
+  logic              update_done;
 
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      level_difference[lane] = {1'b0, log_level[lane]} - {1'b0, log_history[lane]};
-      level_step[lane] = level_difference[lane] >>> 2;
-    end
-  end
+  assign level_difference = {1'b0, log_level} - {1'b0, log_history};
+  assign level_step = level_difference >>> 2;
+  assign updated = log_history + level_step[7:0];
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      update_valid <= 1'b0;
+      update_done <= 1'b0;
     end else begin
-      update_valid <= log_valid;
+      update_done <= log_valid & log_last;
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (log_valid) begin
-      update_group <= log_group;
-      update_level <= log_level;
-      for (int lane = 0; lane < 4; lane++) begin
-        update_history[lane] <= log_history[lane] + level_step[lane][7:0];
+  for (genvar k = 0; k < 64; k++) begin : g_score
+    logic [7:0] level;
+
+    always_ff @(posedge gated_clk) begin
+      if (log_valid && log_bin == 6'(k)) begin
+        level <= (log_level > updated) ? log_level : updated;
       end
     end
+
+    assign score[k] = level;
   end
-
-  // scores, S = max(L, h')
-  logic [63:0][7:0] score;
-  logic             update_done;
-
-  assign update_done = update_valid & (update_group == 4'd15);
 
   // history port
   logic        port_enable;
@@ -235,7 +380,6 @@ module tsr_spectrum (
   // engine sequence
   logic       load_request;
   logic [2:0] load_word;
-  logic       history_loaded;
   logic [5:0] load_channel;
   logic       store_pending;
   logic [2:0] store_word;
@@ -251,7 +395,6 @@ module tsr_spectrum (
   logic       sw_start;
   logic [63:0] store_data;
 
-  assign history_hold = ~history_loaded;
   assign port_hold = port_enable & ~port_write;
   assign sw_start = sw_request & ~sw_busy & ~sw_ack_previous & ~port_hold
                   & ~init_busy & ~store_pending & ~load_request;
@@ -262,19 +405,19 @@ module tsr_spectrum (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      if (update_valid) begin
-        history[{2'(lane), update_group}] <= update_history[lane];
-        score[{2'(lane), update_group}] <= (update_level[lane] > update_history[lane])
-                                           ? update_level[lane] : update_history[lane];
+  // bytes by bin: the update writes one, a load of the engine eight
+  for (genvar k = 0; k < 64; k++) begin : g_history
+    logic [7:0] level;
+
+    always_ff @(posedge gated_clk) begin
+      if (log_valid && log_bin == 6'(k)) begin
+        level <= updated;
+      end else if (tag_valid[2] && !tag_software[2] && tag_word[2] == 3'(k / 8)) begin
+        level <= port_read_data[8 * (k % 8) +: 8];
       end
     end
-    if (tag_valid[2] && !tag_software[2]) begin
-      for (int b = 0; b < 8; b++) begin
-        history[{tag_word[2], 3'(b)}] <= port_read_data[8 * b +: 8];
-      end
-    end
+
+    assign history[k] = level;
   end
 
   // initialization
@@ -290,14 +433,20 @@ module tsr_spectrum (
     end
   end
 
-  // history read at the load of the last quarter, write-back after the update
+  // history read during the last 16 samples of the window, so that it is
+  // in place when the bins of the last quarter leave the transform, and
+  // write-back after the update
+  logic load_start;
+
+  assign load_start = sample_valid & (sample_position == 8'd240);
+
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       load_request <= 1'b0;
       history_loaded <= 1'b0;
       store_pending <= 1'b0;
     end else begin
-      if (quarter_loaded && loaded_quarter == 2'd3) begin
+      if (load_start) begin
         load_request <= 1'b1;
         history_loaded <= 1'b0;
       end else begin
@@ -317,9 +466,9 @@ module tsr_spectrum (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (quarter_loaded && loaded_quarter == 2'd3) begin
+    if (load_start) begin
       load_word <= '0;
-      load_channel <= loaded_channel;
+      load_channel <= sample_channel;
     end else if (load_request && !port_hold && !init_busy && !store_pending) begin
       load_word <= load_word + 3'd1;
     end
@@ -456,7 +605,8 @@ module tsr_spectrum (
     end
   end
 
-  assign busy = fft_active | square_valid | level_valid | log_valid | update_valid | init_busy
+  assign busy = ~queue_empty | draining | step | (|step_history) | bin_valid | square_valid | level_valid
+              | log_valid | update_done | init_busy
               | load_request | store_pending | port_enable | (|tag_valid) | sw_busy | sw_ack
               | sw_ack_previous | pick_active | store_finished | pick_finished | done;
 

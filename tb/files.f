@@ -6,8 +6,7 @@ rtl/tsr_clock_gate.sv
 rtl/tsr_sram_256x32.sv
 rtl/tsr_sram_512x64.sv
 rtl/tsr_radio_in.sv
-rtl/tsr_fft_butterfly.sv
-rtl/tsr_fft64.sv
+rtl/tsr_fft_stream.sv
 rtl/tsr_spectrum_pick.sv
 rtl/tsr_spectrum.sv
 rtl/tsr_capture.sv
