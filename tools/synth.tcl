@@ -33,6 +33,7 @@ set_keep_hierarchy -all -across
 
 read_rtl -top tsr -parameter LANES=$lanes {*}$sources
 read_sdc -read_dir /opt/signoff constraints/tsr.sdc
+read_sdc constraints/synthesis.sdc
 
 # a revision builds its operators as the synthesis of the layout that it
 # patches built them, so that the proofs of the patched layout against the
