@@ -53,7 +53,7 @@ endef
 STAGE_ENV = FLOW_DIR=$(FLOW_DIR) REPORTS_DIR=$(REPORTS_DIR) THREADS=$(THREADS) SDC=$(SDC)
 
 # synthesis
-SYNTH_INPUTS := $(RTL) $(SDC) tools/synth.tcl tools/tools.mk flow/settings.tcl
+SYNTH_INPUTS := $(RTL) $(SDC) constraints/synthesis.sdc tools/synth.tcl tools/tools.mk flow/settings.tcl
 $(eval $(call stamp,synth,$(SYNTH_INPUTS),lanes $(LANES)))
 synth: $(SYNTH_DIR)/tsr.v
 $(SYNTH_DIR)/tsr.v: $(STAMPS)/synth.sum
@@ -179,7 +179,7 @@ $(ECO_BASE_FLOW)/8_final.odb: $(ECO_BASE_FLOW)/8_final.def
 ECO_BASE_CHOICES := $(dir $(ECO_BASE_SYNTH))choices.txt
 $(ECO_BASE_CHOICES): $(ECO_BASE_SYNTH)
 	@test -s $@ || { echo "no operator choices beside $(ECO_BASE_SYNTH): synthesize it again"; exit 1; }
-$(eval $(call stamp,eco_synth_$(REVISION),$(ECO_DESIGN) $(ECO_RTL) $(SDC) tools/synth.tcl tools/tools.mk flow/settings.tcl \
+$(eval $(call stamp,eco_synth_$(REVISION),$(ECO_DESIGN) $(ECO_RTL) $(SDC) constraints/synthesis.sdc tools/synth.tcl tools/tools.mk flow/settings.tcl \
   $(ECO_BASE_CHOICES),lanes $(LANES)))
 $(ECO_DIR)/synth/tsr.v: $(STAMPS)/eco_synth_$(REVISION).sum
 	@mkdir -p $(@D)
