@@ -78,12 +78,49 @@ module tsr_fft_stream (
     return index;
   endfunction
 
-  // position and step of each register group: stages 1 to 3, then 4, 5 and 6
-  logic [5:0] position;
-  logic [3:0] group_step;
-  logic [5:0] group_position [4];
+  // a value of BITS bits, sign-extended to 16
+  function automatic logic fits(input logic signed [15:0] value, input int bits);
+    return (value >= -(16'sd1 <<< (bits - 1))) && (value < (16'sd1 <<< (bits - 1)));
+  endfunction
 
-  always_ff @(posedge clk) begin
+  // register groups: stages 1 and 2 step with the input, and stages 3 to 6
+  // each one cycle after the group before, so the bins leave four cycles
+  // after the step that pushes them out of stage 6
+  localparam int GROUPS = 5;
+
+  logic [5:0] position;
+  logic       group_step [GROUPS];
+  logic [5:0] group_position [GROUPS];
+  logic       any_step;
+
+  assign group_step[0] = step;
+  assign group_position[0] = position;
+  assign any_step = group_step[0] | group_step[1] | group_step[2] | group_step[3] | group_step[4];
+
+  // clock gates: one for the valid bits and the step and position chain,
+  // which load on a step, a discard or the reset, and one for the words of
+  // each group, which load on its step alone. Scan insertion ties their test
+  // enable to scan_en, since no scan enable reaches this module.
+  logic control_clk;
+  logic group_clk [GROUPS];
+
+  tsr_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (any_step | discard | ~rst_n),
+    .test_enable (1'b0),
+    .gated_clk   (control_clk)
+  );
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group_gate
+    tsr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (group_step[g]),
+      .test_enable (1'b0),
+      .gated_clk   (group_clk[g])
+    );
+  end
+
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       position <= '0;
     end else if (step) begin
@@ -91,11 +128,8 @@ module tsr_fft_stream (
     end
   end
 
-  assign group_step[0] = step;
-  assign group_position[0] = position;
-
-  for (genvar g = 1; g < 4; g++) begin : g_group
-    always_ff @(posedge clk) begin
+  for (genvar g = 1; g < GROUPS; g++) begin : g_group
+    always_ff @(posedge control_clk) begin
       if (!rst_n) begin
         group_step[g] <= 1'b0;
       end else begin
@@ -103,11 +137,13 @@ module tsr_fft_stream (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (group_step[g - 1]) begin
-        group_position[g] <= group_position[g - 1];
-      end
+    logic [5:0] delayed_position;
+
+    always_ff @(posedge group_clk[g - 1]) begin
+      delayed_position <= group_position[g - 1];
     end
+
+    assign group_position[g] = delayed_position;
   end
 
   // words between the stages
@@ -119,18 +155,22 @@ module tsr_fft_stream (
 
   for (genvar s = 1; s <= 6; s++) begin : g_stage
     localparam int DEPTH = 1 << (6 - s);
-    // words of the first two stages stay within the 14 bits of the samples
-    localparam int BITS = (s <= 2) ? 14 : 16;
-    localparam int GROUP = (s <= 3) ? 0 : s - 3;
+    // the first two stages keep the 14 bits of the samples; later values
+    // stay under 11,600, because each butterfly halves what its rotation
+    // and rounding add
+    localparam int BITS = (s <= 2) ? 14 : 15;
+    localparam int GROUP = (s <= 2) ? 0 : s - 2;
     localparam logic [5:0] OFFSET = 6'((1 << (7 - s)) % 64);
 
     logic       stage_step;
+    logic       stage_clk;
     logic [5:0] element;
     logic       second;
 
     // the word at the input is sample element of its quarter, since the
     // stages ahead of this one delay it by 64 - OFFSET steps
     assign stage_step = group_step[GROUP];
+    assign stage_clk = group_clk[GROUP];
     assign element = group_position[GROUP] + OFFSET;
     assign second = element[6 - s];
 
@@ -157,7 +197,7 @@ module tsr_fft_stream (
 
     // later operand rotated, asr 13; a quarter or three eighths of a turn
     // give im = -rotated_im - correction, which the butterfly folds into its
-    // sum and difference to keep negations off the path through stages 1 to 3
+    // sum and difference to keep negations off the path
     logic signed [17:0] rotated_re;
     logic signed [17:0] rotated_im;
     logic               turned;
@@ -217,33 +257,31 @@ module tsr_fft_stream (
         endcase
       end
     end else begin : g_twiddle
-      // twiddle of the next element, registered beside the position
+      // twiddle of the next element, loaded with the group before
       logic [5:0]         next_element;
       logic [4:0]         next_index;
       logic signed [14:0] weight_re;
       logic signed [14:0] weight_im;
-      logic signed [31:0] product_re;
-      logic signed [31:0] product_im;
+      logic signed [29:0] product_re;
+      logic signed [29:0] product_im;
 
       assign next_element = group_position[GROUP - 1] + OFFSET;
       assign next_index = twiddle_index(s, next_element);
 
-      always_ff @(posedge clk) begin
-        if (group_step[GROUP - 1]) begin
-          weight_re <= twiddle_re(next_index);
-          weight_im <= twiddle_im(next_index);
-        end
+      always_ff @(posedge group_clk[GROUP - 1]) begin
+        weight_re <= twiddle_re(next_index);
+        weight_im <= twiddle_im(next_index);
       end
 
-      assign product_re = 32'(operand_re) * 32'(weight_re) - 32'(operand_im) * 32'(weight_im);
-      assign product_im = 32'(operand_re) * 32'(weight_im) + 32'(operand_im) * 32'(weight_re);
+      assign product_re = 30'(operand_re) * 30'(weight_re) - 30'(operand_im) * 30'(weight_im);
+      assign product_im = 30'(operand_re) * 30'(weight_im) + 30'(operand_im) * 30'(weight_re);
       assign rotated_re = 18'(product_re >>> 13);
       assign rotated_im = 18'(product_im >>> 13);
       assign turned = 1'b0;
       assign correction = 1'b0;
     end
 
-    // butterfly, asr 1; every result fits in 16 bits
+    // butterfly, asr 1
     logic signed [18:0] sum_re;
     logic signed [18:0] sum_im;
     logic signed [18:0] difference_re;
@@ -262,19 +300,12 @@ module tsr_fft_stream (
                                   : 19'(head_im) - 19'(rotated_im);
     assign pair_valid = head_valid & operand_valid;
 
-    always_comb begin
-      if (second) begin
-        passed_valid = pair_valid;
-        passed = '{tag: operand.tag, re: sum_re[16:1], im: sum_im[16:1]};
-        feedback_valid = pair_valid;
-        feedback = '{tag: operand.tag, re: difference_re[16:1], im: difference_im[16:1]};
-      end else begin
-        passed_valid = head_valid;
-        passed = head;
-        feedback_valid = operand_valid;
-        feedback = operand;
-      end
-    end
+    // plain assignments, since a block here would read the word that it
+    // writes through the arrays between the stages
+    assign passed_valid = second ? pair_valid : head_valid;
+    assign passed = second ? word_t'{tag: operand.tag, re: sum_re[16:1], im: sum_im[16:1]} : head;
+    assign feedback_valid = second ? pair_valid : operand_valid;
+    assign feedback = second ? word_t'{tag: operand.tag, re: difference_re[16:1], im: difference_im[16:1]} : operand;
 
     // delay line, head first
     logic  source_valid [DEPTH];
@@ -289,42 +320,43 @@ module tsr_fft_stream (
         assign source_word[i] = delay_word[i + 1];
       end
 
-      logic                  kept_valid;
-      logic [1:0]            kept_tag;
-      logic                  valid;
-      logic [1:0]            tag;
+      logic                   kept_valid;
+      logic [1:0]             kept_tag;
+      logic                   valid;
+      logic [1:0]             tag;
       logic signed [BITS-1:0] re;
       logic signed [BITS-1:0] im;
 
       assign kept_valid = stage_step ? source_valid[i] : valid;
       assign kept_tag = stage_step ? source_word[i].tag : tag;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge control_clk) begin
         if (!rst_n) begin
           valid <= 1'b0;
-        end else if (stage_step || discard) begin
+        end else begin
           valid <= kept_valid & ~(discard & (kept_tag == discard_tag));
         end
       end
 
-      always_ff @(posedge clk) begin
-        if (stage_step) begin
-          tag <= source_word[i].tag;
-          re <= source_word[i].re[BITS-1:0];
-          im <= source_word[i].im[BITS-1:0];
-        end
+      always_ff @(posedge stage_clk) begin
+        tag <= source_word[i].tag;
+        re <= source_word[i].re[BITS-1:0];
+        im <= source_word[i].im[BITS-1:0];
       end
 
       assign delay_valid[i] = valid;
       assign delay_word[i] = '{tag: tag, re: 16'(re), im: 16'(im)};
     end
 
-    // register at the end of each group
-    if (s >= 3) begin : g_register
-      logic  registered_valid;
-      word_t registered_word;
+    // register behind stages 2 to 5; stage 6 leaves unregistered, for the
+    // reader to register
+    if (s >= 2 && s <= 5) begin : g_register
+      logic                   registered_valid;
+      logic [1:0]             registered_tag;
+      logic signed [BITS-1:0] registered_re;
+      logic signed [BITS-1:0] registered_im;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge control_clk) begin
         if (!rst_n) begin
           registered_valid <= 1'b0;
         end else begin
@@ -332,33 +364,37 @@ module tsr_fft_stream (
         end
       end
 
-      always_ff @(posedge clk) begin
-        if (stage_step) begin
-          registered_word <= passed;
-        end
+      always_ff @(posedge stage_clk) begin
+        registered_tag <= passed.tag;
+        registered_re <= passed.re[BITS-1:0];
+        registered_im <= passed.im[BITS-1:0];
       end
 
       assign stage_valid[s + 1] = registered_valid;
-      assign stage_word[s + 1] = registered_word;
+      assign stage_word[s + 1] = '{tag: registered_tag, re: 16'(registered_re), im: 16'(registered_im)};
     end else begin : g_through
-      assign stage_valid[s + 1] = passed_valid;
+      assign stage_valid[s + 1] = stage_step & passed_valid;
       assign stage_word[s + 1] = passed;
     end
+
+    // every stored value fits the width kept for it
+    property feedback_fits;
+      @(posedge clk) disable iff (!rst_n)
+        stage_step && feedback_valid |-> fits(feedback.re, BITS) && fits(feedback.im, BITS);
+    endproperty
+    assert property (feedback_fits);
+
+    property passed_fits;
+      @(posedge clk) disable iff (!rst_n)
+        stage_step && passed_valid |-> fits(passed.re, BITS) && fits(passed.im, BITS);
+    endproperty
+    assert property (passed_fits);
   end
 
   // bins, in bit-reversed order
-  logic [5:0] bin_index;
-
-  assign bin_index = bit_reverse(group_position[3] + 6'd1);
-
-  always_ff @(posedge clk) begin
-    if (group_step[3]) begin
-      out_bin <= bin_index;
-    end
-  end
-
   assign out_valid = stage_valid[7];
   assign out_tag = stage_word[7].tag;
+  assign out_bin = bit_reverse(group_position[4] + 6'd1);
   assign out_re = stage_word[7].re;
   assign out_im = stage_word[7].im;
 

@@ -24,12 +24,10 @@ module tsr_spectrum (
   output logic [63:0] sw_read_data
 );
 
-  function automatic logic [30:0] square_of(input logic [15:0] value);
-    logic signed [15:0] operand;
-    logic signed [31:0] product;
-    operand = value;
-    product = operand * operand;
-    return product[30:0];
+  function automatic logic [29:0] square_of(input logic signed [14:0] value);
+    logic signed [29:0] product;
+    product = value * value;
+    return product;
   endfunction
 
   function automatic logic [7:0] log8(input logic [31:0] value);
@@ -43,6 +41,18 @@ module tsr_spectrum (
     end
     normalized = value << (5'd31 - msb);
     return {msb, normalized[30:28]};
+  endfunction
+
+  function automatic logic [5:0] bit_reverse(input logic [5:0] value);
+    logic [5:0] reversed;
+    for (int i = 0; i < 6; i++) begin
+      reversed[i] = value[5 - i];
+    end
+    return reversed;
+  endfunction
+
+  function automatic logic [2:0] word_reverse(input logic [2:0] value);
+    return {value[0], value[1], value[2]};
   endfunction
 
   // clock gate
@@ -94,10 +104,23 @@ module tsr_spectrum (
     arrival.sample = sample_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (sample_valid) begin
-      queue[write_pointer[4:0]] <= arrival;
+  // a gate for each entry, which loads only when written
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+    logic   entry_clk;
+    entry_t entry;
+
+    tsr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (sample_valid & (write_pointer[4:0] == 5'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= arrival;
     end
+
+    assign queue[i] = entry;
   end
 
   // feed of the transform: samples in order, and after a window's last sample
@@ -181,6 +204,7 @@ module tsr_spectrum (
   logic [1:0]         step_tag;
   logic [27:0]        step_sample;
   logic [3:0]         step_history;
+  logic               step_clk;
   logic               bin_valid;
   logic [1:0]         bin_tag;
   logic [5:0]         bin_index;
@@ -199,17 +223,20 @@ module tsr_spectrum (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (next_step) begin
-      step_tag <= head.tag;
-      step_sample <= head.sample;
-    end
+  // the staged sample loads only with a step
+  tsr_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (next_step),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    step_tag <= head.tag;
+    step_sample <= head.sample;
   end
 
-  // a sample staged in the cycle of an abort of its window enters as a bubble.
-  // The transform and the large banks below run on the core clock, so that
-  // synthesis gates their registers by their own enables; behind the unit's
-  // gate every enabled bit would keep a multiplexer.
+  // a sample staged in the cycle of an abort of its window enters as a bubble
   tsr_fft_stream u_fft (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -227,47 +254,62 @@ module tsr_spectrum (
     .out_im      (bin_im)
   );
 
-  // squares
-  logic        square_valid;
-  logic [1:0]  square_tag;
-  logic [5:0]  square_bin;
-  logic [29:0] square_power;
+  // bins, registered as they leave the transform; every bin fits in 15 bits
+  logic               power_valid;
+  logic [1:0]         power_tag;
+  logic signed [14:0] power_re;
+  logic signed [14:0] power_im;
+  logic               bin_clk;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      square_valid <= 1'b0;
+      power_valid <= 1'b0;
     end else begin
-      square_valid <= bin_valid & ~(abort & (bin_tag == open_tag));
+      power_valid <= bin_valid & ~(abort & (bin_tag == open_tag));
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (bin_valid) begin
-      square_tag <= bin_tag;
-      square_bin <= bin_index;
-      square_power <= 30'(square_of(bin_re) + square_of(bin_im));
-    end
+  // a bin loads only as it leaves the transform
+  tsr_clock_gate u_bin_gate (
+    .clk         (clk),
+    .enable      (bin_valid),
+    .test_enable (scan_en),
+    .gated_clk   (bin_clk)
+  );
+
+  always_ff @(posedge bin_clk) begin
+    power_tag <= bin_tag;
+    power_re <= bin_re[14:0];
+    power_im <= bin_im[14:0];
   end
 
   // power over the quarters, in a register that turns once a quarter. A bin
-  // stays below 2^28 and a window below 2^30, because no stage grows a value
-  // by more than the twiddle's 1.00005 and a rounding.
-  logic [29:0] accumulator [64];
+  // stays at or below 2^27 + 2^18, so three quarters stay below 2^29 and
+  // the window below 2^30; the fourth quarter's sums leave by level_power.
+  logic [28:0] accumulator [64];
   logic        accept;
   logic [7:0]  bin_count;
   logic [1:0]  count_tag;
   logic [29:0] power;
+  logic        sum_clk;
 
-  assign accept = square_valid & ~(abort & (square_tag == open_tag));
-  assign power = square_power + ((bin_count[7:6] == 2'd0) ? 30'd0 : accumulator[0]);
+  assign accept = power_valid & ~(abort & (power_tag == open_tag));
+  assign power = square_of(power_re) + square_of(power_im)
+               + ((bin_count[7:6] == 2'd0) ? 30'd0 : 30'(accumulator[0]));
+
+  // the sums and the level turn only with an accepted bin
+  tsr_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
 
   for (genvar i = 0; i < 64; i++) begin : g_accumulator
-    logic [29:0] sum;
+    logic [28:0] sum;
 
-    always_ff @(posedge clk) begin
-      if (accept) begin
-        sum <= (i == 63) ? power : accumulator[(i + 1) % 64];
-      end
+    always_ff @(posedge sum_clk) begin
+      sum <= (i == 63) ? power[28:0] : accumulator[(i + 1) % 64];
     end
 
     assign accumulator[i] = sum;
@@ -285,14 +327,13 @@ module tsr_spectrum (
 
   always_ff @(posedge gated_clk) begin
     if (accept && bin_count == 8'd0) begin
-      count_tag <= square_tag;
+      count_tag <= power_tag;
     end
   end
 
   // levels of the last quarter
   logic        level_valid;
   logic        level_last;
-  logic [5:0]  level_bin;
   logic [29:0] level_power;
 
   always_ff @(posedge gated_clk) begin
@@ -303,20 +344,16 @@ module tsr_spectrum (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (accept) begin
-      level_last <= bin_count == 8'd255;
-      level_bin <= square_bin;
-      level_power <= power;
-    end
+  always_ff @(posedge sum_clk) begin
+    level_last <= bin_count == 8'd255;
+    level_power <= power;
   end
 
-  logic [7:0] history [64];
+  // level_power changes only with an accepted bin, so the log follows it
+  // without an enable
   logic       log_valid;
   logic       log_last;
-  logic [5:0] log_bin;
   logic [7:0] log_level;
-  logic [7:0] log_history;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -327,24 +364,27 @@ module tsr_spectrum (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (level_valid) begin
-      log_last <= level_last;
-      log_bin <= level_bin;
-      log_level <= log8(32'(level_power));
-      log_history <= history[level_bin];
-    end
+    log_last <= level_last;
+    log_level <= log8(32'(level_power));
   end
 
-  // history update, h' = h + asr(L - h, 2), and the score S = max(L, h')
+  // history and scores by position, the order in which the bins leave the
+  // transform: position p holds bin bit_reverse(p). The history turns by
+  // one byte for each bin, so the bin being updated is always at position 0.
+  logic [7:0]        history [64];
+  logic [7:0]        ranked [64];
   logic signed [8:0] level_difference;
   logic signed [8:0] level_step;
   logic [7:0]        updated;
+  logic [7:0]        score_next;
   logic [63:0][7:0]  score;
   logic              update_done;
+  logic              score_clk;
 
-  assign level_difference = {1'b0, log_level} - {1'b0, log_history};
+  assign level_difference = {1'b0, log_level} - {1'b0, history[0]};
   assign level_step = level_difference >>> 2;
-  assign updated = log_history + level_step[7:0];
+  assign updated = history[0] + level_step[7:0];
+  assign score_next = (log_level > updated) ? log_level : updated;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -354,16 +394,24 @@ module tsr_spectrum (
     end
   end
 
-  for (genvar k = 0; k < 64; k++) begin : g_score
+  // the scores shift only with an updated bin
+  tsr_clock_gate u_score_gate (
+    .clk         (clk),
+    .enable      (log_valid),
+    .test_enable (scan_en),
+    .gated_clk   (score_clk)
+  );
+
+  for (genvar p = 0; p < 64; p++) begin : g_score
+    localparam logic [5:0] BIN = bit_reverse(6'(p));
     logic [7:0] level;
 
-    always_ff @(posedge gated_clk) begin
-      if (log_valid && log_bin == 6'(k)) begin
-        level <= (log_level > updated) ? log_level : updated;
-      end
+    always_ff @(posedge score_clk) begin
+      level <= (p == 63) ? score_next : ranked[(p + 1) % 64];
     end
 
-    assign score[k] = level;
+    assign ranked[p] = level;
+    assign score[BIN] = level;
   end
 
   // history port
@@ -378,46 +426,77 @@ module tsr_spectrum (
   logic [63:0] port_read_data;
 
   // engine sequence
-  logic       load_request;
-  logic [2:0] load_word;
-  logic [5:0] load_channel;
-  logic       store_pending;
-  logic [2:0] store_word;
-  logic [5:0] store_channel;
-  logic       store_finished;
-  logic       pick_finished;
-  logic [8:0] init_address;
-  logic [2:0] tag_valid;
-  logic [2:0] tag_software;
-  logic [2:0] tag_word [3];
-  logic       sw_busy;
-  logic       sw_ack_previous;
-  logic       sw_start;
+  logic        load_request;
+  logic [2:0]  load_word;
+  logic [5:0]  load_channel;
+  logic        store_pending;
+  logic [2:0]  store_word;
+  logic [5:0]  store_channel;
+  logic        store_issue;
+  logic        store_finished;
+  logic        pick_finished;
+  logic [8:0]  init_address;
+  logic [2:0]  tag_valid;
+  logic [2:0]  tag_software;
+  logic [2:0]  tag_word [3];
+  logic        load_return;
+  logic        sw_busy;
+  logic        sw_ack_previous;
+  logic        sw_start;
   logic [63:0] store_data;
 
   assign port_hold = port_enable & ~port_write;
   assign sw_start = sw_request & ~sw_busy & ~sw_ack_previous & ~port_hold
                   & ~init_busy & ~store_pending & ~load_request;
+  assign store_issue = store_pending & ~port_hold & ~init_busy;
+  assign load_return = tag_valid[2] & ~tag_software[2];
 
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      store_data[8 * b +: 8] = history[{store_word, 3'(b)}];
-    end
-  end
+  // The history register is eight columns of eight bytes, a memory word
+  // each. The words are read in bit-reversed order (0, 4, 2, 6, 1, 5, 3, 7)
+  // and shift in from the last column, so that after eight reads every byte
+  // stands at its bin's position. An update or a store turns the whole
+  // register by one byte, the store feeding the first byte back, so only the
+  // last column has a second source.
+  logic history_clk;
 
-  // bytes by bin: the update writes one, a load of the engine eight
-  for (genvar k = 0; k < 64; k++) begin : g_history
+  tsr_clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (load_return | log_valid | store_issue),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
+  for (genvar p = 0; p < 64; p++) begin : g_history
     logic [7:0] level;
 
-    always_ff @(posedge gated_clk) begin
-      if (log_valid && log_bin == 6'(k)) begin
-        level <= updated;
-      end else if (tag_valid[2] && !tag_software[2] && tag_word[2] == 3'(k / 8)) begin
-        level <= port_read_data[8 * (k % 8) +: 8];
+    if (p % 8 != 7) begin : g_shift
+      always_ff @(posedge history_clk) begin
+        level <= history[p + 1];
+      end
+    end else begin : g_column
+      localparam int BYTE = 8 * word_reverse(3'(p / 8));
+      logic [7:0] turned;
+
+      if (p == 63) begin : g_tail
+        assign turned = log_valid ? updated : history[0];
+      end else begin : g_row
+        assign turned = history[(p + 1) % 64];
+      end
+
+      always_ff @(posedge history_clk) begin
+        level <= load_return ? port_read_data[BYTE +: 8] : turned;
       end
     end
 
-    assign history[k] = level;
+    assign history[p] = level;
+  end
+
+  // a store writes the first column, which holds word word_reverse(n) after
+  // n turns
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      store_data[8 * b +: 8] = history[8 * word_reverse(3'(b))];
+    end
   end
 
   // initialization
@@ -453,13 +532,13 @@ module tsr_spectrum (
         if (load_request && !port_hold && !init_busy && !store_pending && load_word == 3'd7) begin
           load_request <= 1'b0;
         end
-        if (tag_valid[2] && !tag_software[2] && tag_word[2] == 3'd7) begin
+        if (load_return && tag_word[2] == 3'd7) begin
           history_loaded <= 1'b1;
         end
       end
       if (update_done) begin
         store_pending <= 1'b1;
-      end else if (store_pending && !port_hold && !init_busy && store_word == 3'd7) begin
+      end else if (store_issue && store_word == 3'd7) begin
         store_pending <= 1'b0;
       end
     end
@@ -475,7 +554,7 @@ module tsr_spectrum (
     if (update_done) begin
       store_word <= '0;
       store_channel <= load_channel;
-    end else if (store_pending && !port_hold && !init_busy) begin
+    end else if (store_issue) begin
       store_word <= store_word + 3'd1;
     end
   end
@@ -492,31 +571,48 @@ module tsr_spectrum (
       port_enable <= 1'b1;
       port_write <= 1'b1;
       port_address <= init_address;
-      port_write_data <= '0;
-      port_write_mask <= '1;
       port_software <= 1'b0;
     end else if (store_pending) begin
       port_enable <= 1'b1;
       port_write <= 1'b1;
-      port_address <= {store_channel, store_word};
-      port_write_data <= store_data;
-      port_write_mask <= '1;
+      port_address <= {store_channel, word_reverse(store_word)};
       port_software <= 1'b0;
     end else if (load_request) begin
       port_enable <= 1'b1;
       port_write <= 1'b0;
-      port_address <= {load_channel, load_word};
+      port_address <= {load_channel, word_reverse(load_word)};
       port_software <= 1'b0;
       port_word <= load_word;
     end else if (sw_start) begin
       port_enable <= 1'b1;
       port_write <= sw_write;
       port_address <= sw_address;
-      port_write_data <= sw_write_data;
-      port_write_mask <= sw_write_mask;
       port_software <= 1'b1;
     end else begin
       port_enable <= 1'b0;
+    end
+  end
+
+  // write data and mask, which load only with a new write or software access
+  logic port_data_clk;
+
+  tsr_clock_gate u_port_data_gate (
+    .clk         (clk),
+    .enable      ((~port_hold & (init_busy | store_pending)) | sw_start),
+    .test_enable (scan_en),
+    .gated_clk   (port_data_clk)
+  );
+
+  always_ff @(posedge port_data_clk) begin
+    if (init_busy) begin
+      port_write_data <= '0;
+      port_write_mask <= '1;
+    end else if (store_pending) begin
+      port_write_data <= store_data;
+      port_write_mask <= '1;
+    end else begin
+      port_write_data <= sw_write_data;
+      port_write_mask <= sw_write_mask;
     end
   end
 
@@ -589,13 +685,13 @@ module tsr_spectrum (
       pick_finished <= 1'b0;
       done <= 1'b0;
     end else begin
-      done <= (store_finished | (store_pending & ~port_hold & ~init_busy & (store_word == 3'd7)))
+      done <= (store_finished | (store_issue & (store_word == 3'd7)))
             & (pick_finished | pick_done) & ~done;
       if (done) begin
         store_finished <= 1'b0;
         pick_finished <= 1'b0;
       end else begin
-        if (store_pending && !port_hold && !init_busy && store_word == 3'd7) begin
+        if (store_issue && store_word == 3'd7) begin
           store_finished <= 1'b1;
         end
         if (pick_done) begin
@@ -605,7 +701,7 @@ module tsr_spectrum (
     end
   end
 
-  assign busy = ~queue_empty | draining | step | (|step_history) | bin_valid | square_valid | level_valid
+  assign busy = ~queue_empty | draining | step | (|step_history) | bin_valid | power_valid | level_valid
               | log_valid | update_done | init_busy
               | load_request | store_pending | port_enable | (|tag_valid) | sw_busy | sw_ack
               | sw_ack_previous | pick_active | store_finished | pick_finished | done;
@@ -618,5 +714,43 @@ module tsr_spectrum (
       $past(rst_n) && port_enable && !port_write |=> !port_enable && $stable(port_address);
   endproperty
   assert property (read_holds_address);
+
+  // the queue covers the drain: a window may open with the sample after the
+  // last one, and at most 14 radio beats (28 samples) reach the unit in the
+  // 65 cycles of the drain and two of synchronizer spread
+  property queue_holds;
+    @(posedge gated_clk) disable iff (!rst_n)
+      $past(rst_n) && sample_valid |-> queue_count < 6'(QUEUE_DEPTH);
+  endproperty
+  assert property (queue_holds);
+
+  // the power sums never wrap: three quarters within the 29 bits kept, the
+  // window within 30
+  logic [30:0] power_full;
+
+  assign power_full = 31'(square_of(power_re)) + 31'(square_of(power_im))
+                    + ((bin_count[7:6] == 2'd0) ? 31'd0 : 31'(accumulator[0]));
+
+  property power_fits;
+    @(posedge gated_clk) disable iff (!rst_n)
+      $past(rst_n) && accept |-> power_full < (31'd1 << ((bin_count[7:6] == 2'd3) ? 30 : 29));
+  endproperty
+  assert property (power_fits);
+
+  // bins fit the 15 bits kept, and leave in the order that the accumulator,
+  // the history and the scores take as their positions
+  property bin_fits;
+    @(posedge clk) disable iff (!rst_n || abort)
+      bin_valid |-> (bin_re[15] == bin_re[14]) && (bin_im[15] == bin_im[14])
+                    && bin_index == bit_reverse(bin_count[5:0] + 6'(accept));
+  endproperty
+  assert property (bin_fits);
+
+  // the history loads, updates and stores never meet
+  property history_one_cause;
+    @(posedge gated_clk) disable iff (!rst_n)
+      $past(rst_n) |-> $onehot0({load_return, log_valid, store_issue});
+  endproperty
+  assert property (history_one_cause);
 
 endmodule
