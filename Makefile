@@ -78,13 +78,15 @@ $(FLOW_DIR)/2_scan.odb: $(STAMPS)/scan.sum
 $(FLOW_DIR)/3_pdn.odb: $(STAMPS)/pdn.sum
 	$(STAGE_ENV) $(PNR_RUN) flow/pdn.tcl > $(FLOW_DIR)/3_pdn.log 2>&1 || { tail -20 $(FLOW_DIR)/3_pdn.log; exit 1; }
 
-# placement, with a picture of the result
+# placement, with a picture of the result and one of its cells by unit
 $(eval $(call stamp,place,$(FLOW_DIR)/3_pdn.odb $(SDC) flow/place.tcl flow/settings.tcl))
-place: $(REPORTS_DIR)/4_3_detail.png
+place: $(REPORTS_DIR)/4_3_detail.png $(REPORTS_DIR)/4_3_units.png
 $(PLACED_DEF): $(STAMPS)/place.sum
 	@mkdir -p $(REPORTS_DIR)
 	$(STAGE_ENV) $(PNR_RUN) flow/place.tcl > $(FLOW_DIR)/4_place.log 2>&1 || { tail -20 $(FLOW_DIR)/4_place.log; exit 1; }
 	@cat $(REPORTS_DIR)/4_3_detail.txt
+$(REPORTS_DIR)/4_3_units.png: $(PLACED_DEF) flow/unit_image.py
+	python3 flow/unit_image.py $(PLACED_DEF) $@ > $(FLOW_DIR)/unit_image.log 2>&1 || { tail -20 $(FLOW_DIR)/unit_image.log; exit 1; }
 $(REPORTS_DIR)/4_3_detail.png: $(PLACED_DEF) flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) IMAGE=$@ openroad -no_init -exit flow/image.tcl > $(FLOW_DIR)/image.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/image.log; exit 1; }

@@ -7,6 +7,7 @@ foreach lef $sram_lefs {
 }
 read_def $::env(DEF)
 set block [ord::get_db_block]
+set axi_window [axi_window_width $block]
 set dbu [$block getDefUnits]
 set failures 0
 

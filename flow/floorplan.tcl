@@ -15,6 +15,7 @@ read_verilog $::env(NETLIST)
 link_design tsr
 read_sdc $::env(SDC)
 set block [ord::get_db_block]
+set axi_window [axi_window_width $block]
 set dbu [$block getDefUnits]
 
 # outline from the synthesized area, never narrower than the north row

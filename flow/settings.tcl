@@ -28,7 +28,23 @@ set aspect 1.5
 set core_margin 20.0
 set macro_gap 40.0
 set macro_halo 20.0
-set axi_window 400.0
+# the AXI4-Lite window between the history and metrics SRAMs holds the north
+# pins three Metal4 tracks apart, with a halo at each end
+proc axi_window_width {block} {
+  set pins 0
+  foreach {edge layer patterns} $::pin_groups {
+    if {$edge ne "north"} continue
+    foreach bterm [$block getBTerms] {
+      foreach pattern $patterns {
+        if {[string match $pattern [$bterm getName]]} {
+          incr pins
+          break
+        }
+      }
+    }
+  }
+  return [expr {$pins * 3 * [lindex $::track_pitch 0] + 2 * $::macro_halo}]
+}
 set llr_window {550.0 1000.0}
 set channel_width 200.0
 set mouth_depth 40.0

@@ -2,9 +2,9 @@
 """Write a copy of a placed DEF whose core is cut to a narrower width.
 
 The rows end at the new width and the die follows them, while the SRAMs stay
-where they were. The default is the 2,510 um wide core of a 4.2 mm2 3:2
-outline, which can't hold the north row, so the floorplan check must refuse
-the copy.
+where they were. The default is a 2,250 um wide core, which can't hold the
+north row (2,354 um with the AXI4-Lite window that its pins need), so the
+floorplan check must refuse the copy.
 
     narrow_core.py PLACED.def NARROW.def [WIDTH_UM]
 """
@@ -15,7 +15,7 @@ import sys
 if len(sys.argv) not in (3, 4):
     sys.exit("usage: narrow_core.py PLACED.def NARROW.def [WIDTH_UM]")
 source, target = sys.argv[1], sys.argv[2]
-width = float(sys.argv[3]) if len(sys.argv) == 4 else 2510.0
+width = float(sys.argv[3]) if len(sys.argv) == 4 else 2250.0
 
 row = re.compile(r"^(ROW \S+ \S+ )(-?\d+) (-?\d+) (\S+) DO (\d+) BY 1 STEP (\d+) 0 ;$")
 with open(source) as given:
