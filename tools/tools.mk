@@ -92,6 +92,13 @@ SIM_RUN = poppy sim -f tb/files.f --top tsr_tb --cache $(BUILD)/sim $(1)
 # its own cache folder: list, cache folder, plusargs
 SIM_FILES_RUN = poppy sim -f $(1) --top tsr_tb --threads 2 --build-threads 2 --cache $(2) $(3)
 
+# the streaming transform's unit bench: the transform's file, cases folder,
+# cache folder
+FFT_RUN = poppy sim --timescale 1ns/1ps tb/fft_stream_tb.sv rtl/tsr_pkg.sv rtl/tsr_clock_gate.sv $(1) \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  --top tsr_fft_stream_tb --cache $(3) +cases=$(2)
+
 # one run of the bench at another lane count, set on the second top
 SIM_LANES_RUN = poppy sim -f tb/files.f tb/tsr_lanes.sv --top tsr_tb --top tsr_lanes -GLANES=$(1) \
   --threads 4 --build-threads 4 --cache $(BUILD)/bench_lanes/cache $(2)
