@@ -337,6 +337,22 @@ model-test:
 function:
 	signoff run signoff/tsr.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/tsr.function -j $(THREADS)
 
+# the streaming transform against the model's FFT on 200 quarters, and once
+# on a copy with one twiddle a step off, which the bench must refuse
+FFT_DIR := $(BUILD)/fft_stream
+FFT_PASSED = { tail -n 1 $(1) | grep -qx 'FFT PASS'; }
+.PHONY: fft-unit
+fft-unit:
+	@mkdir -p $(FFT_DIR)/bad
+	python3 tests/fft_stream_cases.py $(FFT_DIR)/cases > $(FFT_DIR)/cases.log
+	-$(call FFT_RUN,rtl/tsr_fft_stream.sv,$(FFT_DIR)/cases,$(FFT_DIR)/cache) > $(FFT_DIR)/run.log 2>&1
+	@$(call FFT_PASSED,$(FFT_DIR)/run.log) || { grep -E 'Error|ERROR|FFT' $(FFT_DIR)/run.log | head -20; exit 1; }
+	grep -c "14'd8153;" rtl/tsr_fft_stream.sv | grep -qx 1
+	sed "s/14'd8153;/14'd8152;/" rtl/tsr_fft_stream.sv > $(FFT_DIR)/bad/tsr_fft_stream.sv
+	-$(call FFT_RUN,$(FFT_DIR)/bad/tsr_fft_stream.sv,$(FFT_DIR)/cases,$(FFT_DIR)/bad/cache) > $(FFT_DIR)/bad.log 2>&1
+	@tail -n 1 $(FFT_DIR)/bad.log | grep -qx 'FFT FAIL' || { echo "fft-unit: the copy with a changed twiddle was not refused"; exit 1; }
+	@echo "fft-unit: the transform passes, and the changed twiddle is refused"
+
 # a short bench run at LANES = 10, and once more against a copy of its case
 # with one metrics word changed, which the run must refuse
 BENCH_LANES_DIR := $(BUILD)/bench_lanes
@@ -625,7 +641,7 @@ routed-checks: gds
 ci:
 	$(MAKE) -j 2 ci-function ci-layout
 	@echo "ci: passed"
-ci-function: model-test function lint bench-lanes hand-changes
+ci-function: model-test function lint bench-lanes hand-changes fft-unit
 ci-layout: place check-slack early route layout-checks routed-checks check-floorplan
 
 FORCE:
