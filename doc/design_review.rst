@@ -3,9 +3,11 @@ Asansol-TSR design review
 
 The plan was reviewed before design work by reading it against the
 requirements, working concrete cases through it and recomputing its budgets.
-A second reading added cases S1 to S3, and the review of the three-lane
-revision added V1 to V3. Every finding below held for the plan and is fixed
-in the specification. The last column names the testbench run
+A second reading added cases S1 to S3, the review of the three-lane
+revision added V1 to V3, and the review of the area recovery after release
+1.0, made on its plan before the RTL changed, added W1 to W5. Every finding
+below held for the plan and is fixed in the specification, except the idle
+ratio of W5, which is open. The last column names the testbench run
 (``+test=NAME``), assertion or flow report that shows the case.
 
 Serious findings
@@ -166,6 +168,66 @@ Serious findings
        makes the core narrower. At three lanes the core is 2,768.6 um wide.
      - check-floorplan, which refuses the placed layout cut to a 2,510 um
        core
+   * - W1
+     - The plan named a radix-4 delay-feedback transform (48, 12 and 3
+       words). The specified transform rounds its rotation and scales by
+       asr 1 in each of six radix-2 stages, and a radix-4 butterfly rounds
+       once where the graph rounds twice: real parts 2, 1, 1 and 0 at samples
+       0, 32, 16 and 48 give 0 against 1, so the locked bench would fail
+       against the unchanged model.
+     - Six radix-2 delay-feedback stages of 32 down to 1 words in natural
+       input order, each rotating its later value ahead of its butterfly,
+       bins out in bit-reversed order (specification, Spectrum).
+     - fft-unit: 200 quarters bit-exact against the model's FFT, and a copy
+       with one twiddle a step off refused; every run of the unchanged
+       testbench and cases
+   * - W2
+     - In a delay-feedback pipeline a quarter leaves only as the next one
+       enters, so a lone window never got its picks (the window after a
+       radio reset would time out), and in the workload window k's picks
+       came about 600 cycles late, so window k + 2 found no free capture
+       buffer and was dropped.
+     - A drain at the core rate after a window's last sample, a 32-word
+       queue for a window that opens during the drain, a valid bit and
+       window tag on every word, and an abort that discards only the open
+       window's words by its tag.
+     - reset_radio (the window cut by a radio reset, then a lone window);
+       workload, burst_cycles 1,098 (at most 1,100); the drains and discards
+       of fft-unit
+   * - W3
+     - Bit-reversed bins fall in different 64-bit history words, so a read
+       and masked write per bin takes about 192 port cycles, and a software
+       write between the read and the write-back would end half overwritten.
+     - The history stays eight words loaded into a 64-byte register and
+       written back as eight words. The register is held in the
+       transform's bin order and turned byte by byte (microarchitecture,
+       Spectrum).
+     - sram_windows (history words written and read beside the engine);
+       jammers and workload against the model. No run writes a channel's
+       history between the engine's read and write-back.
+   * - W4
+     - Each revision was a whole copy of the files it changes, so patched
+       onto the reworked base it would bring back release 1.0's units, far
+       past the 1% limit, and the LMS products' equivalence problem with
+       them.
+     - Each revision is kept as its own changed lines, patches that make
+       applies exactly, with an added module in a file of its own. The LMS
+       operand registers and their multiplexer stay, since the gear-shift is
+       patched there (specification, Functional revisions).
+     - check-revision-lines, which refuses a stray edit, an unpatched copy
+       and a patch that applies only at an offset; each revision's change
+       report
+   * - W5
+     - Idle cell power (11.15 mW) is mostly the clock tree above the unit
+       gates and flops that run free, and does not fall with logic. From 8
+       to 3 lanes full load fell from 122.7 to 96.1 mW while idle stayed near
+       16 mW, so at the 15% cell target (about 68 mW full load) the ratio
+       would be about 16.4%.
+     - Every register of the spectrum is behind a clock gate that opens only
+       for its own work (microarchitecture, Spectrum).
+     - check-idle-power on the reworked base, measured in the run record of
+       the reworked base. The ratio of the reworked layout is not yet
+       recorded, so this finding is open.
 
 Minor findings
 --------------
@@ -213,6 +275,22 @@ Minor findings
    * - The limits have no crossing entries or maximum delay.
      - The sign-off configuration lists each crossing with its scheme and
        bound, since the requirements give no figures for them.
+   * - Below about 119,000 synthesized cells a 3:2 core could not hold the
+       north row with a 400 um AXI4-Lite window, and the east edge cannot
+       take the metrics SRAM beside both slots (about 1,713 um needed).
+     - The window holds its 117 pins three Metal4 tracks apart with a 20 um
+       halo at each end (208.5 um), so the row needs 2,354.1 um and the
+       core of 2,555.04 um holds it. check-floorplan refuses a 2,250 um core.
+   * - The specification gave the north row as 2,430 um where the floorplan
+       computed 2,545.6 um.
+     - The specification gives the row as the floorplan computes it
+       (2,354.1 um with the sized window).
+   * - Only the LEF, Liberty and SDC views are committed.
+     - Kept: the GDS, netlist and SPEF are built by make handoff with their
+       SHA-256 sums, and are never committed (integration notes, Hand-off
+       views).
+   * - A revision file held two modules.
+     - ``tsr_gear_halve`` has a file of its own.
 
 Findings on the eight-lane layout
 ---------------------------------

@@ -1,8 +1,9 @@
 Asansol-TSR microarchitecture
 =============================
 
-This document gives the units' boundaries inside ``tsr`` and its power
-grid. The function of each unit is in the specification.
+This document gives the units' boundaries inside ``tsr``, the datapaths of
+the spectrum, the notches, the lanes and the search, and the power grid. The
+function of each unit is in the specification.
 
 Conventions
 -----------
@@ -18,7 +19,11 @@ Conventions
 - Each unit from the spectrum to the combiner, and each lane, gates its own
   datapath clock with a ``tsr_clock_gate`` whose test enable is ``scan_en``.
   The enable must cover reset, initialization, incoming handshakes and
-  software requests, so that no request waits on a stopped clock.
+  software requests, so that no request waits on a stopped clock. The
+  spectrum also puts each of its register groups behind a gate of its own
+  (see Spectrum). The transform's gates have no ``scan_en`` port and tie
+  their test enable low in the RTL, and the scan step connects it to
+  ``scan_en``, as it does for every gate.
 - Every SRAM sits behind ``tsr_sram_256x32`` or ``tsr_sram_512x64``, which
   take ``test_mode`` (the macro is disabled in test mode). A 256x32 read
   issued in cycle t has its data on ``read_data`` in cycle t + 2. A 512x64
@@ -66,8 +71,8 @@ Unit ports
    output logic [55:0] pair_data,       // {i0, q0, i1, q1}
    input  logic        pair_pop
 
-``tsr_capture`` (instantiates ``tsr_spectrum``, the capture buffers and the
-history through it):
+``tsr_capture`` (instantiates ``tsr_spectrum``, the capture buffers, and
+through the spectrum ``tsr_fft_stream`` and the history):
 
 .. code-block:: systemverilog
 
@@ -101,8 +106,8 @@ history through it):
    input  logic                  capture_release_buffer,
    // software port of the history
 
-``tsr_canceller`` (instantiates the two ``tsr_notch``, the weights and the
-whitened buffers):
+``tsr_canceller`` (instantiates one ``tsr_notch`` for both notches, the LMS
+unit, the weights and the whitened buffers):
 
 .. code-block:: systemverilog
 
@@ -173,6 +178,137 @@ own, and to the rest as follows.
 the core-domain side of the register file (descriptor push, counters,
 IRQ_STATUS, report FIFO, software ports) on core_clk.
 
+Spectrum
+--------
+
+Every sample passes a 32-entry queue in front of the transform. A step takes
+the head of the queue when no drain is running, and a drain steps on its own
+at the core rate until the position in the quarter is 0 again. The window's
+last sample waits in the queue until the history read has returned its eight
+words. A window may open with the sample after the last one, and at most 28
+samples (14 radio beats) reach the unit in the 65 cycles of a drain and two
+of synchronizer spread, so the queue never fills, which an assertion checks.
+An abort sets the write pointer back to the open window's first entry, or to
+the read pointer once that window has begun to enter. In the second case the
+rest of its quarter is drained with empty words. A sample staged in the cycle
+of an abort of its window enters as an empty word.
+
+``tsr_fft_stream`` holds the six stages in five register groups. Stages 1 and
+2 step with the input, and stages 3 to 6 each one cycle after the group
+before, so that the rotations of stages 3 to 6 each have a cycle of their
+own. Registers
+behind stages 2 to 5 carry a word from one group to the next. Stage 6 leaves
+unregistered, so a bin leaves four cycles after the input step that pushes
+it out. A delay word holds a valid bit, the 2-bit window tag and the two
+parts, 14 bits each in stages 1 and 2 and 15 bits after, because every
+butterfly halves what its rotation and rounding add (later values stay under
+11,600). An assertion checks every stored value against its width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Delay words
+     - Rotation of the later value
+   * - 1
+     - 32
+     - none
+   * - 2
+     - 16
+     - none or a quarter turn, by swapping the parts
+   * - 3
+     - 8
+     - none, a quarter turn, or an odd eighth by constant products of 5793
+   * - 4, 5, 6
+     - 4, 2, 1
+     - the twiddle, loaded a group ahead, by four 16 x 15 products
+
+Where a turn negates the imaginary part, the butterfly folds the negation
+into its sum and difference, to keep it off the path. A discard clears the
+valid bit of every word of the discarded tag, in the delay lines and in the
+registers between groups.
+
+The bins are registered in 15-bit parts. The 64 power sums form a ring of
+29-bit words that turns by one word with each accepted bin. The bins leave in
+the same order in every quarter, so the head of the ring always holds the sum
+of the arriving bin. Three quarters stay below 2^29, so the fourth
+quarter's sums (below 2^30) go to the level register and its log8 instead of
+back into the ring. Assertions check both limits.
+
+The history and score registers are kept in the order in which the bins
+leave the transform, so position p holds bin bitreverse6(p) and the pick
+unit finds each bin's score by wiring. The history register is eight columns of
+eight bytes. Its eight words are read from the window's sample 240 on, in the
+order 0, 4, 2, 6, 1, 5, 3, 7, into the last column while the rest shifts by
+a column, so that after the eighth read every byte stands at its bin's
+position. Each updated bin turns the register by one byte, the new level
+entering at the tail, so the bin being updated is always at position 0. The
+write-back turns it by one byte a word and writes the first column, whose
+bytes form the memory word by wiring. Loads, updates and stores never meet,
+which an assertion checks. Software waits while the engine reads or writes
+the history.
+
+Every register of the unit is behind a ``tsr_clock_gate`` that opens only for
+its own work, 45 gates in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Gate opens on
+   * - each queue entry (tag, first and last marks, sample)
+     - a write of that entry
+   * - staged sample in front of the transform
+     - a step
+   * - transform: valid bits, step and position chain
+     - a step of any group, a discard, or reset
+   * - transform: words of each group
+     - that group's step
+   * - bin register
+     - a bin leaving the transform
+   * - power sums and the last quarter's power
+     - an accepted bin
+   * - scores
+     - an updated bin
+   * - history register
+     - a returning history read, an updated bin or a stored word
+   * - history write data and mask
+     - an engine write or a software access
+   * - sequence, pointers, history port and picks
+     - reset, a sample, an abort, a software request, or work in flight
+
+Of the unit's 6,743 flops (synthesis at commit ad95a99), 2,232 are in the
+transform, 1,856 in the power sums, 1,024 in the queue, 512 each in the
+history and score registers, and 607 in the rest.
+
+Canceller
+---------
+
+The canceller issues a capture read every four cycles. A read issued in
+cycle t has its sample on the read port in cycle t + 2, where the first notch
+takes it. The second notch takes the first one's output in cycle t + 5, the
+LMS unit its sample in t + 6, and e(n) is written to the whitened buffer in
+t + 9.
+
+Both notches run on one datapath (``u_notches``). A notch takes four cycles a
+sample, for the products of its amplitude with the reference, the sum that
+gives y, the products of y, and the sum that updates the amplitude. The second
+notch works three cycles after the first, so the two notches' product steps
+fall in four different cycles of each sample and each sum serves one notch
+at a time. Each notch keeps its own step register, reference phase,
+amplitude and output. The operand register, the reference table register,
+the four product registers and the two sums are shared. The operand and the
+table entry are chosen a cycle ahead for the notch that multiplies next, to
+keep the multiplexers out of the product paths. The first notch's output
+holds until its next sample, so the second notch can read it in place.
+
+The LMS unit (``u_lms``) keeps its sixteen multipliers, its operand registers
+and their multiplexer, where the gear-shift revision is patched. Synthesis
+builds its register-to-register paths with 0.8 ns to spare, a budget that the
+layout's timing does not take, so that the routed loop keeps the tenth of
+the period that the revision's patch may spend. Release 1.0's placed block
+had left those paths 0.667 ns against the 0.781 ns needed.
+
 Search schedule
 ---------------
 
@@ -189,9 +325,9 @@ before it is broadcast to the lanes, each of which registers it again.
    * - pilot reads, samples 4 to 75, for 11 passes back to back
      - 792
      - ``sequence_*``, ``broadcast_*``
-   * - lane pipeline after its last sample (derotation 4, group sums 2,
-       rings 2, magnitude and compare 12)
-     - about 20
+   * - lane pipeline after its last sample (derotation 2, group sums and
+       rings 2, the last timing's magnitude and compare 5, result held 4)
+     - 13
      - in each lane
    * - scan of a pass's lanes: metric write and compare with the window's
        best, one lane a cycle
@@ -209,12 +345,66 @@ before it is broadcast to the lanes, each of which registers it again.
 
 A pass's results leave the lanes while the next pass is being read. The
 copy waits while the previous window's SOVA or token is still out, and the
-next window's start check waits for the last data read of this one. The lane
-is a pipeline with a sample index carried beside the data, so two passes can
-be in flight in it at once. Its correlation rings hold the running sums of
-timings 4 to 7 and 8 to 11 in four entries that turn every cycle, and a
-register the sum of timing 12, and after the last term each ring's head
-gives its timings in turn to one magnitude unit.
+next window's start check waits for the last data read of this one.
+
+The metrics write is held as the 16-bit metric and a 4-bit quarter select,
+and the memory's 64-bit data and mask are wired from them (the metric in
+every quarter, each select bit over its quarter's 16 mask bits). One log8
+serves both SINR levels. It takes the best peak as the noise is registered,
+and the noise a cycle later. The SOVA keeps the symbol's multiples at the
+width of their range (17 bits for 2x, the sum and the difference, 19 bits for
+5x, 6x and 8x), and widens them to 24 bits only where they enter the branch
+metrics.
+
+Detection lanes
+---------------
+
+A lane is a pipeline with the sample index carried beside the data, so two
+passes can be in flight in it at once. Its correlation rings hold the
+running sums of timings 4 to 7 and 8 to 11 in four entries that turn every
+cycle, and a register the sum of timing 12, and after the last term each
+ring's head gives its timings in turn to one magnitude unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Registers
+     - Work
+   * - input
+     - ``input_*``, ``phase``, ``sine``, ``cosine``
+     - the sample, its phase, and the table entries of the next phase, so
+       that they are ready with the sample
+   * - derotation
+     - ``y_re``, ``y_im``
+     - four products and their sums, saturated, in one cycle
+   * - group sums
+     - ``history_*``, ``a_*``, ``b_*``, and each ring's ``start``,
+       ``rising``, ``quarter`` and ``update``
+     - A and B of the last four samples, with each ring's symbol decoded
+       beside them
+   * - rings
+     - ``ring_a_*``, ``ring_b_*`` (four entries each), ``ring_c_*``
+     - the turned term added into each ring
+   * - magnitude
+     - ``tail_count``, ``tail_ring``, ``peak``, ``peak_timing``
+     - after the last term, one timing a cycle from the heads of the rings,
+       absolute values and magnitude in one cycle
+   * - compare
+     - ``result_*``
+     - the best timing, lowest on ties
+   * - hold
+     - ``result_pipe``, ``result_valid``
+     - four cycles, the time that the stages above save against release
+       1.0, so that the search's schedule is unchanged
+
+The energy of a timing is summed from the oldest of the group's samples, so
+that it meets its peak without a delay, and three marks travel with each
+sample (first sample, into the 8-entry magnitude delay, out of it) in place
+of its index. Against release 1.0 each lane has 432 flops fewer (1,074 at
+commit ad95a99), because the derotation takes two stages instead of four, the
+turned terms go into the rings unregistered, the correlation's absolute
+values are not registered, and the energy needs no five-word delay.
 
 Power grid
 ----------

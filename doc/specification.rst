@@ -68,12 +68,13 @@ four stages, each of which holds a ping-pong buffer or a slot:
      - capture A, B
      - 2 words per FIFO entry
    * - spectrum (``tsr_spectrum``)
-     - 64-point FFT of each quarter of the window, power sum, history update,
-       jammer pick
+     - streamed 64-point FFT of each quarter of the window
+       (``tsr_fft_stream``), power sum, history update, jammer pick
      - history
      - 1 sample per cycle
-   * - notch (``tsr_notch``, two)
-     - adaptive complex notch at a picked bin, bypassed without a pick
+   * - notches (``tsr_notch``, one for both)
+     - two adaptive complex notches in series at the picked bins, on one
+       shared datapath, each bypassed without a pick
      -
      - 1 sample per 4 cycles
    * - canceller (``tsr_canceller``)
@@ -155,9 +156,9 @@ and its level is ``L[k] = log8(P[k])``.
 
 The history memory holds an 8-bit level for each channel c and bin k, in
 byte k mod 8 (bits 8(k mod 8) + 7 down to 8(k mod 8)) of word 8c + floor(k / 8).
-After the window, the unit reads the channel's eight words, updates each bin
-as ``h' = h + asr(L[k] - h, 2)`` and writes them back. The score of bin k is
-``S[k] = max(L[k], h'[k])``.
+The unit reads the channel's eight words during the window's last quarter,
+updates each bin as ``h' = h + asr(L[k] - h, 2)`` and writes them back after
+the window. The score of bin k is ``S[k] = max(L[k], h'[k])``.
 
 Bin k is a jammer candidate when, with indices modulo 64,
 S[k] >= S[k-1], S[k] >= S[k+1], S[k] >= S[k-2] + 24 and S[k] >= S[k+2] + 24.
@@ -165,6 +166,36 @@ The first pick is the candidate with the highest score, and the second is the
 highest-scoring candidate at a circular distance of 3 or more from the first.
 Ties go to the lower bin. A pick that has no candidate is not valid. The picks
 travel with the window's token.
+
+Streamed transform
+~~~~~~~~~~~~~~~~~~
+
+The graph above is the reference, and the unit computes it as a stream with
+every intermediate value equal to the graph's, bit for bit. The samples of a
+quarter enter in natural order, one a step, into six radix-2 delay-feedback
+stages of 32, 16, 8, 4, 2 and 1 complex words. Stage s pairs the two values
+whose positions in the quarter's natural order differ in bit 6 - s, rotates
+the later one by its twiddle (asr 13) ahead of the butterfly, and scales by
+asr 1 as the graph does. The bins of a quarter leave in bit-reversed order
+(the m-th to leave is bin bitreverse6(m)) while the next quarter's samples
+enter.
+
+After a window's last sample the unit steps the transform at the core rate
+with empty words until the last quarter's bins have left (63 steps, the
+drain). A window that opens during the drain keeps its samples in a 32-word
+queue in front of the transform, and they enter when the drain ends. Every
+word in the transform carries a valid bit and the tag of its window, so an
+abort of the open window (a radio reset during its capture) discards only
+that window's words, and the previous window's drain, update and picks go
+on.
+
+The history read starts with the window's sample 240, so that the eight
+words are in place when the bins of the last quarter leave. A software write
+to that channel's history from then until the write-back, a write during the
+window's last 16 samples included, is replaced by the write-back (interface
+document, Where requests meet). Release 1.0 read the history only after the
+last sample. A lone window's picks are ready 96 cycles after its last sample,
+where release 1.0 took about 129.
 
 Notches
 -------
@@ -281,7 +312,7 @@ Its metric is bm = d.re * Cr + d.im * Ci.
 - Step k = 0 to 39: new state s' = 2b + beta1 has the predecessors
   p0 = 2 beta1 and p1 = 2 beta1 + 1, with m0 = PM[p0] + bm(b, beta1, 0) and
   m1 = PM[p1] + bm(b, beta1, 1). The winner is p1 when m1 > m0, else p0.
-  PM'[s'] = max(m0, m1) and delta = min(|m0 - m1| >> 10, 63). The new
+  ``PM'[s'] = max(m0, m1)`` and ``delta = min(|m0 - m1| >> 10, 63)``. The new
   register has bit b with reliability 63 at position 0, and at positions
   j = 1 to 7 the winner's entry j - 1, whose reliability becomes
   min(reliability, delta) where the winner's and the loser's bits at j - 1
@@ -350,7 +381,7 @@ cycles), because the sample port carries two samples per beat.
      - Core cycles per window, 3 lanes
      - Holds
    * - capture and spectrum
-     - 630 + 129
+     - 630 + 96
      - a capture buffer
    * - whitening
      - 1,024 + 13
@@ -383,38 +414,75 @@ the units that do not scale with LANES are far over their plan, so every
 value in the range lies above the planned size. The requirements' rule (lanes
 set the size, 3 to 10 accepted after trial synthesis) then sets LANES to the
 value that comes nearest it. Every LANES from 3 to 10 elaborates and lints,
-and a short bench run at LANES = 10 is part of CI. The planned size is
-corrected to the first synthesis at LANES = 3 (run synth-3l):
+and a short bench run at LANES = 10 is part of CI.
+
+The planned size was corrected to the first synthesis at LANES = 3 (run
+synth-3l), and release 1.0 synthesized to 148,710 cells. After release 1.0
+the spectrum, the notches, the lanes, the search and the SOVA were reworked
+for area with their function unchanged. The table keeps the first two
+synthesis results and adds the reworked RTL's, all at LANES = 3 (the last at
+commit ad95a99).
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Synthesized cells
+     - synth-3l
+     - Release 1.0
+     - Reworked
    * - capture with spectrum
      - 55,209 (spectrum 52,216)
-   * - canceller with both notches
+     - 55,050 (spectrum 52,100)
+     - 32,611 (spectrum 29,662)
+   * - canceller with notches
      - 40,050 (each notch about 6,970)
+     - 40,064 (notches 7,068 and 6,950)
+     - 33,434 (shared notches 7,380)
    * - search with 3 lanes and the shared SOVA
      - 44,637 (each lane about 10,230)
+     - 44,560 (lanes 10,223, 10,215 and 10,233)
+     - 43,414 (lanes 10,056, 10,121 and 10,041)
    * - combiner
      - 3,691
+     - 3,669
+     - 3,609
    * - radio input
      - 2,213
+     - 2,214
+     - 2,220
    * - registers
      - 2,948
+     - 2,941
+     - 2,960
+   * - top level
+     -
+     - 212
+     - 216
    * - total
      - 148,928
+     - 148,710
+     - 118,464
 
-The spectrum is the largest departure from the plan, because the quarter
-being collected, the quarter being transformed and the 64 power sums alone
-take about 5,800 flops.
+The spectrum's transform streams through 63 delay words, in place of the
+quarter being collected and the quarter being transformed, which release 1.0
+held in flops with their read multiplexers. The two notches share one set of
+multipliers, product registers and sums. Each lane has 432 flops fewer. The
+search holds its metrics write as a metric and a quarter select and takes
+both SINR levels from one log8, and the SOVA keeps its symbol multiples at
+the width that their range needs. The combiner, the radio input and the
+registers are unchanged, and differ only by the few cells that synthesis
+moves.
 
-The outline is computed from the synthesized area (2.16 mm2 of cells and
-0.65 mm2 of SRAMs) at 55%, which gives a core of 2,768.6 by 1,848.4 um and
-a die of 2,809.0 by 1,893.8 um (5,319,609 um2, route-3). The
-north row needs 2,545.6 um with its gaps and end halos, so the outline holds
-it.
+The reworked RTL has 20.3% fewer cells than release 1.0, where the goal was
+at least 15% (126,400 cells or fewer). The spectrum is still above the plan's
+9,000 cells and above the 20,000 expected for a streamed transform. Besides
+its 63 delay words, the transform needs twelve real 16 x 15 multipliers in
+stages 4 to 6, because a step can come in every cycle. The canceller is still
+above its plan of 17,000, because the LMS unit (about 24,700 cells) keeps its
+sixteen multipliers, its operand registers and their multiplexer, where the
+functional revisions are patched. The reworked block places 128,115 cells at
+LANES = 3, still above the planned 105,000, so the rule keeps LANES = 3. The
+outline follows from the synthesized area (see Floorplan).
 
 Memories
 --------
@@ -528,11 +596,19 @@ Floorplan
 ---------
 
 The outline is a 3:2 rectangle at 55% starting utilization of standard
-cells and macros, recomputed from the first synthesis's area. The data flows
-from west to east. The SRAMs block Metal1 to Metal4 and have their pins on
-one long edge, so they stand along the edges with their pins toward the
-logic, R0 on the north edge and MX on the south edge, with at least 40 um
-between neighbours and a 20 um placement halo.
+cells and macros, computed from the synthesized area. For the reworked RTL
+(commit ad95a99) the cells take 1,746,197 um2 and the SRAMs 646,624 um2, so
+the core is sqrt(2,392,821 / 0.55 x 1.5) = 2,554.6 um wide, 2,555.04 um on
+the 0.48 um site grid, and 1,704.78 um tall (two thirds of the width, rounded
+up to whole rows of 3.78 um). A margin of 20 um, rounded up to the site and
+row grid (20.16 and 22.68 um), gives a die of 2,595.36 by 1,750.14 um
+(4,542,243 um2). Release 1.0 had a die of 2,808.00 by 1,893.78 um
+(5,317,734 um2).
+
+The data flows from west to east. The SRAMs block Metal1 to Metal4 and have
+their pins on one long edge, so they stand along the edges with their pins
+toward the logic, R0 on the north edge and MX on the south edge, with at
+least 40 um between neighbours and a 20 um placement halo.
 
 .. list-table::
    :header-rows: 1
@@ -540,7 +616,7 @@ between neighbours and a 20 um placement halo.
    * - Edge
      - From west to east
    * - north
-     - capture A, history, AXI4-Lite pin window (400 um), metrics in the
+     - capture A, history, AXI4-Lite pin window (208.5 um), metrics in the
        north-east corner
    * - south
      - capture B, weights, whitened A, whitened B, then the test and core
@@ -551,13 +627,21 @@ between neighbours and a 20 um placement halo.
    * - west
      - radio pins between capture A and capture B
 
-The north row needs at least 2,430 um (capture A 417 um, history 784 um, the
-AXI4-Lite window 400 um, metrics 784 um and the gaps), so an outline of less
-than about 4.0 mm2 needs another arrangement. The radio input and capture sit
-at the west, the spectrum by the history, the notches and canceller between
-the capture buffers, the weights and the whitened buffers, the lanes across
-the centre above the whitened buffers, the register unit under the AXI4-Lite
-window beside the metrics, and the combiner between the slots. Pins on the
+The AXI4-Lite pin window holds the 117 north pins three Metal4 tracks
+(0.48 um) apart, with a 20 um halo at each end, which makes it 208.48 um wide
+(release 1.0 kept a fixed 400 um). The north row needs 416.64 um (capture
+A) + 784.48 um (history) + 208.48 um (window) + 784.48 um (metrics) +
+3 x 40 um (gaps) + 2 x 20 um (end halos) = 2,354.1 um, which the area-driven
+core holds. The floorplan never makes the core narrower than the
+row. The east edge cannot take the metrics SRAM instead, because the two
+slots, the metrics and the LLR pins would need about 1,713 um of a core
+1,704.78 um tall.
+
+The radio input and capture sit at the west, the spectrum by the history,
+the notches and canceller between the capture buffers, the weights and the
+whitened buffers, the lanes across the centre above the whitened buffers, the
+register unit under the AXI4-Lite window beside the metrics, and the
+combiner between the slots. Pins on the
 north and south edges are on Metal4, those on the west and east on Metal3.
 Soft blockages keep logic out of the mouths of the channels between SRAMs.
 

@@ -208,6 +208,63 @@ not ``BENCH PASS``, and it runs once more on a copy of the case with one
 metrics word changed, which must fail. The held window's and the next
 window's reports are 388 cycles apart at 10 lanes, against 904 at 3.
 
+Unit testbench of the streaming transform
+-----------------------------------------
+
+``make fft-unit``, part of CI, runs ``tsr_fft_stream`` alone against the
+model's FFT. tests/fft_stream_cases.py writes a scenario from a fixed seed:
+the inputs of every cycle (reset, step, valid, tag, discard and its tag, and
+the sample) in cycles.hex, the expected bins of every sample quarter from
+the model in bins.hex, and a list of the quarters. The scenario runs 18,581
+cycles and holds 200 quarters:
+
+- quarters of extremes back to back: constant full-scale values, alternating
+  signs, impulses at positions 0, 1, 13, 31, 32, 40 and 63, full-scale tones
+  at bins 0, 1, 7, 16, 31, 32, 45 and 63, a small tone and random corner
+  values
+- 36 windows of four random quarters, a fifth of them small, with holds of 1
+  to 3 cycles (sometimes 20 to 40) between steps, and drains and idle cycles
+  between windows
+- lone quarters drained by empty steps, at the full rate and with holds
+- discards of the draining tag while another enters, of the entering tag
+  while another drains, of both quarters of one window, of a tag with nothing
+  in flight, just after a quarter's last sample, and of the draining tag at
+  eight points of its drain
+- a reset in mid-pass, and a last quarter drained by exactly 63 steps
+
+tb/fft_stream_tb.sv drives the cycles and checks every bin that leaves for
+its value, bit for bit against the model, that the bins of a quarter leave in
+bit-reversed order and all within 4 cycles of the 63rd step after its last
+sample, that no bin comes from an empty word or a discarded word or is
+repeated, that no output is unknown, and that every quarter not discarded
+leaves whole. A fault of the case files ends the run as a failure. The run
+ends with ``FFT PASS`` or ``FFT FAIL``, and the target fails unless the last
+line is ``FFT PASS``. On the RTL it passes 12,250 bins over the 200
+quarters, 13 of which are discarded. The target then runs a copy of the
+transform with one twiddle a step off (8152 for 8153), which must fail, and
+it fails with 95 errors.
+
+The following weaknesses were found while the area recovery was built.
+
+- The top-level testbench passed on copies of the RTL with a wrong twiddle
+  (8152 for 8153) and with the history update removed, and a copy that
+  wrote the history words back in the wrong order passed the jammers run.
+  The unit bench catches the twiddle. The other two were caught only by a
+  comparison of the spectrum with the model that was run once and is not
+  part of the project, and no run in CI is known to catch either.
+- No run writes a channel's history between the engine's read and its
+  write-back, so the outcome that the interface gives for that case is not
+  exercised.
+- The range assertions on the power sums and on the widths of the bins and
+  stored words are never brought near their limits by the top-level cases.
+  Only the full-scale quarters of the unit bench reach the limits of the
+  transform's stored words, and the power sums and bin widths are checked
+  in the spectrum, which the unit bench does not contain.
+- The discard mask on the registers between the transform's groups is
+  redundant, because a word that escapes it meets a discarded partner at its
+  next butterfly and leaves nothing. A copy of the transform without it passes
+  the unit bench, and no bench can see it.
+
 Mutants
 -------
 
