@@ -291,8 +291,44 @@ of the RTL, so the three-lane RTL drew anew.
      - 27 of 30
      - 16 of 20: the same draw, but control 102, which signoff-7's run
        proved equivalent, counted as a survivor
+   * - the reworked RTL (commit 5e910b1), the locked bench
+     - 26 of 30
+     - 16 of 20
 
-Every survivor of these draws, with the run that now catches it or the reason
+The reworked RTL draws anew (``make function`` on a clean checkout of
+commit 5e910b1, 4 threads). The testbench is locked from that RTL on, so its
+survivors are listed here and get no new bench run; the unit bench of the
+transform covers what it can at the transform's own ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Survivor
+     - Mutant
+   * - all 12
+     - ``u_capture.u_spectrum.port_word[2]`` inverted (the history port's
+       word count, rtl/tsr_spectrum.sv)
+   * - all 15
+     - ``u_radio_in.u_read_sync.first_stage`` never reset (a synchronizer's
+       first stage, which no port can see after two cycles)
+   * - all 25
+     - a constant bit inverted in a lane's ``update[2]`` address
+   * - all 28
+     - ``u_search.g_lane[2].u_lane.result_valid`` stuck at 0
+   * - control 96
+     - ``u_capture.u_spectrum.open_queued`` inverted while samples enter
+   * - control 102
+     - the transform's synchronous reset stuck inactive, seen in the
+       combiner's capture logic
+   * - control 103
+     - ``u_search.scan_active`` stuck at 1 in the software-busy logic
+   * - control 105
+     - the discard compare of a transform stage's group register stuck at
+       0; the unit bench shows that mask to be redundant (a word that escapes
+       it always meets a discarded partner at its next butterfly)
+
+Every survivor of the earlier draws, with the run that now catches it or the reason
 that no test at the ports can:
 
 .. list-table::
