@@ -122,9 +122,19 @@ joined leaves 72, 96, 97 and 98 of the canceller's tree (gear, 8 sinks or
 fewer) and leaves 8 and 9 of s_axi_aclk (erasure). Chains 4 and 5 (core_clk)
 grew from 850 to 856 and 851 flops, chain 18 (s_axi_aclk) from 137 to 145.
 
-Not run on this layout: the whole sign-off of the base and of each
-revision, the own checks other than the floorplan, slack and idle power, the
-hand-off views, and the revisions' sign-off equivalence.
+Sign-off's equivalence passes on both patched layouts against the
+revisions' synthesis, with their design files built from the patches
+(``--only equiv``, 4 threads)::
+
+  PASS  equiv        6 of 6 items passed, 58 s     (gear)
+  PASS  equiv        6 of 6 items passed, 59 s     (erasure)
+
+The checks that CI runs on the layout also pass on the base: the early run
+on the placed DEF, placement, macros, grid, size, structure and crossings,
+and slack (36 of 36), electrical, clocks, routing and antenna on the routed
+layout. Not run on this layout: the whole sign-off of the base and of each
+revision, the own checks other than the floorplan, slack and idle power,
+and the hand-off views.
 
 The routed layout is ``area-1.png`` (flow/image.tcl, 1,200 pixels), and
 the placement with the cells coloured by unit is ``area-1-units.png``
