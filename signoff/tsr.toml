@@ -114,8 +114,7 @@ sources.VDD = [
   ["TopMetal1", 1745.160, 50.0], ["TopMetal1", 1805.160, 50.0], ["TopMetal1", 1865.160, 50.0], ["TopMetal1", 1925.160, 50.0],
   ["TopMetal1", 1985.160, 50.0], ["TopMetal1", 2045.160, 50.0], ["TopMetal1", 2105.160, 50.0], ["TopMetal1", 2165.160, 50.0],
   ["TopMetal1", 2225.160, 50.0], ["TopMetal1", 2285.160, 50.0], ["TopMetal1", 2345.160, 50.0], ["TopMetal1", 2405.160, 50.0],
-  ["TopMetal1", 2465.160, 50.0], ["TopMetal1", 2525.160, 50.0], ["TopMetal1", 2585.160, 50.0], ["TopMetal1", 2645.160, 50.0],
-  ["TopMetal1", 2705.160, 50.0], ["TopMetal1", 2765.160, 50.0], ["TopMetal1", 65.160, 250.0], ["TopMetal1", 125.160, 250.0],
+  ["TopMetal1", 2465.160, 50.0], ["TopMetal1", 2525.160, 50.0], ["TopMetal1", 65.160, 250.0], ["TopMetal1", 125.160, 250.0],
   ["TopMetal1", 185.160, 250.0], ["TopMetal1", 245.160, 250.0], ["TopMetal1", 305.160, 250.0], ["TopMetal1", 365.160, 250.0],
   ["TopMetal1", 425.160, 250.0], ["TopMetal1", 485.160, 250.0], ["TopMetal1", 545.160, 250.0], ["TopMetal1", 605.160, 250.0],
   ["TopMetal1", 665.160, 250.0], ["TopMetal1", 725.160, 250.0], ["TopMetal1", 785.160, 250.0], ["TopMetal1", 845.160, 250.0],
@@ -126,7 +125,6 @@ sources.VDD = [
   ["TopMetal1", 1865.160, 250.0], ["TopMetal1", 1925.160, 250.0], ["TopMetal1", 1985.160, 250.0], ["TopMetal1", 2045.160, 250.0],
   ["TopMetal1", 2105.160, 250.0], ["TopMetal1", 2165.160, 250.0], ["TopMetal1", 2225.160, 250.0], ["TopMetal1", 2285.160, 250.0],
   ["TopMetal1", 2345.160, 250.0], ["TopMetal1", 2405.160, 250.0], ["TopMetal1", 2465.160, 250.0], ["TopMetal1", 2525.160, 250.0],
-  ["TopMetal1", 2585.160, 250.0], ["TopMetal1", 2645.160, 250.0], ["TopMetal1", 2705.160, 250.0], ["TopMetal1", 2765.160, 250.0],
   ["TopMetal1", 65.160, 450.0], ["TopMetal1", 125.160, 450.0], ["TopMetal1", 185.160, 450.0], ["TopMetal1", 245.160, 450.0],
   ["TopMetal1", 305.160, 450.0], ["TopMetal1", 365.160, 450.0], ["TopMetal1", 425.160, 450.0], ["TopMetal1", 485.160, 450.0],
   ["TopMetal1", 545.160, 450.0], ["TopMetal1", 605.160, 450.0], ["TopMetal1", 665.160, 450.0], ["TopMetal1", 725.160, 450.0],
@@ -137,8 +135,7 @@ sources.VDD = [
   ["TopMetal1", 1745.160, 450.0], ["TopMetal1", 1805.160, 450.0], ["TopMetal1", 1865.160, 450.0], ["TopMetal1", 1925.160, 450.0],
   ["TopMetal1", 1985.160, 450.0], ["TopMetal1", 2045.160, 450.0], ["TopMetal1", 2105.160, 450.0], ["TopMetal1", 2165.160, 450.0],
   ["TopMetal1", 2225.160, 450.0], ["TopMetal1", 2285.160, 450.0], ["TopMetal1", 2345.160, 450.0], ["TopMetal1", 2405.160, 450.0],
-  ["TopMetal1", 2465.160, 450.0], ["TopMetal1", 2525.160, 450.0], ["TopMetal1", 2585.160, 450.0], ["TopMetal1", 2645.160, 450.0],
-  ["TopMetal1", 2705.160, 450.0], ["TopMetal1", 2765.160, 450.0], ["TopMetal1", 65.160, 650.0], ["TopMetal1", 125.160, 650.0],
+  ["TopMetal1", 2465.160, 450.0], ["TopMetal1", 2525.160, 450.0], ["TopMetal1", 65.160, 650.0], ["TopMetal1", 125.160, 650.0],
   ["TopMetal1", 185.160, 650.0], ["TopMetal1", 245.160, 650.0], ["TopMetal1", 305.160, 650.0], ["TopMetal1", 365.160, 650.0],
   ["TopMetal1", 425.160, 650.0], ["TopMetal1", 485.160, 650.0], ["TopMetal1", 545.160, 650.0], ["TopMetal1", 605.160, 650.0],
   ["TopMetal1", 665.160, 650.0], ["TopMetal1", 725.160, 650.0], ["TopMetal1", 785.160, 650.0], ["TopMetal1", 845.160, 650.0],
@@ -149,7 +146,6 @@ sources.VDD = [
   ["TopMetal1", 1865.160, 650.0], ["TopMetal1", 1925.160, 650.0], ["TopMetal1", 1985.160, 650.0], ["TopMetal1", 2045.160, 650.0],
   ["TopMetal1", 2105.160, 650.0], ["TopMetal1", 2165.160, 650.0], ["TopMetal1", 2225.160, 650.0], ["TopMetal1", 2285.160, 650.0],
   ["TopMetal1", 2345.160, 650.0], ["TopMetal1", 2405.160, 650.0], ["TopMetal1", 2465.160, 650.0], ["TopMetal1", 2525.160, 650.0],
-  ["TopMetal1", 2585.160, 650.0], ["TopMetal1", 2645.160, 650.0], ["TopMetal1", 2705.160, 650.0], ["TopMetal1", 2765.160, 650.0],
   ["TopMetal1", 65.160, 850.0], ["TopMetal1", 125.160, 850.0], ["TopMetal1", 185.160, 850.0], ["TopMetal1", 245.160, 850.0],
   ["TopMetal1", 305.160, 850.0], ["TopMetal1", 365.160, 850.0], ["TopMetal1", 425.160, 850.0], ["TopMetal1", 485.160, 850.0],
   ["TopMetal1", 545.160, 850.0], ["TopMetal1", 605.160, 850.0], ["TopMetal1", 665.160, 850.0], ["TopMetal1", 725.160, 850.0],
@@ -160,8 +156,7 @@ sources.VDD = [
   ["TopMetal1", 1745.160, 850.0], ["TopMetal1", 1805.160, 850.0], ["TopMetal1", 1865.160, 850.0], ["TopMetal1", 1925.160, 850.0],
   ["TopMetal1", 1985.160, 850.0], ["TopMetal1", 2045.160, 850.0], ["TopMetal1", 2105.160, 850.0], ["TopMetal1", 2165.160, 850.0],
   ["TopMetal1", 2225.160, 850.0], ["TopMetal1", 2285.160, 850.0], ["TopMetal1", 2345.160, 850.0], ["TopMetal1", 2405.160, 850.0],
-  ["TopMetal1", 2465.160, 850.0], ["TopMetal1", 2525.160, 850.0], ["TopMetal1", 2585.160, 850.0], ["TopMetal1", 2645.160, 850.0],
-  ["TopMetal1", 2705.160, 850.0], ["TopMetal1", 2765.160, 850.0], ["TopMetal1", 65.160, 1050.0], ["TopMetal1", 125.160, 1050.0],
+  ["TopMetal1", 2465.160, 850.0], ["TopMetal1", 2525.160, 850.0], ["TopMetal1", 65.160, 1050.0], ["TopMetal1", 125.160, 1050.0],
   ["TopMetal1", 185.160, 1050.0], ["TopMetal1", 245.160, 1050.0], ["TopMetal1", 305.160, 1050.0], ["TopMetal1", 365.160, 1050.0],
   ["TopMetal1", 425.160, 1050.0], ["TopMetal1", 485.160, 1050.0], ["TopMetal1", 545.160, 1050.0], ["TopMetal1", 605.160, 1050.0],
   ["TopMetal1", 665.160, 1050.0], ["TopMetal1", 725.160, 1050.0], ["TopMetal1", 785.160, 1050.0], ["TopMetal1", 845.160, 1050.0],
@@ -172,7 +167,6 @@ sources.VDD = [
   ["TopMetal1", 1865.160, 1050.0], ["TopMetal1", 1925.160, 1050.0], ["TopMetal1", 1985.160, 1050.0], ["TopMetal1", 2045.160, 1050.0],
   ["TopMetal1", 2105.160, 1050.0], ["TopMetal1", 2165.160, 1050.0], ["TopMetal1", 2225.160, 1050.0], ["TopMetal1", 2285.160, 1050.0],
   ["TopMetal1", 2345.160, 1050.0], ["TopMetal1", 2405.160, 1050.0], ["TopMetal1", 2465.160, 1050.0], ["TopMetal1", 2525.160, 1050.0],
-  ["TopMetal1", 2585.160, 1050.0], ["TopMetal1", 2645.160, 1050.0], ["TopMetal1", 2705.160, 1050.0], ["TopMetal1", 2765.160, 1050.0],
   ["TopMetal1", 65.160, 1250.0], ["TopMetal1", 125.160, 1250.0], ["TopMetal1", 185.160, 1250.0], ["TopMetal1", 245.160, 1250.0],
   ["TopMetal1", 305.160, 1250.0], ["TopMetal1", 365.160, 1250.0], ["TopMetal1", 425.160, 1250.0], ["TopMetal1", 485.160, 1250.0],
   ["TopMetal1", 545.160, 1250.0], ["TopMetal1", 605.160, 1250.0], ["TopMetal1", 665.160, 1250.0], ["TopMetal1", 725.160, 1250.0],
@@ -183,8 +177,7 @@ sources.VDD = [
   ["TopMetal1", 1745.160, 1250.0], ["TopMetal1", 1805.160, 1250.0], ["TopMetal1", 1865.160, 1250.0], ["TopMetal1", 1925.160, 1250.0],
   ["TopMetal1", 1985.160, 1250.0], ["TopMetal1", 2045.160, 1250.0], ["TopMetal1", 2105.160, 1250.0], ["TopMetal1", 2165.160, 1250.0],
   ["TopMetal1", 2225.160, 1250.0], ["TopMetal1", 2285.160, 1250.0], ["TopMetal1", 2345.160, 1250.0], ["TopMetal1", 2405.160, 1250.0],
-  ["TopMetal1", 2465.160, 1250.0], ["TopMetal1", 2525.160, 1250.0], ["TopMetal1", 2585.160, 1250.0], ["TopMetal1", 2645.160, 1250.0],
-  ["TopMetal1", 2705.160, 1250.0], ["TopMetal1", 2765.160, 1250.0], ["TopMetal1", 65.160, 1450.0], ["TopMetal1", 125.160, 1450.0],
+  ["TopMetal1", 2465.160, 1250.0], ["TopMetal1", 2525.160, 1250.0], ["TopMetal1", 65.160, 1450.0], ["TopMetal1", 125.160, 1450.0],
   ["TopMetal1", 185.160, 1450.0], ["TopMetal1", 245.160, 1450.0], ["TopMetal1", 305.160, 1450.0], ["TopMetal1", 365.160, 1450.0],
   ["TopMetal1", 425.160, 1450.0], ["TopMetal1", 485.160, 1450.0], ["TopMetal1", 545.160, 1450.0], ["TopMetal1", 605.160, 1450.0],
   ["TopMetal1", 665.160, 1450.0], ["TopMetal1", 725.160, 1450.0], ["TopMetal1", 785.160, 1450.0], ["TopMetal1", 845.160, 1450.0],
@@ -195,7 +188,6 @@ sources.VDD = [
   ["TopMetal1", 1865.160, 1450.0], ["TopMetal1", 1925.160, 1450.0], ["TopMetal1", 1985.160, 1450.0], ["TopMetal1", 2045.160, 1450.0],
   ["TopMetal1", 2105.160, 1450.0], ["TopMetal1", 2165.160, 1450.0], ["TopMetal1", 2225.160, 1450.0], ["TopMetal1", 2285.160, 1450.0],
   ["TopMetal1", 2345.160, 1450.0], ["TopMetal1", 2405.160, 1450.0], ["TopMetal1", 2465.160, 1450.0], ["TopMetal1", 2525.160, 1450.0],
-  ["TopMetal1", 2585.160, 1450.0], ["TopMetal1", 2645.160, 1450.0], ["TopMetal1", 2705.160, 1450.0], ["TopMetal1", 2765.160, 1450.0],
   ["TopMetal1", 65.160, 1650.0], ["TopMetal1", 125.160, 1650.0], ["TopMetal1", 185.160, 1650.0], ["TopMetal1", 245.160, 1650.0],
   ["TopMetal1", 305.160, 1650.0], ["TopMetal1", 365.160, 1650.0], ["TopMetal1", 425.160, 1650.0], ["TopMetal1", 485.160, 1650.0],
   ["TopMetal1", 545.160, 1650.0], ["TopMetal1", 605.160, 1650.0], ["TopMetal1", 665.160, 1650.0], ["TopMetal1", 725.160, 1650.0],
@@ -206,19 +198,7 @@ sources.VDD = [
   ["TopMetal1", 1745.160, 1650.0], ["TopMetal1", 1805.160, 1650.0], ["TopMetal1", 1865.160, 1650.0], ["TopMetal1", 1925.160, 1650.0],
   ["TopMetal1", 1985.160, 1650.0], ["TopMetal1", 2045.160, 1650.0], ["TopMetal1", 2105.160, 1650.0], ["TopMetal1", 2165.160, 1650.0],
   ["TopMetal1", 2225.160, 1650.0], ["TopMetal1", 2285.160, 1650.0], ["TopMetal1", 2345.160, 1650.0], ["TopMetal1", 2405.160, 1650.0],
-  ["TopMetal1", 2465.160, 1650.0], ["TopMetal1", 2525.160, 1650.0], ["TopMetal1", 2585.160, 1650.0], ["TopMetal1", 2645.160, 1650.0],
-  ["TopMetal1", 2705.160, 1650.0], ["TopMetal1", 2765.160, 1650.0], ["TopMetal1", 65.160, 1850.0], ["TopMetal1", 125.160, 1850.0],
-  ["TopMetal1", 185.160, 1850.0], ["TopMetal1", 245.160, 1850.0], ["TopMetal1", 305.160, 1850.0], ["TopMetal1", 365.160, 1850.0],
-  ["TopMetal1", 425.160, 1850.0], ["TopMetal1", 485.160, 1850.0], ["TopMetal1", 545.160, 1850.0], ["TopMetal1", 605.160, 1850.0],
-  ["TopMetal1", 665.160, 1850.0], ["TopMetal1", 725.160, 1850.0], ["TopMetal1", 785.160, 1850.0], ["TopMetal1", 845.160, 1850.0],
-  ["TopMetal1", 905.160, 1850.0], ["TopMetal1", 965.160, 1850.0], ["TopMetal1", 1025.160, 1850.0], ["TopMetal1", 1085.160, 1850.0],
-  ["TopMetal1", 1145.160, 1850.0], ["TopMetal1", 1205.160, 1850.0], ["TopMetal1", 1265.160, 1850.0], ["TopMetal1", 1325.160, 1850.0],
-  ["TopMetal1", 1385.160, 1850.0], ["TopMetal1", 1445.160, 1850.0], ["TopMetal1", 1505.160, 1850.0], ["TopMetal1", 1565.160, 1850.0],
-  ["TopMetal1", 1625.160, 1850.0], ["TopMetal1", 1685.160, 1850.0], ["TopMetal1", 1745.160, 1850.0], ["TopMetal1", 1805.160, 1850.0],
-  ["TopMetal1", 1865.160, 1850.0], ["TopMetal1", 1925.160, 1850.0], ["TopMetal1", 1985.160, 1850.0], ["TopMetal1", 2045.160, 1850.0],
-  ["TopMetal1", 2105.160, 1850.0], ["TopMetal1", 2165.160, 1850.0], ["TopMetal1", 2225.160, 1850.0], ["TopMetal1", 2285.160, 1850.0],
-  ["TopMetal1", 2345.160, 1850.0], ["TopMetal1", 2405.160, 1850.0], ["TopMetal1", 2465.160, 1850.0], ["TopMetal1", 2525.160, 1850.0],
-  ["TopMetal1", 2585.160, 1850.0], ["TopMetal1", 2645.160, 1850.0], ["TopMetal1", 2705.160, 1850.0], ["TopMetal1", 2765.160, 1850.0],
+  ["TopMetal1", 2465.160, 1650.0], ["TopMetal1", 2525.160, 1650.0],
 ]
 sources.VSS = [
   ["TopMetal1", 35.160, 150.0], ["TopMetal1", 95.160, 150.0], ["TopMetal1", 155.160, 150.0], ["TopMetal1", 215.160, 150.0],
@@ -231,42 +211,39 @@ sources.VSS = [
   ["TopMetal1", 1715.160, 150.0], ["TopMetal1", 1775.160, 150.0], ["TopMetal1", 1835.160, 150.0], ["TopMetal1", 1895.160, 150.0],
   ["TopMetal1", 1955.160, 150.0], ["TopMetal1", 2015.160, 150.0], ["TopMetal1", 2075.160, 150.0], ["TopMetal1", 2135.160, 150.0],
   ["TopMetal1", 2195.160, 150.0], ["TopMetal1", 2255.160, 150.0], ["TopMetal1", 2315.160, 150.0], ["TopMetal1", 2375.160, 150.0],
-  ["TopMetal1", 2435.160, 150.0], ["TopMetal1", 2495.160, 150.0], ["TopMetal1", 2555.160, 150.0], ["TopMetal1", 2615.160, 150.0],
-  ["TopMetal1", 2675.160, 150.0], ["TopMetal1", 2735.160, 150.0], ["TopMetal1", 35.160, 350.0], ["TopMetal1", 95.160, 350.0],
-  ["TopMetal1", 155.160, 350.0], ["TopMetal1", 215.160, 350.0], ["TopMetal1", 275.160, 350.0], ["TopMetal1", 335.160, 350.0],
-  ["TopMetal1", 395.160, 350.0], ["TopMetal1", 455.160, 350.0], ["TopMetal1", 515.160, 350.0], ["TopMetal1", 575.160, 350.0],
-  ["TopMetal1", 635.160, 350.0], ["TopMetal1", 695.160, 350.0], ["TopMetal1", 755.160, 350.0], ["TopMetal1", 815.160, 350.0],
-  ["TopMetal1", 875.160, 350.0], ["TopMetal1", 935.160, 350.0], ["TopMetal1", 995.160, 350.0], ["TopMetal1", 1055.160, 350.0],
-  ["TopMetal1", 1115.160, 350.0], ["TopMetal1", 1175.160, 350.0], ["TopMetal1", 1235.160, 350.0], ["TopMetal1", 1295.160, 350.0],
-  ["TopMetal1", 1355.160, 350.0], ["TopMetal1", 1415.160, 350.0], ["TopMetal1", 1475.160, 350.0], ["TopMetal1", 1535.160, 350.0],
-  ["TopMetal1", 1595.160, 350.0], ["TopMetal1", 1655.160, 350.0], ["TopMetal1", 1715.160, 350.0], ["TopMetal1", 1775.160, 350.0],
-  ["TopMetal1", 1835.160, 350.0], ["TopMetal1", 1895.160, 350.0], ["TopMetal1", 1955.160, 350.0], ["TopMetal1", 2015.160, 350.0],
-  ["TopMetal1", 2075.160, 350.0], ["TopMetal1", 2135.160, 350.0], ["TopMetal1", 2195.160, 350.0], ["TopMetal1", 2255.160, 350.0],
-  ["TopMetal1", 2315.160, 350.0], ["TopMetal1", 2375.160, 350.0], ["TopMetal1", 2435.160, 350.0], ["TopMetal1", 2495.160, 350.0],
-  ["TopMetal1", 2555.160, 350.0], ["TopMetal1", 2615.160, 350.0], ["TopMetal1", 2675.160, 350.0], ["TopMetal1", 2735.160, 350.0],
-  ["TopMetal1", 35.160, 550.0], ["TopMetal1", 95.160, 550.0], ["TopMetal1", 155.160, 550.0], ["TopMetal1", 215.160, 550.0],
-  ["TopMetal1", 275.160, 550.0], ["TopMetal1", 335.160, 550.0], ["TopMetal1", 395.160, 550.0], ["TopMetal1", 455.160, 550.0],
-  ["TopMetal1", 515.160, 550.0], ["TopMetal1", 575.160, 550.0], ["TopMetal1", 635.160, 550.0], ["TopMetal1", 695.160, 550.0],
-  ["TopMetal1", 755.160, 550.0], ["TopMetal1", 815.160, 550.0], ["TopMetal1", 875.160, 550.0], ["TopMetal1", 935.160, 550.0],
-  ["TopMetal1", 995.160, 550.0], ["TopMetal1", 1055.160, 550.0], ["TopMetal1", 1115.160, 550.0], ["TopMetal1", 1175.160, 550.0],
-  ["TopMetal1", 1235.160, 550.0], ["TopMetal1", 1295.160, 550.0], ["TopMetal1", 1355.160, 550.0], ["TopMetal1", 1415.160, 550.0],
-  ["TopMetal1", 1475.160, 550.0], ["TopMetal1", 1535.160, 550.0], ["TopMetal1", 1595.160, 550.0], ["TopMetal1", 1655.160, 550.0],
-  ["TopMetal1", 1715.160, 550.0], ["TopMetal1", 1775.160, 550.0], ["TopMetal1", 1835.160, 550.0], ["TopMetal1", 1895.160, 550.0],
-  ["TopMetal1", 1955.160, 550.0], ["TopMetal1", 2015.160, 550.0], ["TopMetal1", 2075.160, 550.0], ["TopMetal1", 2135.160, 550.0],
-  ["TopMetal1", 2195.160, 550.0], ["TopMetal1", 2255.160, 550.0], ["TopMetal1", 2315.160, 550.0], ["TopMetal1", 2375.160, 550.0],
-  ["TopMetal1", 2435.160, 550.0], ["TopMetal1", 2495.160, 550.0], ["TopMetal1", 2555.160, 550.0], ["TopMetal1", 2615.160, 550.0],
-  ["TopMetal1", 2675.160, 550.0], ["TopMetal1", 2735.160, 550.0], ["TopMetal1", 35.160, 750.0], ["TopMetal1", 95.160, 750.0],
-  ["TopMetal1", 155.160, 750.0], ["TopMetal1", 215.160, 750.0], ["TopMetal1", 275.160, 750.0], ["TopMetal1", 335.160, 750.0],
-  ["TopMetal1", 395.160, 750.0], ["TopMetal1", 455.160, 750.0], ["TopMetal1", 515.160, 750.0], ["TopMetal1", 575.160, 750.0],
-  ["TopMetal1", 635.160, 750.0], ["TopMetal1", 695.160, 750.0], ["TopMetal1", 755.160, 750.0], ["TopMetal1", 815.160, 750.0],
-  ["TopMetal1", 875.160, 750.0], ["TopMetal1", 935.160, 750.0], ["TopMetal1", 995.160, 750.0], ["TopMetal1", 1055.160, 750.0],
-  ["TopMetal1", 1115.160, 750.0], ["TopMetal1", 1175.160, 750.0], ["TopMetal1", 1235.160, 750.0], ["TopMetal1", 1295.160, 750.0],
-  ["TopMetal1", 1355.160, 750.0], ["TopMetal1", 1415.160, 750.0], ["TopMetal1", 1475.160, 750.0], ["TopMetal1", 1535.160, 750.0],
-  ["TopMetal1", 1595.160, 750.0], ["TopMetal1", 1655.160, 750.0], ["TopMetal1", 1715.160, 750.0], ["TopMetal1", 1775.160, 750.0],
-  ["TopMetal1", 1835.160, 750.0], ["TopMetal1", 1895.160, 750.0], ["TopMetal1", 1955.160, 750.0], ["TopMetal1", 2015.160, 750.0],
-  ["TopMetal1", 2075.160, 750.0], ["TopMetal1", 2135.160, 750.0], ["TopMetal1", 2195.160, 750.0], ["TopMetal1", 2255.160, 750.0],
-  ["TopMetal1", 2315.160, 750.0], ["TopMetal1", 2375.160, 750.0], ["TopMetal1", 2435.160, 750.0], ["TopMetal1", 2495.160, 750.0],
-  ["TopMetal1", 2555.160, 750.0], ["TopMetal1", 2615.160, 750.0], ["TopMetal1", 2675.160, 750.0], ["TopMetal1", 2735.160, 750.0],
+  ["TopMetal1", 2435.160, 150.0], ["TopMetal1", 2495.160, 150.0], ["TopMetal1", 2555.160, 150.0], ["TopMetal1", 35.160, 350.0],
+  ["TopMetal1", 95.160, 350.0], ["TopMetal1", 155.160, 350.0], ["TopMetal1", 215.160, 350.0], ["TopMetal1", 275.160, 350.0],
+  ["TopMetal1", 335.160, 350.0], ["TopMetal1", 395.160, 350.0], ["TopMetal1", 455.160, 350.0], ["TopMetal1", 515.160, 350.0],
+  ["TopMetal1", 575.160, 350.0], ["TopMetal1", 635.160, 350.0], ["TopMetal1", 695.160, 350.0], ["TopMetal1", 755.160, 350.0],
+  ["TopMetal1", 815.160, 350.0], ["TopMetal1", 875.160, 350.0], ["TopMetal1", 935.160, 350.0], ["TopMetal1", 995.160, 350.0],
+  ["TopMetal1", 1055.160, 350.0], ["TopMetal1", 1115.160, 350.0], ["TopMetal1", 1175.160, 350.0], ["TopMetal1", 1235.160, 350.0],
+  ["TopMetal1", 1295.160, 350.0], ["TopMetal1", 1355.160, 350.0], ["TopMetal1", 1415.160, 350.0], ["TopMetal1", 1475.160, 350.0],
+  ["TopMetal1", 1535.160, 350.0], ["TopMetal1", 1595.160, 350.0], ["TopMetal1", 1655.160, 350.0], ["TopMetal1", 1715.160, 350.0],
+  ["TopMetal1", 1775.160, 350.0], ["TopMetal1", 1835.160, 350.0], ["TopMetal1", 1895.160, 350.0], ["TopMetal1", 1955.160, 350.0],
+  ["TopMetal1", 2015.160, 350.0], ["TopMetal1", 2075.160, 350.0], ["TopMetal1", 2135.160, 350.0], ["TopMetal1", 2195.160, 350.0],
+  ["TopMetal1", 2255.160, 350.0], ["TopMetal1", 2315.160, 350.0], ["TopMetal1", 2375.160, 350.0], ["TopMetal1", 2435.160, 350.0],
+  ["TopMetal1", 2495.160, 350.0], ["TopMetal1", 2555.160, 350.0], ["TopMetal1", 35.160, 550.0], ["TopMetal1", 95.160, 550.0],
+  ["TopMetal1", 155.160, 550.0], ["TopMetal1", 215.160, 550.0], ["TopMetal1", 275.160, 550.0], ["TopMetal1", 335.160, 550.0],
+  ["TopMetal1", 395.160, 550.0], ["TopMetal1", 455.160, 550.0], ["TopMetal1", 515.160, 550.0], ["TopMetal1", 575.160, 550.0],
+  ["TopMetal1", 635.160, 550.0], ["TopMetal1", 695.160, 550.0], ["TopMetal1", 755.160, 550.0], ["TopMetal1", 815.160, 550.0],
+  ["TopMetal1", 875.160, 550.0], ["TopMetal1", 935.160, 550.0], ["TopMetal1", 995.160, 550.0], ["TopMetal1", 1055.160, 550.0],
+  ["TopMetal1", 1115.160, 550.0], ["TopMetal1", 1175.160, 550.0], ["TopMetal1", 1235.160, 550.0], ["TopMetal1", 1295.160, 550.0],
+  ["TopMetal1", 1355.160, 550.0], ["TopMetal1", 1415.160, 550.0], ["TopMetal1", 1475.160, 550.0], ["TopMetal1", 1535.160, 550.0],
+  ["TopMetal1", 1595.160, 550.0], ["TopMetal1", 1655.160, 550.0], ["TopMetal1", 1715.160, 550.0], ["TopMetal1", 1775.160, 550.0],
+  ["TopMetal1", 1835.160, 550.0], ["TopMetal1", 1895.160, 550.0], ["TopMetal1", 1955.160, 550.0], ["TopMetal1", 2015.160, 550.0],
+  ["TopMetal1", 2075.160, 550.0], ["TopMetal1", 2135.160, 550.0], ["TopMetal1", 2195.160, 550.0], ["TopMetal1", 2255.160, 550.0],
+  ["TopMetal1", 2315.160, 550.0], ["TopMetal1", 2375.160, 550.0], ["TopMetal1", 2435.160, 550.0], ["TopMetal1", 2495.160, 550.0],
+  ["TopMetal1", 2555.160, 550.0], ["TopMetal1", 35.160, 750.0], ["TopMetal1", 95.160, 750.0], ["TopMetal1", 155.160, 750.0],
+  ["TopMetal1", 215.160, 750.0], ["TopMetal1", 275.160, 750.0], ["TopMetal1", 335.160, 750.0], ["TopMetal1", 395.160, 750.0],
+  ["TopMetal1", 455.160, 750.0], ["TopMetal1", 515.160, 750.0], ["TopMetal1", 575.160, 750.0], ["TopMetal1", 635.160, 750.0],
+  ["TopMetal1", 695.160, 750.0], ["TopMetal1", 755.160, 750.0], ["TopMetal1", 815.160, 750.0], ["TopMetal1", 875.160, 750.0],
+  ["TopMetal1", 935.160, 750.0], ["TopMetal1", 995.160, 750.0], ["TopMetal1", 1055.160, 750.0], ["TopMetal1", 1115.160, 750.0],
+  ["TopMetal1", 1175.160, 750.0], ["TopMetal1", 1235.160, 750.0], ["TopMetal1", 1295.160, 750.0], ["TopMetal1", 1355.160, 750.0],
+  ["TopMetal1", 1415.160, 750.0], ["TopMetal1", 1475.160, 750.0], ["TopMetal1", 1535.160, 750.0], ["TopMetal1", 1595.160, 750.0],
+  ["TopMetal1", 1655.160, 750.0], ["TopMetal1", 1715.160, 750.0], ["TopMetal1", 1775.160, 750.0], ["TopMetal1", 1835.160, 750.0],
+  ["TopMetal1", 1895.160, 750.0], ["TopMetal1", 1955.160, 750.0], ["TopMetal1", 2015.160, 750.0], ["TopMetal1", 2075.160, 750.0],
+  ["TopMetal1", 2135.160, 750.0], ["TopMetal1", 2195.160, 750.0], ["TopMetal1", 2255.160, 750.0], ["TopMetal1", 2315.160, 750.0],
+  ["TopMetal1", 2375.160, 750.0], ["TopMetal1", 2435.160, 750.0], ["TopMetal1", 2495.160, 750.0], ["TopMetal1", 2555.160, 750.0],
   ["TopMetal1", 35.160, 950.0], ["TopMetal1", 95.160, 950.0], ["TopMetal1", 155.160, 950.0], ["TopMetal1", 215.160, 950.0],
   ["TopMetal1", 275.160, 950.0], ["TopMetal1", 335.160, 950.0], ["TopMetal1", 395.160, 950.0], ["TopMetal1", 455.160, 950.0],
   ["TopMetal1", 515.160, 950.0], ["TopMetal1", 575.160, 950.0], ["TopMetal1", 635.160, 950.0], ["TopMetal1", 695.160, 950.0],
@@ -277,42 +254,39 @@ sources.VSS = [
   ["TopMetal1", 1715.160, 950.0], ["TopMetal1", 1775.160, 950.0], ["TopMetal1", 1835.160, 950.0], ["TopMetal1", 1895.160, 950.0],
   ["TopMetal1", 1955.160, 950.0], ["TopMetal1", 2015.160, 950.0], ["TopMetal1", 2075.160, 950.0], ["TopMetal1", 2135.160, 950.0],
   ["TopMetal1", 2195.160, 950.0], ["TopMetal1", 2255.160, 950.0], ["TopMetal1", 2315.160, 950.0], ["TopMetal1", 2375.160, 950.0],
-  ["TopMetal1", 2435.160, 950.0], ["TopMetal1", 2495.160, 950.0], ["TopMetal1", 2555.160, 950.0], ["TopMetal1", 2615.160, 950.0],
-  ["TopMetal1", 2675.160, 950.0], ["TopMetal1", 2735.160, 950.0], ["TopMetal1", 35.160, 1150.0], ["TopMetal1", 95.160, 1150.0],
-  ["TopMetal1", 155.160, 1150.0], ["TopMetal1", 215.160, 1150.0], ["TopMetal1", 275.160, 1150.0], ["TopMetal1", 335.160, 1150.0],
-  ["TopMetal1", 395.160, 1150.0], ["TopMetal1", 455.160, 1150.0], ["TopMetal1", 515.160, 1150.0], ["TopMetal1", 575.160, 1150.0],
-  ["TopMetal1", 635.160, 1150.0], ["TopMetal1", 695.160, 1150.0], ["TopMetal1", 755.160, 1150.0], ["TopMetal1", 815.160, 1150.0],
-  ["TopMetal1", 875.160, 1150.0], ["TopMetal1", 935.160, 1150.0], ["TopMetal1", 995.160, 1150.0], ["TopMetal1", 1055.160, 1150.0],
-  ["TopMetal1", 1115.160, 1150.0], ["TopMetal1", 1175.160, 1150.0], ["TopMetal1", 1235.160, 1150.0], ["TopMetal1", 1295.160, 1150.0],
-  ["TopMetal1", 1355.160, 1150.0], ["TopMetal1", 1415.160, 1150.0], ["TopMetal1", 1475.160, 1150.0], ["TopMetal1", 1535.160, 1150.0],
-  ["TopMetal1", 1595.160, 1150.0], ["TopMetal1", 1655.160, 1150.0], ["TopMetal1", 1715.160, 1150.0], ["TopMetal1", 1775.160, 1150.0],
-  ["TopMetal1", 1835.160, 1150.0], ["TopMetal1", 1895.160, 1150.0], ["TopMetal1", 1955.160, 1150.0], ["TopMetal1", 2015.160, 1150.0],
-  ["TopMetal1", 2075.160, 1150.0], ["TopMetal1", 2135.160, 1150.0], ["TopMetal1", 2195.160, 1150.0], ["TopMetal1", 2255.160, 1150.0],
-  ["TopMetal1", 2315.160, 1150.0], ["TopMetal1", 2375.160, 1150.0], ["TopMetal1", 2435.160, 1150.0], ["TopMetal1", 2495.160, 1150.0],
-  ["TopMetal1", 2555.160, 1150.0], ["TopMetal1", 2615.160, 1150.0], ["TopMetal1", 2675.160, 1150.0], ["TopMetal1", 2735.160, 1150.0],
-  ["TopMetal1", 35.160, 1350.0], ["TopMetal1", 95.160, 1350.0], ["TopMetal1", 155.160, 1350.0], ["TopMetal1", 215.160, 1350.0],
-  ["TopMetal1", 275.160, 1350.0], ["TopMetal1", 335.160, 1350.0], ["TopMetal1", 395.160, 1350.0], ["TopMetal1", 455.160, 1350.0],
-  ["TopMetal1", 515.160, 1350.0], ["TopMetal1", 575.160, 1350.0], ["TopMetal1", 635.160, 1350.0], ["TopMetal1", 695.160, 1350.0],
-  ["TopMetal1", 755.160, 1350.0], ["TopMetal1", 815.160, 1350.0], ["TopMetal1", 875.160, 1350.0], ["TopMetal1", 935.160, 1350.0],
-  ["TopMetal1", 995.160, 1350.0], ["TopMetal1", 1055.160, 1350.0], ["TopMetal1", 1115.160, 1350.0], ["TopMetal1", 1175.160, 1350.0],
-  ["TopMetal1", 1235.160, 1350.0], ["TopMetal1", 1295.160, 1350.0], ["TopMetal1", 1355.160, 1350.0], ["TopMetal1", 1415.160, 1350.0],
-  ["TopMetal1", 1475.160, 1350.0], ["TopMetal1", 1535.160, 1350.0], ["TopMetal1", 1595.160, 1350.0], ["TopMetal1", 1655.160, 1350.0],
-  ["TopMetal1", 1715.160, 1350.0], ["TopMetal1", 1775.160, 1350.0], ["TopMetal1", 1835.160, 1350.0], ["TopMetal1", 1895.160, 1350.0],
-  ["TopMetal1", 1955.160, 1350.0], ["TopMetal1", 2015.160, 1350.0], ["TopMetal1", 2075.160, 1350.0], ["TopMetal1", 2135.160, 1350.0],
-  ["TopMetal1", 2195.160, 1350.0], ["TopMetal1", 2255.160, 1350.0], ["TopMetal1", 2315.160, 1350.0], ["TopMetal1", 2375.160, 1350.0],
-  ["TopMetal1", 2435.160, 1350.0], ["TopMetal1", 2495.160, 1350.0], ["TopMetal1", 2555.160, 1350.0], ["TopMetal1", 2615.160, 1350.0],
-  ["TopMetal1", 2675.160, 1350.0], ["TopMetal1", 2735.160, 1350.0], ["TopMetal1", 35.160, 1550.0], ["TopMetal1", 95.160, 1550.0],
-  ["TopMetal1", 155.160, 1550.0], ["TopMetal1", 215.160, 1550.0], ["TopMetal1", 275.160, 1550.0], ["TopMetal1", 335.160, 1550.0],
-  ["TopMetal1", 395.160, 1550.0], ["TopMetal1", 455.160, 1550.0], ["TopMetal1", 515.160, 1550.0], ["TopMetal1", 575.160, 1550.0],
-  ["TopMetal1", 635.160, 1550.0], ["TopMetal1", 695.160, 1550.0], ["TopMetal1", 755.160, 1550.0], ["TopMetal1", 815.160, 1550.0],
-  ["TopMetal1", 875.160, 1550.0], ["TopMetal1", 935.160, 1550.0], ["TopMetal1", 995.160, 1550.0], ["TopMetal1", 1055.160, 1550.0],
-  ["TopMetal1", 1115.160, 1550.0], ["TopMetal1", 1175.160, 1550.0], ["TopMetal1", 1235.160, 1550.0], ["TopMetal1", 1295.160, 1550.0],
-  ["TopMetal1", 1355.160, 1550.0], ["TopMetal1", 1415.160, 1550.0], ["TopMetal1", 1475.160, 1550.0], ["TopMetal1", 1535.160, 1550.0],
-  ["TopMetal1", 1595.160, 1550.0], ["TopMetal1", 1655.160, 1550.0], ["TopMetal1", 1715.160, 1550.0], ["TopMetal1", 1775.160, 1550.0],
-  ["TopMetal1", 1835.160, 1550.0], ["TopMetal1", 1895.160, 1550.0], ["TopMetal1", 1955.160, 1550.0], ["TopMetal1", 2015.160, 1550.0],
-  ["TopMetal1", 2075.160, 1550.0], ["TopMetal1", 2135.160, 1550.0], ["TopMetal1", 2195.160, 1550.0], ["TopMetal1", 2255.160, 1550.0],
-  ["TopMetal1", 2315.160, 1550.0], ["TopMetal1", 2375.160, 1550.0], ["TopMetal1", 2435.160, 1550.0], ["TopMetal1", 2495.160, 1550.0],
-  ["TopMetal1", 2555.160, 1550.0], ["TopMetal1", 2615.160, 1550.0], ["TopMetal1", 2675.160, 1550.0], ["TopMetal1", 2735.160, 1550.0],
+  ["TopMetal1", 2435.160, 950.0], ["TopMetal1", 2495.160, 950.0], ["TopMetal1", 2555.160, 950.0], ["TopMetal1", 35.160, 1150.0],
+  ["TopMetal1", 95.160, 1150.0], ["TopMetal1", 155.160, 1150.0], ["TopMetal1", 215.160, 1150.0], ["TopMetal1", 275.160, 1150.0],
+  ["TopMetal1", 335.160, 1150.0], ["TopMetal1", 395.160, 1150.0], ["TopMetal1", 455.160, 1150.0], ["TopMetal1", 515.160, 1150.0],
+  ["TopMetal1", 575.160, 1150.0], ["TopMetal1", 635.160, 1150.0], ["TopMetal1", 695.160, 1150.0], ["TopMetal1", 755.160, 1150.0],
+  ["TopMetal1", 815.160, 1150.0], ["TopMetal1", 875.160, 1150.0], ["TopMetal1", 935.160, 1150.0], ["TopMetal1", 995.160, 1150.0],
+  ["TopMetal1", 1055.160, 1150.0], ["TopMetal1", 1115.160, 1150.0], ["TopMetal1", 1175.160, 1150.0], ["TopMetal1", 1235.160, 1150.0],
+  ["TopMetal1", 1295.160, 1150.0], ["TopMetal1", 1355.160, 1150.0], ["TopMetal1", 1415.160, 1150.0], ["TopMetal1", 1475.160, 1150.0],
+  ["TopMetal1", 1535.160, 1150.0], ["TopMetal1", 1595.160, 1150.0], ["TopMetal1", 1655.160, 1150.0], ["TopMetal1", 1715.160, 1150.0],
+  ["TopMetal1", 1775.160, 1150.0], ["TopMetal1", 1835.160, 1150.0], ["TopMetal1", 1895.160, 1150.0], ["TopMetal1", 1955.160, 1150.0],
+  ["TopMetal1", 2015.160, 1150.0], ["TopMetal1", 2075.160, 1150.0], ["TopMetal1", 2135.160, 1150.0], ["TopMetal1", 2195.160, 1150.0],
+  ["TopMetal1", 2255.160, 1150.0], ["TopMetal1", 2315.160, 1150.0], ["TopMetal1", 2375.160, 1150.0], ["TopMetal1", 2435.160, 1150.0],
+  ["TopMetal1", 2495.160, 1150.0], ["TopMetal1", 2555.160, 1150.0], ["TopMetal1", 35.160, 1350.0], ["TopMetal1", 95.160, 1350.0],
+  ["TopMetal1", 155.160, 1350.0], ["TopMetal1", 215.160, 1350.0], ["TopMetal1", 275.160, 1350.0], ["TopMetal1", 335.160, 1350.0],
+  ["TopMetal1", 395.160, 1350.0], ["TopMetal1", 455.160, 1350.0], ["TopMetal1", 515.160, 1350.0], ["TopMetal1", 575.160, 1350.0],
+  ["TopMetal1", 635.160, 1350.0], ["TopMetal1", 695.160, 1350.0], ["TopMetal1", 755.160, 1350.0], ["TopMetal1", 815.160, 1350.0],
+  ["TopMetal1", 875.160, 1350.0], ["TopMetal1", 935.160, 1350.0], ["TopMetal1", 995.160, 1350.0], ["TopMetal1", 1055.160, 1350.0],
+  ["TopMetal1", 1115.160, 1350.0], ["TopMetal1", 1175.160, 1350.0], ["TopMetal1", 1235.160, 1350.0], ["TopMetal1", 1295.160, 1350.0],
+  ["TopMetal1", 1355.160, 1350.0], ["TopMetal1", 1415.160, 1350.0], ["TopMetal1", 1475.160, 1350.0], ["TopMetal1", 1535.160, 1350.0],
+  ["TopMetal1", 1595.160, 1350.0], ["TopMetal1", 1655.160, 1350.0], ["TopMetal1", 1715.160, 1350.0], ["TopMetal1", 1775.160, 1350.0],
+  ["TopMetal1", 1835.160, 1350.0], ["TopMetal1", 1895.160, 1350.0], ["TopMetal1", 1955.160, 1350.0], ["TopMetal1", 2015.160, 1350.0],
+  ["TopMetal1", 2075.160, 1350.0], ["TopMetal1", 2135.160, 1350.0], ["TopMetal1", 2195.160, 1350.0], ["TopMetal1", 2255.160, 1350.0],
+  ["TopMetal1", 2315.160, 1350.0], ["TopMetal1", 2375.160, 1350.0], ["TopMetal1", 2435.160, 1350.0], ["TopMetal1", 2495.160, 1350.0],
+  ["TopMetal1", 2555.160, 1350.0], ["TopMetal1", 35.160, 1550.0], ["TopMetal1", 95.160, 1550.0], ["TopMetal1", 155.160, 1550.0],
+  ["TopMetal1", 215.160, 1550.0], ["TopMetal1", 275.160, 1550.0], ["TopMetal1", 335.160, 1550.0], ["TopMetal1", 395.160, 1550.0],
+  ["TopMetal1", 455.160, 1550.0], ["TopMetal1", 515.160, 1550.0], ["TopMetal1", 575.160, 1550.0], ["TopMetal1", 635.160, 1550.0],
+  ["TopMetal1", 695.160, 1550.0], ["TopMetal1", 755.160, 1550.0], ["TopMetal1", 815.160, 1550.0], ["TopMetal1", 875.160, 1550.0],
+  ["TopMetal1", 935.160, 1550.0], ["TopMetal1", 995.160, 1550.0], ["TopMetal1", 1055.160, 1550.0], ["TopMetal1", 1115.160, 1550.0],
+  ["TopMetal1", 1175.160, 1550.0], ["TopMetal1", 1235.160, 1550.0], ["TopMetal1", 1295.160, 1550.0], ["TopMetal1", 1355.160, 1550.0],
+  ["TopMetal1", 1415.160, 1550.0], ["TopMetal1", 1475.160, 1550.0], ["TopMetal1", 1535.160, 1550.0], ["TopMetal1", 1595.160, 1550.0],
+  ["TopMetal1", 1655.160, 1550.0], ["TopMetal1", 1715.160, 1550.0], ["TopMetal1", 1775.160, 1550.0], ["TopMetal1", 1835.160, 1550.0],
+  ["TopMetal1", 1895.160, 1550.0], ["TopMetal1", 1955.160, 1550.0], ["TopMetal1", 2015.160, 1550.0], ["TopMetal1", 2075.160, 1550.0],
+  ["TopMetal1", 2135.160, 1550.0], ["TopMetal1", 2195.160, 1550.0], ["TopMetal1", 2255.160, 1550.0], ["TopMetal1", 2315.160, 1550.0],
+  ["TopMetal1", 2375.160, 1550.0], ["TopMetal1", 2435.160, 1550.0], ["TopMetal1", 2495.160, 1550.0], ["TopMetal1", 2555.160, 1550.0],
   ["TopMetal1", 35.160, 1750.0], ["TopMetal1", 95.160, 1750.0], ["TopMetal1", 155.160, 1750.0], ["TopMetal1", 215.160, 1750.0],
   ["TopMetal1", 275.160, 1750.0], ["TopMetal1", 335.160, 1750.0], ["TopMetal1", 395.160, 1750.0], ["TopMetal1", 455.160, 1750.0],
   ["TopMetal1", 515.160, 1750.0], ["TopMetal1", 575.160, 1750.0], ["TopMetal1", 635.160, 1750.0], ["TopMetal1", 695.160, 1750.0],
@@ -323,6 +297,5 @@ sources.VSS = [
   ["TopMetal1", 1715.160, 1750.0], ["TopMetal1", 1775.160, 1750.0], ["TopMetal1", 1835.160, 1750.0], ["TopMetal1", 1895.160, 1750.0],
   ["TopMetal1", 1955.160, 1750.0], ["TopMetal1", 2015.160, 1750.0], ["TopMetal1", 2075.160, 1750.0], ["TopMetal1", 2135.160, 1750.0],
   ["TopMetal1", 2195.160, 1750.0], ["TopMetal1", 2255.160, 1750.0], ["TopMetal1", 2315.160, 1750.0], ["TopMetal1", 2375.160, 1750.0],
-  ["TopMetal1", 2435.160, 1750.0], ["TopMetal1", 2495.160, 1750.0], ["TopMetal1", 2555.160, 1750.0], ["TopMetal1", 2615.160, 1750.0],
-  ["TopMetal1", 2675.160, 1750.0], ["TopMetal1", 2735.160, 1750.0],
+  ["TopMetal1", 2435.160, 1750.0], ["TopMetal1", 2495.160, 1750.0], ["TopMetal1", 2555.160, 1750.0],
 ]
