@@ -69,14 +69,14 @@ following straps.
      - 200 um
      - 150 um, then every 200 um
 
-At the three-lane outline (1,893.78 um high) that gives ten VDD straps
-(50 to 1,850 um) and nine VSS straps (150 to 1,750 um), so 460 VDD and 414
-VSS feed points on the 46 TopMetal1 stripes of each net. The straps are
-sized for the block's current, about 80 mA at 95.6 mW and 1.2 V (route-5,
-sign-off's power check at the typical corner), or 15 mA/mm2 over its
-5.32 mm2. A strap then carries 3.0 uA for each micron of its length, and at
+At the reworked outline (1,750.14 um high) that gives nine VDD straps
+(50 to 1,650 um) and nine VSS straps (150 to 1,750 um), so 378 VDD and 387
+VSS feed points on the TopMetal1 stripes of the two nets. The straps are
+sized for the block's current, about 61 mA at 73.7 mW and 1.2 V (run area-1,
+sign-off's power check at the typical corner), or 13.5 mA/mm2 over its
+4.54 mm2. A strap then carries 2.7 uA for each micron of its length, and at
 1.45 mohm/um (0.0145 ohm/sq over 10 um) a strap fed from both ends of the
-2,808 um wide die drops I r L^2 / 8 = 4.3 mV (0.36%) at its middle,
+2,595 um wide die drops I r L^2 / 8 = 3.3 mV (0.27%) at its middle,
 which leaves most of the chip's own budget to its ring and pads.
 Straps of a net 100 um apart from the other net's keep far more than the
 5 um that TM2.bR asks between TopMetal2 lines wider than 5 um where they run
@@ -87,8 +87,9 @@ A chip whose straps lie elsewhere must move the block by a multiple of
 repeat the IR analysis.
 
 The block's own share of the drop, from those feed points to its cells with
-the straps taken as ideal supplies, is 0.368 mV (0.031%) on VDD and
-0.341 mV (0.028%) on VSS (sign-off's IR check in signoff-7, base). The
+the straps taken as ideal supplies, was 0.368 mV (0.031%) on VDD and
+0.341 mV (0.028%) on VSS on release 1.0.1's outline (sign-off's IR check in
+signoff-9, base); the reworked base has not yet had that check. The
 chip's budget for its straps, ring and pads is the rest of the 3% that the
 requirements allow, less the strap's own drop above.
 
@@ -146,7 +147,7 @@ figures below are those of the base at three lanes.
      - the routed block streamed with the kit's cells and SRAMs
    * - abstract
      - ``tsr.lef``
-     - the die (2,808.96 x 1,893.78 um), 255 signal pins with their
+     - the die (2,595.36 x 1,750.14 um), 255 signal pins with their
        directions on Metal3 (west, east) and Metal4 (north, south), VDD and
        VSS on the TopMetal1 stripes, and obstructions over the whole die on
        Metal1 to TopMetal1. TopMetal2 is left free
