@@ -527,8 +527,8 @@ build and the hand-off views that a run is held to as sign-off variables;
 -D views=...``), and each revision's file adds its [frozen] table.
 
 Sign-off's function checks on each revision, from the whole sign-off runs
-of signoff-8 (``make signoff RELEASE=--release`` from a clean checkout of
-commit 1e2b130, Release 1.0):
+of signoff-9 (``make signoff RELEASE=--release`` from a clean checkout of
+commit 01f2a3b, Release 1.0.1):
 
 .. list-table::
    :header-rows: 1
@@ -541,22 +541,25 @@ commit 1e2b130, Release 1.0):
    * - gear
      - 12 of 12 runs pass (17 items)
      - 99.49%, 98.53%
-     - 27 of 30 (one more proved equivalent)
+     - 26 of 30 (one more proved equivalent)
      - 17 of 20 (one more proved equivalent)
    * - erasure
      - 12 of 12 runs pass (17 items)
      - 99.49%, 98.54%
-     - 27 of 30 (one more proved equivalent)
+     - 26 of 30 (one more proved equivalent)
      - 16 of 20
 
 The draw follows the RTL's text, so each revision draws nearly the mutants
-of the base. Every survivor of the revisions' draws is a survivor of the
-base with the same change, listed under Mutants (their all-modules
-survivor 27 is the base's 26): gear's are all 15, 21 and 27 and control
-103, 107 and 109; erasure's are the same and control 102, the reset of the
-combiner's capture flag left out, which the base's draw in signoff-8 also
-counts as a survivor. The same draws in signoff-7 gave the same mutant
-counts.
+of the base. Survivors of the revisions' draws in signoff-9: all 15, 21 and
+27 and control 103, 107 and 109 (gear and erasure), and control 102
+(erasure), are survivors of the base with the same change, listed under
+Mutants (their all-modules survivor 27 is the base's 26; 102 is the reset of
+the combiner's capture flag left out). One is new with the revised LMS
+file: all 14 inverts bit 4 of a weight sum where its saturation compares it
+with 32,767, which changes the outcome only for sums within 16 of the bound;
+no case drives a weight there, and the bench is locked, so it is listed here.
+signoff-8's draws (commit 1e2b130) gave 27 of 30 on both revisions, 17 and
+16 of 20.
 
 In the earlier draws no mutant fell on the added lines, so each is changed
 by hand in a copy of the erasure RTL and run in the simulator on the run

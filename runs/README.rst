@@ -162,8 +162,55 @@ clock tree, clocks are ideal. Area is standard-cell area without the SRAMs
      - 0
      - 169,299 placed (156 added, 0 moved)
      - 2.63
+   * - route-5 (signoff-9)
+     - 01f2a3b (Release 1.0.1), byte for byte route-5
+     - the whole sign-off under the release bars with the lock compared:
+       31 passed, SIGNOFF PASS; every own check passed
+     - +1.121 (sign-off, slow); canceller loop +1.121
+     - 0
+     - +0.086 (fast)
+     - 0
+     - 0
+     - 148,710 synthesized, 168,702 routed
+     - 2.62
+   * - eco-4 gear (signoff-9)
+     - 01f2a3b (change stage of 1daa6dd)
+     - change stage on route-5 with the halving ahead of the operand choice,
+       and the whole sign-off: 32 passed, SIGNOFF PASS; every own check
+       passed
+     - +0.403 (sign-off, slow); canceller loop +0.403
+     - 0
+     - +0.086 (fast)
+     - 0
+     - 0
+     - 168,923 placed (472 added, 0 moved)
+     - 2.63
+   * - eco-4 erasure (signoff-9)
+     - 01f2a3b
+     - change stage on gear, and the whole sign-off under the release bars:
+       32 passed, SIGNOFF PASS; every own check passed
+     - +0.403 (sign-off, slow); canceller loop +0.403
+     - 0
+     - +0.086 (fast)
+     - 0
+     - 0
+     - 169,015 placed (153 added, 0 moved)
+     - 2.63
+   * - area-1
+     - 404a023 (reworked RTL of 5e910b1, floorplan of ad95a99)
+     - GDS, both revisions patched in, CI's layout checks and sign-off's
+       power and equiv alone; no whole sign-off run
+     - +0.968 (flow, slow); canceller loop +1.164
+     - 0
+     - +0.097 (flow, fast)
+     - 0
+     - 0
+     - 118,464 synthesized, 138,112 routed
+     - 2.17
 
-Records: signoff-8, Release 1.0, make signoff RELEASE=--release from a clean checkout (``signoff-8.rst``, picture ``erasure-signoff-8.png``),
+Records: area-1, the reworked RTL to GDS with both revisions (``area-1.rst``, pictures ``area-1.png`` and ``area-1-units.png``),
+signoff-9, Release 1.0.1, make signoff RELEASE=--release from a clean checkout (``signoff-9.rst``),
+eco-4, gear and erasure patched into route-5 with the halving ahead of the operand choice (``eco-4.rst``), signoff-8, Release 1.0, make signoff RELEASE=--release from a clean checkout (``signoff-8.rst``, picture ``erasure-signoff-8.png``),
 eco-3, gear and erasure patched into route-5 from syntheses with the base's operator choices (``eco-3.rst``),
 signoff-7, make signoff RELEASE=--release from a clean checkout (``signoff-7.rst``, picture ``route-5.png``),
 route-4 and route-5, held port buffers and the canceller loop's margin (``route-4.rst``),
