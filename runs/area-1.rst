@@ -132,9 +132,37 @@ revisions' synthesis, with their design files built from the patches
 The checks that CI runs on the layout also pass on the base: the early run
 on the placed DEF, placement, macros, grid, size, structure and crossings,
 and slack (36 of 36), electrical, clocks, routing and antenna on the routed
-layout. Not run on this layout: the whole sign-off of the base and of each
-revision, the own checks other than the floorplan, slack and idle power,
-and the hand-off views.
+layout.
+
+Whole sign-off run of the base
+------------------------------
+
+``signoff run signoff/tsr.toml`` on this layout (configuration of commit
+0baa1db with the feed points of the new grid, 6 threads, 02:27 to 03:12
+UTC, not under the release bars): 30 checks pass, lock and rebuilt
+included, and only the record check fails, because runs/signoff.csv still
+holds release 1.0.1's figures::
+
+  PASS  equiv        6 of 6 items passed, 355 s
+  PASS  bench        17 of 17 items passed, 1733 s
+  PASS  slack        36 of 36 items passed, 1855 s
+  PASS  drc          3 of 3 items passed, 2278 s
+  PASS  ir           2 of 2 items passed, 2467 s
+  PASS  mutants      2 of 2 items passed, 2620 s
+  FAIL  record       9 of 17 items passed, 0 s
+          fail cell_area_um2: 2.1715e+06, recorded as 2.6232e+06 (within 5.25e+04)
+          fail die_area_um2: 4.5422e+06, recorded as 5.3177e+06 (within 1.06e+05)
+          fail power_mw: 73.666, recorded as 95.569 (within 1.91)
+  SIGNOFF FAIL tsr (not signed off): 30 passed; failed: record; not applicable: frozen, levels, faults
+
+Its figures: setup +0.915 ns and hold +0.072 ns in func, +5.979 and
++0.089 ns in shift; 73.67 mW at full load; IR drop 0.045% (VDD 0.537 mV,
+VSS 0.543 mV) at the new feed points; clock skew 0.127 ns; lines 99.49%,
+branches 98.57%; mutants 26 of 30 (one more proved equivalent) and 16 of 20.
+The base's record is to be written again (``--record``) before its release
+run. Not run on this layout: the own checks other than the floorplan,
+slack and idle power, the revisions' whole sign-off runs, and the views
+check.
 
 The routed layout is ``area-1.png`` (flow/image.tcl, 1,200 pixels), and
 the placement with the cells coloured by unit is ``area-1-units.png``
