@@ -20,7 +20,7 @@ record.
 
 ::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (no lock beside the checkout, so nothing was compared)
   N/A   frozen       the configuration freezes nothing
   PASS  rebuilt      6 of 6 items passed, 1 s
   PASS  design       14 of 14 items passed, 2 s
@@ -101,7 +101,7 @@ The change stage rebuilt gear exactly as eco-2 (the same routed DEF), and
 the whole sign-off run of gear ended at 07:59, its own checks at 08:15.
 Sign-off failed one item, equiv's registers, and passed every other check::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (no lock beside the checkout, so nothing was compared)
   PASS  rebuilt      6 of 6 items passed, 1 s
   PASS  design       14 of 14 items passed, 2 s
   PASS  size         2 of 2 items passed, 24 s
@@ -183,7 +183,7 @@ The change stage rebuilt erasure exactly as eco-2 had it before the port fix
 (160 cells added), and the whole sign-off run of erasure, under the release
 bars, ended at 08:54. It failed two items::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (no lock beside the checkout, so nothing was compared)
   PASS  rebuilt      6 of 6 items passed, 1 s
   PASS  design       14 of 14 items passed, 2 s
   PASS  size         2 of 2 items passed, 25 s

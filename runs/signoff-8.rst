@@ -20,7 +20,7 @@ signoff-7, and every figure below equals signoff-7's.
 
 ::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (no lock beside the checkout, so nothing was compared)
   N/A   frozen       the configuration freezes nothing
   PASS  rebuilt      6 of 6 items passed, 1 s
   PASS  design       14 of 14 items passed, 3 s
@@ -103,7 +103,7 @@ the whole sign-off run of gear ended at 13:27, its own checks at 13:54.
 Every check passed but equiv's registers item, which is on signoff/pending
 ('tool:'), so the verdict is OPEN::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (no lock beside the checkout, so nothing was compared)
   PASS  rebuilt      6 of 6 items passed, 1 s
   PASS  design       14 of 14 items passed, 3 s
   PASS  size         2 of 2 items passed, 32 s
@@ -184,7 +184,7 @@ sign-off run under the release bars ended at 14:34. Every check passed but
 equiv's registers item, the same item as gear's on signoff/pending
 ('tool:'); the release bars allow nothing open, so the verdict is FAIL::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (no lock beside the checkout, so nothing was compared)
   PASS  rebuilt      6 of 6 items passed, 1 s
   PASS  design       14 of 14 items passed, 2 s
   PASS  size         2 of 2 items passed, 28 s
