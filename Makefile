@@ -36,7 +36,7 @@ CLOCK_ENV ?=
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place stitch cts grt route gds equiv early lint check-floorplan check-slack cases model-test function \
+.PHONY: all synth floorplan place stitch cts grt route gds equiv early lint check-floorplan check-inserted check-slack cases model-test function \
   layout-checks routed-checks check-scan check-utilization check-topmetal2 check-idle-power check-clock-tree check-reset-x \
   signoff ci ci-function ci-layout eco check-eco eco-equiv FORCE
 all: place
@@ -434,6 +434,20 @@ check-utilization: $(ROUTED_DEF)
 	grep '^FAIL utilization start' $(CHECK_DIR)/check_utilization_placed.log
 	@echo "check-utilization: the floorplan is at its start utilization, and the placed layout is refused"
 
+# the layout's repair cells by the unit they serve, and no driver without a
+# load; once on the layout with one more buffer that drives nothing, which
+# must be refused
+check-inserted: $(ROUTED_DEF)
+	@mkdir -p $(CHECK_DIR)
+	DEF=$(CHECK_DEF) REPORT=$(CHECK_DIR)/inserted.txt openroad -no_init -exit checks/inserted.tcl > $(CHECK_DIR)/check_inserted.log 2>&1; \
+	  status=$$?; grep -E '^(inserted|FAIL)' $(CHECK_DIR)/check_inserted.log; cat $(CHECK_DIR)/inserted.txt; exit $$status
+	python3 checks/inserted_case.py $(CHECK_DEF) $(CHECK_DIR)/unloaded.def
+	! DEF=$(CHECK_DIR)/unloaded.def REPORT=$(CHECK_DIR)/inserted_unloaded.txt openroad -no_init -exit checks/inserted.tcl \
+	  > $(CHECK_DIR)/check_inserted_unloaded.log 2>&1
+	grep '^FAIL inserted: 1 drivers without a load, such as bad_unloaded' $(CHECK_DIR)/check_inserted_unloaded.log
+	@rm -f $(CHECK_DIR)/unloaded.def
+	@echo "check-inserted: no driver without a load, and the added one is refused"
+
 # TopMetal2 spacing of the GDS, and once on small drawn cases, of which only
 # the close wide lines must be refused
 TM2_DIR := $(CHECK_DIR)/topmetal2
@@ -577,7 +591,7 @@ check-views: handoff
 # which runs even when one before it failed; RECORD=--record renews
 # runs/signoff.csv, and RELEASE=--release applies the release bars to the
 # base and the final revision (erasure), the two that are handed off
-OWN_CHECKS := equiv check-floorplan check-utilization check-scan check-clock-tree check-reset-x check-idle-power check-topmetal2 \
+OWN_CHECKS := equiv check-floorplan check-utilization check-inserted check-scan check-clock-tree check-reset-x check-idle-power check-topmetal2 \
   check-views
 RECORD ?=
 RELEASE ?=
@@ -612,7 +626,7 @@ REV_IDLE_gear := test=idle,cases=gear
 REV_IDLE_erasure := test=idle,cases=erasure,revision=erasure
 REV_CHANGES_gear := erasure_threshold {u_regs.* u_combiner.*}
 REV_CHANGES_erasure :=
-REV_CHECKS = check-revision-lines check-eco eco-equiv check-floorplan check-utilization check-scan check-clock-tree check-reset-x \
+REV_CHECKS = check-revision-lines check-eco eco-equiv check-floorplan check-utilization check-inserted check-scan check-clock-tree check-reset-x \
   check-idle-power check-topmetal2 $(if $(filter erasure,$(REV_VIEWS)),check-views hand-changes)
 .PHONY: signoff-base signoff-revision $(REVISIONS:%=signoff-%)
 signoff-revision: $(ECO_FLOW)/8_final.gds $(ECO_DESIGN)
