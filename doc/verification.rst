@@ -443,6 +443,13 @@ target also runs its check once on an input that must be refused.
      - utilization of the floorplan at 55% within half a point, and the
        routed figure
      - the placed layout taken as a start
+   * - check-inserted
+     - no driver of the routed layout without a load (no input pin and no
+       output port on its net); it also counts the cells that the layout
+       inserted for repair (buffers, resized gates, hold and port buffers)
+       by the unit whose net they serve, following chains of them back to
+       a synthesized driver, with the top's and the ports' nets apart
+     - the routed layout with one more buffer whose output drives nothing
    * - check-idle-power
      - idle standard-cell power at most 15% of full load at the typical
        corner, from the idle and workload runs on the routed netlist
@@ -459,7 +466,7 @@ target also runs its check once on an input that must be refused.
        one domain and at most 1,500 flops, on the placed and the routed
        layout
      - a layout with one SRAM turned, and the placed layout with its core
-       cut to 2,510 um (a 4.2 mm2 3:2 outline)
+       cut to 2,250 um, narrower than the north row's 2,354.1 um
    * - equiv
      - the routed netlist proved equal to the synthesized one register by
        register, and that to the RTL, by the equivalence tool in functional
