@@ -484,6 +484,53 @@ functional revisions are patched. The reworked block places 128,115 cells at
 LANES = 3, still above the planned 105,000, so the rule keeps LANES = 3. The
 outline follows from the synthesized area (see Floorplan).
 
+The layout adds cells of its own: buffers and resized gates for slew, fanout
+and setup, hold buffers and port buffers, besides the clock tree and the
+scan ports' buffers. check-inserted counts them on the routed layout by the
+unit whose net they serve (area-1 on the reworked base, signoff-9 on release
+1.0.1's base):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair cells serving
+     - Release 1.0.1
+     - Reworked
+   * - spectrum
+     - 6,323
+     - 5,530
+   * - rest of capture
+     - 778
+     - 592
+   * - canceller with notches
+     - 4,373
+     - 2,855 (notches 657)
+   * - 3 lanes
+     - 1,970
+     - 2,210
+   * - rest of search (SOVA, metrics)
+     - 1,792
+     - 1,356
+   * - combiner, registers, radio input
+     - 565, 583, 373
+     - 473, 552, 354
+   * - nets of the top (resets, clock gate enables)
+     - 3,672
+     - 2,926
+   * - nets of ports (scan enable, test mode, inputs)
+     - 3,853
+     - 3,084
+   * - total
+     - 24,282
+     - 19,932
+
+Followed back to the net they buffer, 2,925 of the reworked base's repair
+cells carry the scan enable and 2,742 one net of the top's reset logic to
+the flops; no other net has more than 169 (the canceller's start), and the
+spectrum's 5,530 spread over many nets of 45 cells or fewer. Release 1.0.1's routed base held six drivers without a
+load (five repair buffers and one synthesized inverter, left behind by
+repair); the reworked base holds none, and check-inserted now refuses any.
+
 Memories
 --------
 
