@@ -6,8 +6,7 @@ requirements, working concrete cases through it and recomputing its budgets.
 A second reading added cases S1 to S3, the review of the three-lane
 revision added V1 to V3, and the review of the area recovery after release
 1.0, made on its plan before the RTL changed, added W1 to W5. Every finding
-below held for the plan and is fixed in the specification, except the idle
-ratio of W5, which is open. The last column names the testbench run
+below held for the plan and is fixed in the specification. The last column names the testbench run
 (``+test=NAME``), assertion or flow report that shows the case.
 
 Serious findings
@@ -225,9 +224,14 @@ Serious findings
        would be about 16.4%.
      - Every register of the spectrum is behind a clock gate that opens only
        for its own work (microarchitecture, Spectrum).
-     - check-idle-power on the reworked base, measured in the run record of
-       the reworked base. The ratio of the reworked layout is not yet
-       recorded, so this finding is open.
+     - check-idle-power on the reworked base: 12.8% in area-1 and in the
+       release 1.1 run (signoff-10), under the 15% target. Of the 9.00 mW of
+       idle cell power in area-1's power runs, 4.25 mW is clock buffers
+       (3.03 mW of them on core_clk above the unit gates) and 4.26 mW flops,
+       most of it in flops that run free (capture 662, radio input 578,
+       register unit 561, canceller 117, AXI4-Lite 133). The unit clock
+       gates are placed with their logic; moving them towards the trunk and
+       gating those flops was not done, since the target is met.
 
 Minor findings
 --------------
