@@ -36,7 +36,7 @@ CLOCK_ENV ?=
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place stitch cts grt route gds equiv early lint check-floorplan check-inserted check-slack cases model-test function \
+.PHONY: all synth floorplan place stitch cts grt route gds equiv early lint check-floorplan check-inserted mutant-proofs check-slack cases model-test function \
   layout-checks routed-checks check-scan check-utilization check-topmetal2 check-idle-power check-clock-tree check-reset-x \
   signoff ci ci-function ci-layout eco check-eco eco-equiv FORCE
 all: place
@@ -434,6 +434,22 @@ check-utilization: $(ROUTED_DEF)
 	grep '^FAIL utilization start' $(CHECK_DIR)/check_utilization_placed.log
 	@echo "check-utilization: the floorplan is at its start utilization, and the placed layout is refused"
 
+# a mutant that sign-off's draw leaves undecided, proved to change nothing:
+# bit 4 of the operand of saturate16's upper compare inverted (the revisions'
+# all-modules survivor 14), once as written in the RTL and once with bit 15,
+# which must be found to differ
+MUTANT_DIR := $(BUILD)/mutant_proofs
+mutant-proofs:
+	@mkdir -p $(MUTANT_DIR)
+	grep -q "if (value > 36'sd32767) begin" rtl/tsr_canceller_lms.sv || { echo "mutant-proofs: saturate16's compare is not in the RTL as proved"; exit 1; }
+	yosys -p "read_verilog -sv checks/mutants/saturate_compare.sv; chparam -set BIT 4 saturate_compare; prep -top saturate_compare; \
+	  sat -prove same 1 -verify" > $(MUTANT_DIR)/bit4.log 2>&1 || { tail -5 $(MUTANT_DIR)/bit4.log; exit 1; }
+	grep '^SAT proof finished - no model found: SUCCESS' $(MUTANT_DIR)/bit4.log
+	! yosys -p "read_verilog -sv checks/mutants/saturate_compare.sv; chparam -set BIT 15 saturate_compare; prep -top saturate_compare; \
+	  sat -prove same 1 -verify" > $(MUTANT_DIR)/bit15.log 2>&1
+	grep -q 'proof did fail' $(MUTANT_DIR)/bit15.log
+	@echo "mutant-proofs: bit 4 of saturate16's compare changes no result, and bit 15 is found to"
+
 # the layout's repair cells by the unit they serve, and no driver without a
 # load; once on the layout with one more buffer that drives nothing, which
 # must be refused
@@ -655,7 +671,7 @@ routed-checks: gds
 ci:
 	$(MAKE) -j 2 ci-function ci-layout
 	@echo "ci: passed"
-ci-function: model-test function lint bench-lanes hand-changes fft-unit
+ci-function: model-test function lint bench-lanes hand-changes fft-unit mutant-proofs
 ci-layout: place check-slack early route layout-checks routed-checks check-floorplan
 
 FORCE:
