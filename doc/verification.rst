@@ -294,6 +294,9 @@ of the RTL, so the three-lane RTL drew anew.
    * - the reworked RTL (commit 5e910b1), the locked bench
      - 26 of 30
      - 16 of 20
+   * - the same RTL and bench in signoff-10 (commit 8ef3e7a, release 1.1)
+     - 26 of 30, one more proved equivalent
+     - 16 of 20: the same eight survivors
 
 The reworked RTL draws anew (``make function`` on a clean checkout of
 commit 5e910b1, 4 threads). The testbench is locked from that RTL on, so its
@@ -315,7 +318,9 @@ transform covers what it can at the transform's own ports.
    * - all 25
      - a constant bit inverted in a lane's ``update[2]`` address
    * - all 28
-     - ``u_search.g_lane[2].u_lane.result_valid`` stuck at 0
+     - ``u_search.g_lane[2].u_lane.result_valid`` stuck at 0 (the search
+       reads lane 0's result_valid alone, so lane 2's feeds only its own
+       busy, the lane's clock enable)
    * - control 96
      - ``u_capture.u_spectrum.open_queued`` inverted while samples enter
    * - control 102
@@ -534,8 +539,42 @@ build and the hand-off views that a run is held to as sign-off variables;
 -D views=...``), and each revision's file adds its [frozen] table.
 
 Sign-off's function checks on each revision, from the whole sign-off runs
-of signoff-9 (``make signoff RELEASE=--release`` from a clean checkout of
-commit 01f2a3b, Release 1.0.1):
+of signoff-10 (``make signoff RELEASE=--release`` from a clean checkout of
+commit 8ef3e7a, release 1.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Bench
+     - Lines, branches
+     - Mutants, all modules
+     - Mutants, control logic
+   * - gear
+     - 12 of 12 runs pass (17 items)
+     - 99.49%, 98.58%
+     - 25 of 30 (one more proved equivalent), under the bar of 26
+     - 16 of 20
+   * - erasure
+     - 12 of 12 runs pass (17 items)
+     - 99.49%, 98.59%
+     - 25 of 30 (one more proved equivalent), under the bar of 26
+     - 16 of 20
+
+Both revisions draw the same five all-modules survivors: 11, 15, 26 and 29
+are the base's 12, 15, 25 and 28 (Mutants), with which the base's draw
+passes at 26 of 30, and 14 inverts bit 4 of the operand of saturate16's upper
+compare in the revised LMS file. That mutant changes no result: a value and
+the value with bit 4 inverted lie on the same side of 32,767, since 32,768
+is a multiple of 32. ``make mutant-proofs`` proves it on the compare as the
+RTL writes it (and finds bit 15 to differ, as it must); sign-off's own proof
+of the whole design left it undecided within its minute, so it counts as a
+survivor. The control draws' survivors are the base's 96, 102, 103 and 105.
+The all-modules item of both revisions is listed in signoff/pending: a test
+that catches one of the base's four survivors at the ports is still to be
+found, and the locked bench is not changed.
+
+The same from signoff-9 (commit 01f2a3b, release 1.0.1):
 
 .. list-table::
    :header-rows: 1
@@ -563,8 +602,8 @@ of the base. Survivors of the revisions' draws in signoff-9: all 15, 21 and
 Mutants (their all-modules survivor 27 is the base's 26; 102 is the reset of
 the combiner's capture flag left out). One is new with the revised LMS
 file: all 14 inverts bit 4 of a weight sum where its saturation compares it
-with 32,767, which changes the outcome only for sums within 16 of the bound;
-no case drives a weight there, and the bench is locked, so it is listed here.
+with 32,767. It was first listed as changing the outcome for sums within 16
+of the bound; it changes none (see above, ``make mutant-proofs``).
 signoff-8's draws (commit 1e2b130) gave 27 of 30 on both revisions, 17 and
 16 of 20.
 
