@@ -207,8 +207,42 @@ clock tree, clocks are ideal. Area is standard-cell area without the SRAMs
      - 0
      - 118,464 synthesized, 138,112 routed
      - 2.17
+   * - area-1 (signoff-10)
+     - 8ef3e7a (Release 1.1), byte for byte area-1
+     - the whole sign-off under the release bars with the lock compared:
+       31 passed, SIGNOFF PASS; every own check passed
+     - +0.915 (sign-off, slow); canceller loop +1.131
+     - 0
+     - +0.072 (fast)
+     - 0
+     - 0
+     - 118,464 synthesized, 138,112 routed
+     - 2.17
+   * - area-1 gear (signoff-10)
+     - 8ef3e7a
+     - change stage on the base, and the whole sign-off: 31 passed, mutants
+       (all modules, 25 of 30) failed; every own check passed
+     - +0.462 (sign-off, slow); canceller loop +0.462
+     - 0
+     - +0.072 (fast)
+     - 0
+     - 0
+     - 138,296 placed (386 added, 0 moved)
+     - 2.17
+   * - area-1 erasure (signoff-10)
+     - 8ef3e7a
+     - change stage on gear, and the whole sign-off under the release bars:
+       31 passed, mutants (all modules, 25 of 30) failed; every own check passed
+     - +0.462 (sign-off, slow); canceller loop +0.462
+     - 0
+     - +0.072 (fast)
+     - 0
+     - 0
+     - 138,405 placed (157 added, 0 moved)
+     - 2.17
 
-Records: area-1, the reworked RTL to GDS with both revisions (``area-1.rst``, pictures ``area-1.png`` and ``area-1-units.png``),
+Records: signoff-10, Release 1.1, make signoff RELEASE=--release from a clean checkout (``signoff-10.rst``),
+area-1, the reworked RTL to GDS with both revisions (``area-1.rst``, pictures ``area-1.png`` and ``area-1-units.png``),
 signoff-9, Release 1.0.1, make signoff RELEASE=--release from a clean checkout (``signoff-9.rst``),
 eco-4, gear and erasure patched into route-5 with the halving ahead of the operand choice (``eco-4.rst``), signoff-8, Release 1.0, make signoff RELEASE=--release from a clean checkout (``signoff-8.rst``, picture ``erasure-signoff-8.png``),
 eco-3, gear and erasure patched into route-5 from syntheses with the base's operator choices (``eco-3.rst``),

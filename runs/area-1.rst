@@ -1,12 +1,13 @@
 area-1: the reworked RTL from synthesis to GDS, with both revisions patched in
-=============================================================================
+==============================================================================
 
 The RTL reworked for area after release 1.0 (commits 27689d8 to 5e910b1), the
 synthesis budget of the LMS paths (c731281) and the floorplan with the
 AXI4-Lite window sized to its pins (ad95a99), built with ``make gds`` and
 ``make eco REVISION=erasure`` in one build, 8 threads (4 for the change
-stage). It is a development run: no whole sign-off run has judged this
-layout yet, so release 1.1 is not made.
+stage). It is a development run. Release 1.1's run (signoff-10, on a
+clean checkout of commit 8ef3e7a) rebuilt this layout byte for byte and
+judged it; see signoff-10.rst.
 
 Cause and fix
 -------------
