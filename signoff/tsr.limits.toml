@@ -84,9 +84,9 @@ load_ff = 10
 figure = "bench_burst_cycles"
 max = 1100
 
-# die outline: the 3:2 outline at 55% starting utilization of the netlist
-# frozen at LANES = 3 (2,808.00 x 1,893.78 um = 5,317,734 um2); a job may
-# shrink it, never grow it
+# die outline: the 3:2 outline at 55% starting utilization of release 1.1's
+# netlist at LANES = 3 (2,595.36 x 1,750.14 um = 4,542,243 um2); a later job
+# may shrink it, never grow it
 [[goal]]
 figure = "die_area_um2"
-max = 5318000
+max = 4543000
