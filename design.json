@@ -74,9 +74,9 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=jammers",
+      "+test=jammers,window_gaps",
       "+test=late",
-      "+test=drop_last",
+      "+test=drop_last,history_race",
       "+test=backpressure,last_then_new,held_release",
       "+test=saturation",
       "+test=reset_core",

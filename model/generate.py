@@ -36,7 +36,14 @@ FILE_WIDTHS = {
     "preload.hex": 48,
     "metrics.hex": 80,
     "writes.hex": 80,
+    "history.hex": 80,
 }
+
+# The history read starts with a window's sample 240 and takes its eight words within a few samples, so a
+# software write to that channel goes either before sample 240 or from sample 252 on. Between the two the
+# update may or may not see it.
+HISTORY_READ = 240
+HISTORY_READ_GUARD = 12
 
 
 # case description
@@ -157,6 +164,7 @@ def schedule(case, timing):
     last_activity = 0.0
     write_times = [(beat + timing.push_delay) * BEAT_CYCLES for beat, _, _ in case.writes]
     writes_before = []
+    history_windows = []
 
     def sample_time(position):
         return (position // 2) * BEAT_CYCLES + timing.capture_latency
@@ -238,11 +246,44 @@ def schedule(case, timing):
                     capture_release[buffer] = math.inf
                     capture_release[buffer] = downstream(token, now, sample_time(open_end))
                     capture_next = buffer ^ 1
+                    write_back = sample_time(open_end) + timing.cycles("spectrum")
+                    history_windows.append((len(tokens) - 1, case.descriptors[i].channel, position, write_back))
     for i in queue:
         outcome[i] = "pending"
     for i in pushes[next_push:]:
         outcome[i] = "unpushed"
-    return dict(outcome=outcome, tokens=tokens, streams=streams, end=last_activity, writes_before=writes_before)
+    history_writes = [history_placement(case, beat, address, write_time, history_windows)
+                      for (beat, address, _), write_time in zip(case.writes, write_times)]
+    return dict(outcome=outcome, tokens=tokens, streams=streams, end=last_activity, writes_before=writes_before,
+                history_writes=history_writes)
+
+
+def is_history(address):
+    return HISTORY_BASE <= address < METRICS_BASE
+
+
+def history_channel(address):
+    return (address - HISTORY_BASE) // 64
+
+
+def history_placement(case, beat, address, write_time, history_windows):
+    """Where a software history write falls against the windows of its channel: ("before", token) when
+    the window's read takes it, ("replaced", token) when that window's write-back replaces it, or
+    ("end", None) when no later window of the channel reads it."""
+    if not is_history(address):
+        return None
+    channel = history_channel(address)
+    held = 2 * beat
+    for token, window_channel, position, write_back in history_windows:
+        if window_channel != channel:
+            continue
+        if held <= position + HISTORY_READ:
+            return ("before", token)
+        if held < position + HISTORY_READ + HISTORY_READ_GUARD:
+            raise SystemExit(f"{case.name}: the history write at beat {beat} meets the read of window {token}")
+        if held < position + tm.WINDOW or write_time < write_back:
+            return ("replaced", token)
+    return ("end", None)
 
 
 def robust_schedule(case):
@@ -255,7 +296,7 @@ def robust_schedule(case):
             key = (sorted(result["outcome"].items()),
                    [(t.index, t.kind, t.position) for t in result["tokens"]],
                    [(s[0], s[1]) for s in result["streams"]],
-                   result["writes_before"])
+                   result["writes_before"], result["history_writes"])
             if reference is None:
                 reference = (key, result)
             elif key != reference[0]:
@@ -320,15 +361,24 @@ def run_model(case, stream, result, revision="base"):
     llr = []
     windows = []
     writes_made = 0
+
+    def history_writes(placement):
+        for (_, address, value), where in zip(case.writes, result["history_writes"]):
+            if where == placement:
+                offset = address - HISTORY_BASE
+                engine.write_history(offset >> 3, (offset >> 2) & 1, value)
+
     for position, token in enumerate(result["tokens"]):
-        # writes during the case reach the combiner before the token's combine start, or after it
+        # threshold writes reach the combiner before the token's combine start, or after it
         while writes_made < result["writes_before"][position]:
             _, address, value = case.writes[writes_made]
-            if address != ERASE_THRESHOLD:
+            if address == ERASE_THRESHOLD:
+                engine.write_threshold(value)
+            elif not is_history(address):
                 raise ValueError(f"write during a case to {address:#x}")
-            engine.write_threshold(value)
             writes_made += 1
         descriptor = case.descriptors[token.index]
+        history_writes(("before", position))
         if token.kind == "window":
             samples = stream[token.position:token.position + tm.WINDOW]
             window = engine.window(samples, descriptor.channel, descriptor.slot, descriptor.burst)
@@ -340,10 +390,21 @@ def run_model(case, stream, result, revision="base"):
         if descriptor.last:
             words = engine.telegram(descriptor.slot)
             llr.extend(((w == tm.SLOT_WORDS - 1) << 32) | word for w, word in enumerate(words))
+    history_writes(("end", None))
     metrics = sorted(engine.metrics.items())
+    history = [(8 * channel + k, word) for channel in touched_channels(case)
+               for k, word in enumerate(tm.history_words(engine.history[channel]))]
     overflow = sum(1 for kind in result["outcome"].values() if kind == "overflow")
     counters = [engine.late_count, engine.drop_count, overflow, engine.saturation_count]
-    return dict(reports=reports, llr=llr, metrics=metrics, counters=counters, windows=windows)
+    return dict(reports=reports, llr=llr, metrics=metrics, counters=counters, windows=windows, history=history)
+
+
+def touched_channels(case):
+    """Channels of every descriptor and of every history preload or write, whose history the bench reads back."""
+    channels = {d.channel for d in case.descriptors}
+    channels |= {history_channel(address) for address, _ in case.preload if is_history(address)}
+    channels |= {history_channel(address) for _, address, _ in case.writes if is_history(address)}
+    return sorted(channels)
 
 
 # files
@@ -386,6 +447,8 @@ def write_case(case, stream, expected, tail, out):
     write_file(folder, "reports.hex", expected["reports"])
     write_file(folder, "preload.hex", preload)
     write_file(folder, "metrics.hex", metrics)
+    history = [((HISTORY_BASE + 8 * word) << 64) | value for word, value in expected["history"]]
+    write_file(folder, "history.hex", history)
 
 
 def read_file(path):
@@ -421,6 +484,15 @@ def check_case(folder):
     for name, count in expected.items():
         if lengths[name] != count:
             raise ValueError(f"{folder / name}: {lengths[name]} words, counts.hex says {count}")
+    channels = {word & 0x3F for word in read_file(folder / "descriptors.hex")}
+    for name in ("preload.hex", "writes.hex"):
+        if name in expected:
+            addresses = [word >> 32 & 0xFFFF for word in read_file(folder / name)]
+            channels |= {history_channel(address) for address in addresses if is_history(address)}
+    history = [word >> 64 for word in read_file(folder / "history.hex")]
+    offsets = [HISTORY_BASE + 8 * (8 * channel + k) for channel in sorted(channels) for k in range(8)]
+    if history != offsets:
+        raise ValueError(f"{folder / 'history.hex'}: the words are not the eight of each channel that the case touches")
     llr = read_file(folder / "llr.hex")
     if len(llr) % tm.SLOT_WORDS or any(((w >> 32) & 1) != (i % tm.SLOT_WORDS == tm.SLOT_WORDS - 1)
                                        for i, w in enumerate(llr)):
@@ -603,10 +675,87 @@ def held_release(rng):
     return case
 
 
-CASES = [workload, idle, jammers, late, drop_last, backpressure, saturation, last_then_new, held_release]
+def history_word_write(channel, level_bin, level):
+    """A write of one history byte, with the three other bytes of its half at zero."""
+    word = 8 * channel + level_bin // 8
+    upper = (level_bin % 8) // 4
+    return HISTORY_BASE + 8 * word + 4 * upper, level << (8 * (level_bin % 4))
+
+
+def history_race(rng):
+    case = Case("history_race", count=0x00C00000)
+    channel = 20
+    other = 45
+    first = 110
+    plan = [(channel, 0, 0, False, plain_scene(rng), 0),
+            (channel, 0, 1, True, plain_scene(rng), 1)]
+    windows_case(case, plan, first, 800)
+    start = 2 * first
+
+    # before the read (sample 160): a lone full-scale byte that the window must pick
+    before_bin = 37
+    address, value = history_word_write(channel, before_bin, 0xFF)
+    case.writes.append(((start + 160) // 2, address, value))
+
+    # while the engine loads the channel's words (samples 242 to 252): another channel, a write and a
+    # read-back at a time
+    for k in range(8):
+        case.writes.append(((start + 242 + 2 * (6 * k // 8)) // 2, HISTORY_BASE + 8 * (8 * other + k) + 4 * (k % 2),
+                            0x01020304 * (k + 1)))
+
+    # between the read and the write-back (sample 254): replaced
+    case.writes.append(((start + 254) // 2, HISTORY_BASE + 8 * (8 * channel + 1), 0xFFFFFFFF))
+
+    # after the report of the first window, and before the second opens: kept, and picked by the second
+    after_bin = 50
+    address, value = history_word_write(channel, after_bin, 0xFF)
+    case.writes.append((first + 760, address, value))
+    case.expect = dict(late=0, dropped=0, overflow=0)
+
+    def picks_follow_writes(expected):
+        (_, first_window), (_, second_window) = expected["windows"]
+        unwritten = tm.pick(first_window.levels, tm.history_update(first_window.levels, [0] * tm.FFT_POINTS))
+        return (first_window.picks[0] == before_bin and unwritten[0] != before_bin
+                and after_bin in second_window.picks)
+
+    case.accept = picks_follow_writes
+    return case
+
+
+def window_gaps(rng):
+    """Pairs of windows, the second opening 0, 1, 24 and 25 samples after the first one's last sample while
+    the first one's transform drains. Both carry jammers, so that their picks steer the notches."""
+    case = Case("window_gaps", count=0x00D00000)
+    first = 110
+    spacing = 700
+    plan = []
+    gaps = []
+    for pair, gap in enumerate((0, 1, 24, 25)):
+        for k in range(2):
+            burst = 2 * pair + k
+            jammer = [(8 + 6 * burst, 12 + burst % 3), (-20 + 5 * pair, 9.5)] if k else [(30 - 4 * burst, 14)]
+            scene = interference_scene(rng, jammers=jammer)
+            # the guard samples of the two windows overlap, so each keeps to about half of full scale
+            scene["amplitude"] *= 0.55
+            plan.append((52 + burst, 0, burst, burst == 7, scene, gap % 2 if k else 0))
+        gaps += [(tm.WINDOW + gap) // 2, spacing - (tm.WINDOW + gap) // 2]
+    windows_case(case, plan, first, gaps[:-1])
+    case.expect = dict(late=0, dropped=0, overflow=0)
+
+    def gaps_as_planned(expected):
+        positions = [position_of(case, d.start) for d, _ in expected["windows"]]
+        opened = [positions[2 * pair + 1] - positions[2 * pair] - tm.WINDOW for pair in range(4)]
+        return opened == [0, 1, 24, 25] and all(window.picks[0] is not None for _, window in expected["windows"])
+
+    case.accept = gaps_as_planned
+    return case
+
+
+CASES = [workload, idle, jammers, late, drop_last, backpressure, saturation, last_then_new, held_release,
+         history_race, window_gaps]
 SEEDS = {"workload": 0x5A17, "idle": 0x1D1E, "jammers": 0x7A33, "late": 0x1A7E,
          "drop_last": 0xD209, "backpressure": 0xBAC2, "saturation": 0x5A75,
-         "last_then_new": 0x1A57, "held_release": 0x4E1D}
+         "last_then_new": 0x1A57, "held_release": 0x4E1D, "history_race": 0x4157, "window_gaps": 0x6A95}
 
 
 def finish_beats(case):
@@ -673,7 +822,8 @@ def erasure_write(rng):
 
 REVISION_CASES = {
     "base": CASES,
-    "gear": [workload, idle, jammers, late, drop_last, backpressure, saturation, last_then_new, held_release],
+    "gear": [workload, idle, jammers, late, drop_last, backpressure, saturation, last_then_new, held_release,
+             history_race, window_gaps],
 }
 REVISION_CASES["erasure"] = REVISION_CASES["gear"] + [erasure, erasure_write]
 SEEDS["erasure"] = 0xE7A5

@@ -491,6 +491,19 @@ def test_case_files_parse_and_reject_bad_input(tmp_path):
     with pytest.raises(ValueError):
         generate.check_case(folder)
 
+    llr.write_text(good)
+    history = folder / "history.hex"
+    good = history.read_text()
+    history.write_text(good.rsplit("\n", 2)[0] + "\n")
+    with pytest.raises(ValueError):
+        generate.check_case(folder)
+    history.write_text(good.replace("\n27", "\n29", 1))
+    with pytest.raises(ValueError):
+        generate.check_case(folder)
+    history.unlink()
+    with pytest.raises(FileNotFoundError):
+        generate.check_case(folder)
+
     generate.build(generate.erasure_write, tmp_path, "erasure")
     folder = tmp_path / "erasure_write"
     assert generate.check_case(folder)[13] == 2
@@ -501,6 +514,23 @@ def test_case_files_parse_and_reject_bad_input(tmp_path):
     writes.unlink()
     with pytest.raises(FileNotFoundError):
         generate.check_case(folder)
+
+
+def test_history_writes_against_the_read():
+    import generate
+
+    rng = np.random.default_rng(generate.SEEDS["history_race"])
+    case = generate.history_race(rng)
+    generate.finish_beats(case)
+    result = generate.robust_schedule(case)
+    assert result["history_writes"] == [("before", 0)] + [("end", None)] * 8 + [("replaced", 0), ("before", 1)]
+
+    # a write during the read has no outcome that the specification gives, and the generator refuses it
+    start = generate.position_of(case, case.descriptors[0].start)
+    beat, address, value = case.writes[-2]
+    case.writes[-2] = ((start + 246) // 2, address, value)
+    with pytest.raises(SystemExit):
+        generate.robust_schedule(case)
 
 
 @pytest.mark.parametrize("revision", tm.REVISIONS)

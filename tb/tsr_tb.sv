@@ -52,6 +52,7 @@ module tsr_tb;
   localparam int MAX_PRELOADS    = 4096;
   localparam int MAX_METRICS     = 1024;
   localparam int MAX_WRITES      = 64;
+  localparam int MAX_HISTORY     = 512;
   localparam logic [7:0] UNREAD  = 8'hA5;
 
   localparam int TELEGRAM_BEATS   = 240;
@@ -258,6 +259,7 @@ module tsr_tb;
   logic [31:0] result_data;
   logic [1:0]  result_response;
   bit          result_completed;
+  longint      result_cycles;
 
   task automatic axi_acquire();
     int ticket;
@@ -319,6 +321,7 @@ module tsr_tb;
 
     ready_delay = (axi_ready_delay_max > 0) ? random_below(axi_ready_delay_max + 1) : 0;
     skew = write && axi_data_skew && random_word()[0];
+    result_cycles = core_cycle;
     leave_edge();
     if (write) begin
       s_axi_awaddr = request_offset;
@@ -402,6 +405,7 @@ module tsr_tb;
       end
     end
     result_completed = 1'b1;
+    result_cycles = core_cycle - result_cycles;
     axi_transfers++;
   endtask
 
@@ -800,6 +804,8 @@ module tsr_tb;
   logic [55:0] preloads [0:MAX_PRELOADS-1];
   logic [87:0] metrics_expected [0:MAX_METRICS-1];
   logic [87:0] register_writes [0:MAX_WRITES-1];
+  logic [87:0] history_expected [0:MAX_HISTORY-1];
+  bit          history_touched [0:63];
   int          case_beats;
   int          case_descriptors;
   int          case_llr;
@@ -808,11 +814,13 @@ module tsr_tb;
   int          case_tail;
   int          case_preloads;
   int          case_writes;
+  int          case_history;
   int          writes_made = 0;
   logic [31:0] case_count;
   bit          case_loaded = 1'b0;
   bit          case_finished = 1'b0;
   logic [31:0] case_irq_enable = 32'h1 << IRQ_REPORT_READY;
+  bit          case_radio_reset = 1'b0;
 
   function automatic bit file_exists(input string path);
     int descriptor;
@@ -846,6 +854,42 @@ module tsr_tb;
                 $sformatf("%s of case %s does not hold the entries that counts.hex gives", name, case_name));
     if (missing != 0 || extra) ok = 1'b0;
   endfunction
+
+  function automatic bit is_history(input logic [15:0] offset);
+    return offset >= HISTORY_FIRST && offset <= HISTORY_LAST + 16'd4;
+  endfunction
+
+  function automatic int history_channel(input logic [15:0] offset);
+    return int'(offset - HISTORY_FIRST) / 64;
+  endfunction
+
+  // eight history words of each channel that a descriptor, preload or write of the case names, in channel order
+  int history_channels [$];
+
+  task automatic load_history(inout bit ok);
+    int missing;
+    history_touched = '{default: 1'b0};
+    for (int i = 0; i < case_descriptors && i < MAX_DESCRIPTORS; i++) history_touched[descriptors[i][5:0]] = 1'b1;
+    for (int i = 0; i < case_preloads && i < MAX_PRELOADS; i++)
+      if (is_history(preloads[i][47:32])) history_touched[history_channel(preloads[i][47:32])] = 1'b1;
+    for (int i = 0; i < case_writes && i < MAX_WRITES; i++)
+      if (is_history(register_writes[i][47:32])) history_touched[history_channel(register_writes[i][47:32])] = 1'b1;
+    history_channels = {};
+    foreach (history_touched[c]) if (history_touched[c]) history_channels.push_back(c);
+    case_history = 8 * history_channels.size();
+    if (!case_file("history.hex", case_history, MAX_HISTORY, ok)) return;
+    $readmemh({case_root, "/", case_name, "/history.hex"}, history_expected);
+    missing = 0;
+    for (int i = 0; i < case_history; i++) if (history_expected[i][87:80] !== 8'h00) missing++;
+    entries_read("history.hex", missing, case_history < MAX_HISTORY && history_expected[case_history][87:80] !== UNREAD,
+                 ok);
+    missing = 0;
+    for (int i = 0; i < case_history; i++)
+      if (history_expected[i][79:64] !== HISTORY_FIRST + 16'(8 * (8 * history_channels[i / 8] + i % 8))) missing++;
+    score.check("case_files", missing == 0,
+                $sformatf("history.hex of case %s does not hold the eight words of each channel in order", case_name));
+    if (missing != 0) ok = 1'b0;
+  endtask
 
   task automatic load_case(input string name);
     string path;
@@ -883,6 +927,7 @@ module tsr_tb;
     for (int i = 0; i < MAX_PRELOADS; i++) preloads[i] = {UNREAD, 48'h0};
     for (int i = 0; i < MAX_METRICS; i++) metrics_expected[i] = {UNREAD, 80'h0};
     for (int i = 0; i < MAX_WRITES; i++) register_writes[i] = {UNREAD, 80'h0};
+    for (int i = 0; i < MAX_HISTORY; i++) history_expected[i] = {UNREAD, 80'h0};
 
     ok = 1'b1;
     if (case_file("samples.hex", case_beats, MAX_BEATS, ok)) begin
@@ -932,10 +977,12 @@ module tsr_tb;
       entries_read("writes.hex", missing,
                    case_writes < MAX_WRITES && register_writes[case_writes][87:80] !== UNREAD, ok);
     end
+
+    load_history(ok);
     if (!ok) return;
     case_loaded = 1'b1;
-    $display("INFO case %s: %0d beats, %0d descriptors, %0d LLR beats, %0d reports, %0d metrics words",
-             name, case_beats, case_descriptors, case_llr, case_reports, case_metrics);
+    $display("INFO case %s: %0d beats, %0d descriptors, %0d LLR beats, %0d reports, %0d metrics words, %0d history words",
+             name, case_beats, case_descriptors, case_llr, case_reports, case_metrics, case_history);
   endtask
 
   function automatic int descriptor_beat(input int index);
@@ -1223,11 +1270,23 @@ module tsr_tb;
   endtask
 
   // register writes at their beats, which wait for them
+  int     reports_at_write [0:MAX_WRITES-1];
+  longint write_cycles [0:MAX_WRITES-1];
+  longint read_back_cycles [0:MAX_WRITES-1];
+
   task automatic make_case_writes();
     for (int index = 0; index < case_writes; index++) begin
       while (beat_index < int'(register_writes[index][79:48]) || axi_paused)
         @(posedge radio_clk);
+      reports_at_write[index] = reports_received;
       write_register(register_writes[index][47:32], register_writes[index][31:0]);
+      write_cycles[index] = result_cycles;
+      read_back_cycles[index] = 0;
+      if (is_history(register_writes[index][47:32])) begin
+        read_expect(register_writes[index][47:32], register_writes[index][31:0], 32'hFFFF_FFFF,
+                    "history_write_reads_back");
+        read_back_cycles[index] = result_cycles;
+      end
       writes_made = index + 1;
     end
   endtask
@@ -1242,7 +1301,7 @@ module tsr_tb;
     poller_done = 1'b1;
   endtask
 
-  task automatic read_metrics_word(input logic [15:0] offset, output logic [63:0] value);
+  task automatic read_wide_word(input logic [15:0] offset, output logic [63:0] value);
     logic [31:0] low;
     logic [31:0] high;
     read_register(offset, low);
@@ -1347,7 +1406,7 @@ module tsr_tb;
     score.check("irq_events", irq_seen[IRQ_LATE] == (counts[9] != 0) && irq_seen[IRQ_DROPPED] == (counts[10] != 0) &&
           irq_seen[IRQ_QUEUE_OVERFLOW] == (counts[11] != 0) && irq_seen[IRQ_SATURATED] == (counts[12] != 0) &&
           irq_seen[IRQ_TELEGRAM_DONE] == (expected_telegrams != 0) &&
-          irq_seen[IRQ_REPORT_READY] == (case_reports != 0) && !irq_seen[IRQ_RADIO_RESET] &&
+          irq_seen[IRQ_REPORT_READY] == (case_reports != 0) && irq_seen[IRQ_RADIO_RESET] == case_radio_reset &&
           !irq_seen[IRQ_REPORT_LOST],
           $sformatf("IRQ_STATUS bits seen %b", irq_seen));
     write_register(OFFSET_IRQ_ENABLE, 32'hFF);
@@ -1357,16 +1416,26 @@ module tsr_tb;
     axi_cycles(4);
     score.check("irq_level", irq === 1'b0, "irq high with every enable off");
 
+    // a radio reset in the case leaves the count invalid
     read_register(OFFSET_STATUS, value);
-    score.check("status_at_end", value[0] === 1'b0 && value[1] === 1'b1 && value[5:2] === 4'd0,
+    score.check("status_at_end", value[0] === 1'b0 && value[1] === !case_radio_reset && value[5:2] === 4'd0,
           $sformatf("STATUS %h at the end of the case", value));
     read_expect(OFFSET_REPORT, 32'h0, 32'hFFFF_FFFF, "report_fifo_empty");
-    read_expect(OFFSET_SAMPLE_COUNT, case_count + 32'(2 * case_beats), 32'hFFFF_FFFF, "every_sample_counted");
+    if (!case_radio_reset)
+      read_expect(OFFSET_SAMPLE_COUNT, case_count + 32'(2 * case_beats), 32'hFFFF_FFFF, "every_sample_counted");
 
     for (int i = 0; i < case_metrics; i++) begin
-      read_metrics_word(metrics_offset(i), word);
+      read_wide_word(metrics_offset(i), word);
       score.check("metrics", word === metrics_expected[i][63:0],
             $sformatf("METRICS offset %h reads %h, expected %h", metrics_offset(i), word, metrics_expected[i][63:0]));
+    end
+    for (int i = 0; i < case_history; i++) begin
+      logic [15:0] offset;
+      offset = history_expected[i][79:64];
+      read_wide_word(offset, word);
+      score.check("history", word === history_expected[i][63:0],
+            $sformatf("HISTORY offset %h (channel %0d, word %0d) reads %h, expected %h", offset, history_channel(offset),
+                      int'(offset - HISTORY_FIRST) / 8 % 8, word, history_expected[i][63:0]));
     end
 
     // preloaded weights of a channel whose every window saturated are never written back
@@ -1507,6 +1576,36 @@ module tsr_tb;
     check_after_stream("new_telegram_waits_for_stream", 3, 1);
   endtask
 
+  // the accesses made while the engine loads the history must wait for it at least once, which shows as a write
+  // or read-back longer than the others (responses are taken at once here); the last write follows the first
+  // window's report
+  task automatic test_history_race();
+    longint shortest [0:1];
+    longint longest [0:1];
+    longint cycles;
+    axi_ready_delay_max = 0;
+    test_case("history_race", 1'b0);
+    axi_ready_delay_max = 2;
+    shortest = '{0, 0};
+    longest = '{0, 0};
+    for (int i = 0; i < case_writes; i++) begin
+      $display("INFO history_race: write %0d to offset %h took %0d core cycles, its read-back %0d", i,
+               register_writes[i][47:32], write_cycles[i], read_back_cycles[i]);
+      for (int kind = 0; kind < 2; kind++) begin
+        cycles = kind == 0 ? write_cycles[i] : read_back_cycles[i];
+        if (!is_history(register_writes[i][47:32])) continue;
+        if (shortest[kind] == 0 || cycles < shortest[kind]) shortest[kind] = cycles;
+        if (cycles > longest[kind]) longest[kind] = cycles;
+      end
+    end
+    score.check("history_port_contended", longest[0] >= shortest[0] + 2 || longest[1] >= shortest[1] + 2,
+                $sformatf("history writes took %0d to %0d core cycles and read-backs %0d to %0d, none waited for %s",
+                          shortest[0], longest[0], shortest[1], longest[1], "the engine"));
+    score.check("history_write_after_report", case_writes > 0 && writes_made == case_writes &&
+                reports_at_write[case_writes - 1] >= 1,
+                $sformatf("the last history write was made with %0d reports read", reports_at_write[case_writes - 1]));
+  endtask
+
   // the held window and the one whitened behind it are searched back to back, so their reports come less than a
   // whitening apart
   task automatic test_held_release();
@@ -1570,7 +1669,86 @@ module tsr_tb;
     read_expect(OFFSET_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "core_reset_clears_irq_status");
   endtask
 
+  // registers that some resets keep, written with known values before a reset and read after it
+
+  localparam int SPARE_CHANNEL = 63;
+
+  // IRQ_ENABLE, DESC_START, a weight, a history word and ERASE_THRESHOLD, the last only under the erasure revision
+  logic [15:0] kept_offset [0:4];
+  logic [31:0] kept_value [0:4];
+  bit          kept_by_core [0:4];
+  int          kept_count;
+
+  // every push writes DESC_START, so this comes after the last push before the reset
+  task automatic write_kept_values(input logic [7:0] salt);
+    kept_offset = '{OFFSET_IRQ_ENABLE, OFFSET_DESC_START, WEIGHTS_FIRST + 16'(16 * SPARE_CHANNEL + 4 * (salt % 4)),
+                    HISTORY_FIRST + 16'(64 * SPARE_CHANNEL + 4 * (salt % 16)), OFFSET_ERASE_THRESHOLD};
+    kept_value = '{{24'd0, 8'h5A ^ salt}, 32'hD5C0_0000 | 32'(salt), 32'h1357_0000 | 32'(salt),
+                   32'hA5C3_0000 | 32'(salt), 32'h1};
+    kept_by_core = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1};
+    kept_count = revision == "erasure" ? 5 : 4;
+    for (int i = 0; i < kept_count; i++) write_register(kept_offset[i], kept_value[i]);
+  endtask
+
+  // the AXI reset clears the AXI-domain registers, and the core reset's initialization the memories
+  task automatic check_kept_values(input string name, input bit core_reset, input bit axi_reset);
+    for (int i = 0; i < kept_count; i++)
+      read_expect(kept_offset[i], (kept_by_core[i] ? axi_reset : core_reset) ? 32'h0 : kept_value[i], 32'hFFFF_FFFF,
+                  name);
+    if (kept_count < 5) read_expect(OFFSET_ERASE_THRESHOLD, 32'h0, 32'hFFFF_FFFF, name);
+  endtask
+
+  task automatic core_reset_pulse();
+    core_rst_n = 1'b0;
+    #(16.0 * period_ns);
+    core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
+  endtask
+
+  // nothing of the work before a core reset comes out after it
+  task automatic expect_quiet_after_core_reset(input string name, input int watch_cycles);
+    int beats_before;
+    bit output_seen;
+    beats_before = llr_beats;
+    output_seen = 1'b0;
+    clear_report_tallies();
+    for (int i = 0; i < watch_cycles; i++) begin
+      @(posedge core_clk);
+      if (irq !== 1'b0 || llr_valid !== 1'b0) output_seen = 1'b1;
+    end
+    poll_once();
+    score.check(name, !output_seen && reports_received == 0 && llr_beats == beats_before && irq_seen == 8'h0,
+          $sformatf("irq or llr_valid %0s, %0d reports, %0d LLR beats and IRQ_STATUS %b after the reset",
+                    output_seen ? "rose" : "stayed low", reports_received, llr_beats - beats_before, irq_seen));
+    read_expect(OFFSET_REPORT, 32'h0, 32'hFFFF_FFFF, name);
+    read_expect(OFFSET_STATUS, 32'h0, 32'hFFFF_FFFF, name);
+    read_expect(OFFSET_LATE_COUNT, 32'h0, 32'hFFFF_FFFF, "core_reset_clears_counters");
+    read_expect(OFFSET_DROP_COUNT, 32'h0, 32'hFFFF_FFFF, "core_reset_clears_counters");
+    read_expect(OFFSET_OVERFLOW_COUNT, 32'h0, 32'hFFFF_FFFF, "core_reset_clears_counters");
+    read_expect(OFFSET_SATURATION_COUNT, 32'h0, 32'hFFFF_FFFF, "core_reset_clears_counters");
+  endtask
+
+  // after a retime between beats exactly the beats that follow are counted, so the FIFO holds nothing from before
+  // the reset
+  task automatic expect_fresh_samples(input string name, input logic [31:0] base);
+    bit was_on;
+    was_on = noise_on;
+    stop_noise();
+    radio_cycles(8);
+    write_register(OFFSET_SAMPLE_COUNT, base);
+    radio_cycles(8);
+    read_expect(OFFSET_SAMPLE_COUNT, base, 32'hFFFF_FFFF, name);
+    noise_on = 1'b1;
+    wait_noise_beats(20);
+    stop_noise();
+    radio_cycles(8);
+    read_expect(OFFSET_SAMPLE_COUNT, base + 32'd40, 32'hFFFF_FFFF, name);
+    noise_on = was_on;
+  endtask
+
   task automatic test_reset_core();
+    logic [63:0] metrics_before [0:7];
+    int          words = 8;
     logic [31:0] value;
     logic [1:0]  response;
     bit          completed;
@@ -1615,29 +1793,23 @@ module tsr_tb;
     retime(32'h0000_0000);
     beats_before = noise_beats;
     push_expect(32'd400, descriptor_word(5, 0, 0, 1'b1), OKAY, "axi_okay");
+    write_kept_values(8'd1);
     while (noise_beats < beats_before + 200 + 64) @(posedge radio_clk);
     off_edge();
-    core_rst_n = 1'b0;
-    #(16.0 * period_ns);
-    core_rst_n = 1'b1;
-    core_release_cycle = core_cycle;
+    core_reset_pulse();
     read_expect(OFFSET_STATUS, 32'h0000_0001, 32'hFFFF_FFFF, "core_reset_in_window");
     wait_init();
-    core_cycles(3000);
-    clear_report_tallies();
-    poll_once();
-    score.check("core_reset_in_window", reports_received == 0 && llr_beats == 0 && irq_seen == 8'h0,
-          $sformatf("%0d reports, %0d LLR beats and IRQ_STATUS %b after the reset", reports_received, llr_beats,
-                    irq_seen));
-    read_expect(OFFSET_LATE_COUNT, 32'h0, 32'hFFFF_FFFF, "core_reset_clears_counters");
-    read_expect(OFFSET_DROP_COUNT, 32'h0, 32'hFFFF_FFFF, "core_reset_clears_counters");
+    expect_quiet_after_core_reset("core_reset_in_window", 3000);
+    check_kept_values("core_reset_registers", 1'b1, 1'b0);
+    expect_fresh_samples("core_reset_in_window", 32'h0100_0000);
 
-    // a core reset in the middle of an LLR stream
+    // a core reset in the middle of an LLR stream, with a beat waiting for llr_ready
     clear_llr_tallies();
     clear_report_tallies();
     retime(32'h0000_0000);
     beats_before = noise_beats;
     push_expect(32'd400, descriptor_word(6, 0, 1, 1'b1), OKAY, "axi_okay");
+    write_kept_values(8'd3);
     llr_throttle_percent = 50;
     start = core_cycle;
     while (llr_beats < 100 && core_cycle - start < 20000) begin
@@ -1646,18 +1818,46 @@ module tsr_tb;
     end
     score.check("core_reset_in_stream", llr_beats >= 100 && reports_received == 1,
           $sformatf("%0d LLR beats and %0d reports before the reset", llr_beats, reports_received));
+    llr_paused = 1'b1;
+    core_cycles(8);
+    score.check("core_reset_with_llr_held", llr_valid === 1'b1, "no LLR beat waits for llr_ready at the reset");
     off_edge();
-    core_rst_n = 1'b0;
-    #(16.0 * period_ns);
-    core_rst_n = 1'b1;
-    core_release_cycle = core_cycle;
+    core_reset_pulse();
+    llr_paused = 1'b0;
     beats_before = llr_beats;
     read_expect(OFFSET_STATUS, 32'h0000_0001, 32'hFFFF_FFFF, "core_reset_in_stream");
     wait_init();
-    core_cycles(1000);
+    expect_quiet_after_core_reset("core_reset_in_stream", 1000);
     score.check("core_reset_in_stream", llr_beats == beats_before, "LLR beats came after the core reset");
     read_expect(OFFSET_STATUS, 32'h0, 32'hFFFF_0F3F, "core_reset_frees_slots");
+    check_kept_values("core_reset_registers", 1'b1, 1'b0);
     llr_throttle_percent = 0;
+    expect_fresh_samples("core_reset_in_stream", 32'h0300_0000);
+
+    // a core reset in the search of a window, after its last sample and before its report. Its metrics words
+    // hold the last window's values, so that none reads unknown
+    clear_report_tallies();
+    retime(32'h0000_0000);
+    beats_before = noise_beats;
+    push_expect(32'd400, descriptor_word(11, 0, 1, 1'b0), OKAY, "axi_okay");
+    write_kept_values(8'd2);
+    while (noise_beats < beats_before + 200 + 128 + 250) @(posedge radio_clk);
+    poll_once();
+    score.check("core_reset_in_search", reports_received == 0, "the window reported before the reset");
+    off_edge();
+    core_reset_pulse();
+    wait_init();
+    for (int k = 0; k < words; k++) read_wide_word(METRICS_FIRST + 16'(8 * (8 * 24 + k)), metrics_before[k]);
+    expect_quiet_after_core_reset("core_reset_in_search", 3000);
+    for (int k = 0; k < words; k++) begin
+      logic [63:0] word;
+      read_wide_word(METRICS_FIRST + 16'(8 * (8 * 24 + k)), word);
+      score.check("core_reset_in_search", word === metrics_before[k],
+                  $sformatf("METRICS word %0d of the cut window changed after the reset, %h to %h", k,
+                            metrics_before[k], word));
+    end
+    check_kept_values("core_reset_registers", 1'b1, 1'b0);
+    expect_fresh_samples("core_reset_in_search", 32'h0200_0000);
     stop_noise();
 
     // a case straight after the core reset
@@ -1670,7 +1870,7 @@ module tsr_tb;
 
   task automatic radio_reset_pulse();
     radio_rst_n = 1'b0;
-    #(8.0 * radio_period_ns + 1.0);
+    #(8.0 * radio_period_ns);
     radio_rst_n = 1'b1;
   endtask
 
@@ -1691,10 +1891,11 @@ module tsr_tb;
     clear_report_tallies();
 
     for (int position = 0; position < 15; position++) begin
-      // the reset falls in core cycle `position` after a radio beat, while AXI reads go on
+      // the reset falls in core cycle `position` after a radio beat, at one of five points of that cycle, while
+      // beats and AXI reads go on
       @(posedge radio_clk);
       core_cycles(position);
-      #(period_ns / 4.0);
+      #(period_ns * (0.1 + 0.2 * real'(position % 5)));
       fork
         radio_reset_pulse();
         begin
@@ -1738,10 +1939,12 @@ module tsr_tb;
     retime(32'h0000_0000);
     beats_before = noise_beats;
     push_expect(32'd400, descriptor_word(7, 3, 1, 1'b0), OKAY, "axi_okay");
+    write_kept_values(8'd4);
     while (noise_beats < beats_before + 200 + 60) @(posedge radio_clk);
     off_edge();
     radio_reset_pulse();
     read_expect(OFFSET_STATUS, 32'h0, 32'h0000_0002, "radio_reset_invalidates_count");
+    check_kept_values("radio_reset_registers", 1'b0, 1'b0);
     wait_reports(1, 6000);
     if (reports_received >= 1)
       score.check("radio_reset_drops_window", reports_seen[0] === {1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 5'd3, 22'd0},
@@ -1751,11 +1954,21 @@ module tsr_tb;
     score.check("radio_reset_drops_window", value[IRQ_DROPPED] === 1'b1 && value[IRQ_RADIO_RESET] === 1'b1,
           $sformatf("IRQ_STATUS %h after a radio reset in a window", value));
     write_register(OFFSET_IRQ_STATUS, 32'hFF);
+    expect_fresh_samples("radio_reset_in_window", 32'h0300_0000);
 
-    // the telegram goes on after the reset, and a radio reset leaves its LLR stream alone
+    // the telegram goes on after the reset, and a radio reset leaves the search and the LLR stream alone
     clear_llr_tallies();
     retime(32'h0000_0000);
+    beats_before = noise_beats;
     push_expect(32'd400, descriptor_word(7, 4, 1, 1'b1), OKAY, "axi_okay");
+    write_kept_values(8'd5);
+    while (noise_beats < beats_before + 200 + 128 + 250) @(posedge radio_clk);
+    poll_once();
+    score.check("radio_reset_in_search", reports_received == 1, "the window reported before the reset");
+    off_edge();
+    radio_reset_pulse();
+    check_kept_values("radio_reset_registers", 1'b0, 1'b0);
+    write_kept_values(8'd6);
     llr_throttle_percent = 50;
     start = core_cycle;
     while (llr_beats < 60 && core_cycle - start < 20000) begin
@@ -1774,7 +1987,36 @@ module tsr_tb;
     read_register(OFFSET_IRQ_STATUS, value);
     score.check("radio_reset_irq", value[IRQ_RADIO_RESET] === 1'b1 && value[IRQ_TELEGRAM_DONE] === 1'b1,
           $sformatf("IRQ_STATUS %h after the telegram", value));
+    read_expect(OFFSET_DROP_COUNT, 32'h1, 32'hFFFF_FFFF, "radio_reset_registers");
+    check_kept_values("radio_reset_registers", 1'b0, 1'b0);
     stop_noise();
+
+    // the short case from here, with radio resets in its first window's search and in its LLR stream
+    load_case(short_case);
+    watchdog_ns = $realtime + 2.0e4 + real'(case_beats + case_tail) * radio_period_ns * 1.5 + 6.0e5;
+    write_register(OFFSET_DROP_COUNT, 32'h0);
+    write_register(OFFSET_IRQ_STATUS, 32'hFF);
+    case_radio_reset = 1'b1;
+    case_finished = 1'b0;
+    fork
+      begin
+        wait (case_streaming);
+        wait (!case_streaming);
+        radio_cycles(4);
+        score.check("radio_reset_in_search", reports_received == 0 && !case_finished,
+                    $sformatf("%0d reports before the reset after the last beat", reports_received));
+        off_edge();
+        radio_reset_pulse();
+        while (llr_beats < 60 && !case_finished) @(posedge core_clk);
+        if (!case_finished) begin
+          off_edge();
+          radio_reset_pulse();
+        end
+        $display("INFO radio resets made in the case");
+      end
+    join_none
+    run_case(1'b0);
+    case_radio_reset = 1'b0;
   endtask
 
   // AXI reset over each cycle of a transfer, then twice in a case, which must pass unchanged
@@ -1900,14 +2142,19 @@ module tsr_tb;
   endtask
 
   // pushes wait because the reset clears DESC_START, and the master's queue is held through the reset
-  task automatic inject_axi_reset();
+  // with a salt, known values go into the registers first and are read back after the reset
+  task automatic inject_axi_reset(input logic [7:0] salt = 8'd0);
     axi_paused = 1'b1;
     while (push_in_progress) @(posedge s_axi_aclk);
+    if (salt != 8'd0) write_kept_values(salt);
     axi_acquire();
     off_edge();
     axi_reset_pulse();
     axi_release();
-    read_expect(OFFSET_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "axi_reset_clears_registers");
+    if (salt != 8'd0)
+      check_kept_values("axi_reset_registers", 1'b0, 1'b1);
+    else
+      read_expect(OFFSET_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "axi_reset_clears_registers");
     write_register(OFFSET_IRQ_ENABLE, 32'h1 << IRQ_REPORT_READY);
     axi_paused = 1'b0;
   endtask
@@ -1955,7 +2202,7 @@ module tsr_tb;
       access_after_axi_reset(1'b1, phase[0]);
     end
 
-    // the engine runs a case through two AXI resets
+    // the engine runs a case through AXI resets in a capture, a search and an LLR stream
     load_case(short_case);
     watchdog_ns = $realtime + 2.0e4 + real'(case_beats + case_tail) * radio_period_ns * 1.5 + 6.0e5;
     reset_block();
@@ -1964,9 +2211,16 @@ module tsr_tb;
     fork
       begin
         while (beat_index < first_window_beat + 64 && !case_finished) @(posedge radio_clk);
-        if (!case_finished) inject_axi_reset();
+        if (!case_finished) inject_axi_reset(8'd7);
+        wait (!case_streaming || case_finished);
+        radio_cycles(4);
+        if (!case_finished) begin
+          score.check("axi_reset_in_search", reports_received == 0,
+                      $sformatf("%0d reports before the reset after the last beat", reports_received));
+          inject_axi_reset(8'd8);
+        end
         while (llr_beats < 60 && !case_finished) @(posedge core_clk);
-        if (!case_finished) inject_axi_reset();
+        if (!case_finished) inject_axi_reset(8'd9);
         $display("INFO AXI resets made in the case");
       end
     join_none
@@ -2121,14 +2375,87 @@ module tsr_tb;
     read_expect(offset, {first[31:24], second[23:16], first[15:8], second[7:0]}, 32'hFFFF_FFFF, "window_byte_strobes");
   endtask
 
+  // back-to-back reads of the first window's metrics words from before its search to after it, with the pushes
+  // done and the report poller held. Metrics are written one hypothesis at a time, so each 16-bit field must read
+  // its old or its new value, and never the old one again once the new one has shown
+  logic [63:0] old_metrics [0:MAX_METRICS-1];
+  bit          metrics_single [0:MAX_METRICS-1];
+  bit          metrics_burst = 1'b0;
+
+  task automatic read_metrics_through_search();
+    int          entries [$];
+    logic [15:0] window_word;
+    int          first_window_beat;
+    bit          new_seen [0:MAX_METRICS-1][0:3];
+    bit          old_seen [0:MAX_METRICS-1][0:3];
+    int          spans;
+    int          reads;
+    longint      stop;
+    logic [31:0] value;
+
+    if (case_descriptors == 0 || case_metrics == 0) return;
+    window_word = 16'(24 * descriptors[0][16] + descriptors[0][12:8]);
+    for (int m = 0; m < case_metrics; m++)
+      if ((metrics_offset(m) - METRICS_FIRST) / 64 == window_word && metrics_single[m]) entries.push_back(m);
+    first_window_beat = int'((descriptors[0][63:32] - case_count) / 2);
+    wait (case_running);
+    while (beat_index < first_window_beat + 128 + 200) @(posedge radio_clk);
+    axi_paused = 1'b1;
+    while (!pusher_done || push_in_progress) @(posedge s_axi_aclk);
+    metrics_burst = 1'b1;
+    foreach (entries[e])
+      for (int q = 0; q < 4; q++) begin
+        new_seen[entries[e]][q] = 1'b0;
+        old_seen[entries[e]][q] = 1'b0;
+      end
+    reads = 0;
+    stop = core_cycle + 1100;
+    while (core_cycle < stop) begin
+      foreach (entries[e])
+        for (int half = 0; half < 2; half++) begin
+          int m;
+          m = entries[e];
+          read_register(metrics_offset(m) + 16'(4 * half), value);
+          reads++;
+          for (int part = 0; part < 2; part++) begin
+            int          q;
+            logic [15:0] field;
+            logic [15:0] old_field;
+            logic [15:0] new_field;
+            q = 2 * half + part;
+            field = value[16 * part +: 16];
+            old_field = old_metrics[m][16 * q +: 16];
+            new_field = metrics_expected[m][16 * q +: 16];
+            score.check("metrics_field_whole", field === new_field || field === old_field,
+                        $sformatf("METRICS offset %h field %0d reads %h, neither old %h nor new %h", metrics_offset(m), q,
+                                  field, old_field, new_field));
+            if (field === new_field) begin
+              new_seen[m][q] = 1'b1;
+            end else if (field === old_field) begin
+              old_seen[m][q] = 1'b1;
+              score.check("metrics_field_order", !new_seen[m][q],
+                          $sformatf("METRICS offset %h field %0d reads its old value %h after its new one %h",
+                                    metrics_offset(m), q, old_field, new_field));
+            end
+          end
+        end
+    end
+    metrics_burst = 1'b0;
+    axi_paused = 1'b0;
+    spans = 0;
+    foreach (entries[e])
+      for (int q = 0; q < 4; q++)
+        if (old_seen[entries[e]][q] && new_seen[entries[e]][q]) spans++;
+    $display("INFO sram_windows: %0d back-to-back METRICS reads, %0d fields seen to change", reads, spans);
+    score.check("metrics_read_spans_pass", spans > 0, "no METRICS field was seen to change during the reads");
+  endtask
+
   task automatic test_sram_windows();
     logic [31:0] value;
     logic [31:0] low;
     logic [31:0] high;
     logic [1:0]  response;
     logic [1:0]  read_response;
-    logic [63:0] old_metrics [0:MAX_METRICS-1];
-    bit          metrics_single [0:MAX_METRICS-1];
     int          beats_before;
     int          free_channel;
     bit          channel_used [0:63];
@@ -2324,7 +2651,7 @@ module tsr_tb;
     free_channel = -1;
     for (int c = 63; c >= 0 && free_channel < 0; c--) if (!channel_used[c]) free_channel = c;
     for (int i = 0; i < case_metrics; i++) begin
-      read_metrics_word(metrics_offset(i), old_metrics[i]);
+      read_wide_word(metrics_offset(i), old_metrics[i]);
       metrics_single[i] = 1'b1;
     end
     for (int i = 0; i < case_descriptors; i++)
@@ -2333,6 +2660,7 @@ module tsr_tb;
           for (int m = 0; m < case_metrics; m++)
             if ((metrics_offset(m) - METRICS_FIRST) / 64 == 16'(24 * descriptors[i][16] + descriptors[i][12:8]))
               metrics_single[m] = 1'b0;
+    metrics_burst = 1'b0;
     fork
       begin
         int round;
@@ -2341,6 +2669,10 @@ module tsr_tb;
           logic [15:0] weights_offset;
           logic [15:0] history_offset;
           int          pick;
+          if (metrics_burst) begin
+            axi_cycles(1);
+            continue;
+          end
           if (free_channel >= 0 && !push_due_soon()) begin
             weights_offset = WEIGHTS_FIRST + 16'(16 * free_channel + 4 * (round % 4));
             history_offset = HISTORY_FIRST + 16'(64 * free_channel + 4 * (round % 16));
@@ -2363,6 +2695,7 @@ module tsr_tb;
           axi_cycles(8 + random_below(24));
         end
       end
+      read_metrics_through_search();
     join_none
     run_case(1'b0);
   endtask
@@ -2414,15 +2747,11 @@ module tsr_tb;
         case (tests[t])
           "workload":       test_workload();
           "idle":           test_idle();
-          "jammers":        test_case("jammers", 1'b1);
-          "late":           test_case("late", 1'b0);
-          "drop_last":      test_case("drop_last", 1'b0);
-          "backpressure":   test_case("backpressure", 1'b0);
-          "saturation":     test_case("saturation", 1'b0);
+          "jammers", "late", "drop_last", "backpressure", "saturation", "window_gaps", "erasure", "erasure_write":
+                            test_case(tests[t], tests[t] == "jammers");
           "last_then_new":  test_last_then_new();
           "held_release":   test_held_release();
-          "erasure":        test_case("erasure", 1'b0);
-          "erasure_write":  test_case("erasure_write", 1'b0);
+          "history_race":   test_history_race();
           "reset_core":     test_reset_core();
           "reset_radio":    test_reset_radio();
           "test_mode":      test_test_mode();
