@@ -4,7 +4,9 @@
 Sign-off's mutant draws did not fall on the lines that the gear-shift and the
 burst erasure add, so each of those lines is changed here by hand in a copy
 of the final revision's RTL (the erasure revision, which holds both), as
-make builds it with its design file. For each change this writes OUT/NAME/
+make builds it with its design file. Two changes of the base's spectrum go
+with them, a twiddle a step off and the history written back without its
+update, which only the HISTORY read-back after each case can see. For each change this writes OUT/NAME/
 with the changed copies and a file list in the form of tb/files.f, and
 prints one line a run: name, bench test, and whether the bench must pass
 (the unchanged copy) or fail.
@@ -35,6 +37,11 @@ CHANGES = [
      "best_sinr < erase_threshold", "best_sinr <= erase_threshold", RUN, "fail"),
     ("threshold_no_reset", "tsr_regs_axi.sv",
      "      erase_threshold <= 8'd0;\n", "", "sram_windows", "fail"),
+    ("twiddle_step_off", "tsr_fft_stream.sv", "14'd8153;", "14'd8152;", "workload", "fail"),
+    ("history_not_updated", "tsr_spectrum.sv",
+     "assign turned = log_valid ? updated : history[0];", "assign turned = history[0];", "jammers", "fail"),
+    ("unchanged_jammers", None, None, None, "jammers", "pass"),
+    ("unchanged_workload", None, None, None, "workload", "pass"),
 ]
 
 
@@ -58,6 +65,10 @@ def main():
         folder.mkdir(parents=True)
         for base, path in copies.items():
             shutil.copy(path, folder / base)
+        changed = dict(copies)
+        if file is not None and file not in changed:
+            changed[file] = str(pathlib.Path("rtl") / file)
+            shutil.copy(changed[file], folder / file)
         if file is not None:
             target = folder / file
             if text is None:
@@ -74,7 +85,7 @@ def main():
             if line.startswith("rtl/") and base in order:
                 lines += [str(folder / name) for name in order[: order.index(base)]
                           if name in copies and name not in names and str(folder / name) not in lines]
-            lines.append(str(folder / base) if line.startswith("rtl/") and base in copies else line)
+            lines.append(str(folder / base) if line.startswith("rtl/") and base in changed else line)
         (folder / "files.f").write_text("\n".join(lines) + "\n")
         print(name, test, expect)
 
