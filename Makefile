@@ -434,11 +434,15 @@ check-utilization: $(ROUTED_DEF)
 	grep '^FAIL utilization start' $(CHECK_DIR)/check_utilization_placed.log
 	@echo "check-utilization: the floorplan is at its start utilization, and the placed layout is refused"
 
-# a mutant that sign-off's draw leaves undecided, proved to change nothing:
-# bit 4 of the operand of saturate16's upper compare inverted (the revisions'
-# all-modules survivor 14), once as written in the RTL and once with bit 15,
-# which must be found to differ
+# mutants that sign-off's draw leaves as survivors or undecided, each proved
+# to change no output, under the condition that its proof states; bit 4 of
+# the operand of saturate16's upper compare inverted (the revisions' survivor
+# 14) once as written in the RTL and once with bit 15, which must be found to
+# differ, and the others in checks/mutants/, each proved with its condition
+# and seen to fail once weakened (the condition dropped or the covering terms
+# cut)
 MUTANT_DIR := $(BUILD)/mutant_proofs
+MUTANT_PROOFS := sync_first_stage lane_update_busy
 mutant-proofs:
 	@mkdir -p $(MUTANT_DIR)
 	grep -q "if (value > 36'sd32767) begin" rtl/tsr_canceller_lms.sv || { echo "mutant-proofs: saturate16's compare is not in the RTL as proved"; exit 1; }
@@ -449,6 +453,18 @@ mutant-proofs:
 	  sat -prove same 1 -verify" > $(MUTANT_DIR)/bit15.log 2>&1
 	grep -q 'proof did fail' $(MUTANT_DIR)/bit15.log
 	@echo "mutant-proofs: bit 4 of saturate16's compare changes no result, and bit 15 is found to"
+	python3 checks/mutants/copies.py $(MUTANT_DIR)
+	@status=0; for proof in $(MUTANT_PROOFS); do \
+	  cp checks/mutants/$$proof.sv checks/mutants/$$proof.sby $(MUTANT_DIR)/$$proof/; \
+	  (cd $(MUTANT_DIR)/$$proof && timeout 1800 sby -f $$proof.sby) > $(MUTANT_DIR)/$$proof.log 2>&1; \
+	  proved=$$(cat $(MUTANT_DIR)/$$proof/$${proof}_proof/status 2>/dev/null); \
+	  weakened=$$(cat $(MUTANT_DIR)/$$proof/$${proof}_weakened/status 2>/dev/null); \
+	  printf 'mutant-proofs: %-20s proof %s, weakened %s\n' $$proof "$${proved:-no verdict}" "$${weakened:-no verdict}"; \
+	  case "$$proved" in "PASS "*) ;; *) status=1 ;; esac; \
+	  case "$$weakened" in "FAIL "*) ;; *) status=1 ;; esac; \
+	done; \
+	test $$status = 0 || { echo "mutant-proofs: a proof did not pass, or its weakened form did not fail"; exit 1; }
+	@echo "mutant-proofs: every proof passes with its condition, and fails once weakened"
 
 # the layout's repair cells by the unit they serve, and no driver without a
 # load; once on the layout with one more buffer that drives nothing, which
