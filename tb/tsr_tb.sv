@@ -1989,6 +1989,20 @@ module tsr_tb;
           $sformatf("IRQ_STATUS %h after the telegram", value));
     read_expect(OFFSET_DROP_COUNT, 32'h1, 32'hFFFF_FFFF, "radio_reset_registers");
     check_kept_values("radio_reset_registers", 1'b0, 1'b0);
+
+    // a radio reset in the capture of another window, so that the short case below starts straight after the
+    // spectrum has dropped an open window
+    clear_report_tallies();
+    retime(32'h0000_0000);
+    beats_before = noise_beats;
+    push_expect(32'd400, descriptor_word(9, 2, 0, 1'b0), OKAY, "axi_okay");
+    while (noise_beats < beats_before + 200 + 90) @(posedge radio_clk);
+    off_edge();
+    radio_reset_pulse();
+    wait_reports(1, 6000);
+    if (reports_received >= 1)
+      score.check("radio_reset_drops_window", reports_seen[0] === {1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 5'd2, 22'd0},
+            $sformatf("report %h for the second window cut by a radio reset", reports_seen[0]));
     stop_noise();
 
     // the short case from here, with radio resets in its first window's search and in its LLR stream
