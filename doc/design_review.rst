@@ -5,8 +5,11 @@ The plan was reviewed before design work by reading it against the
 requirements, working concrete cases through it and recomputing its budgets.
 A second reading added cases S1 to S3, the review of the three-lane
 revision added V1 to V3, and the review of the area recovery after release
-1.0, made on its plan before the RTL changed, added W1 to W5. Every finding
-below held for the plan and is fixed in the specification. The last column names the testbench run
+1.0, made on its plan before the RTL changed, added W1 to W5. The review of
+the plan after release 1.1 (the bench at the ports, and spare cells with a
+metal-only revision) added X1 to X5. Every finding below held for the plan
+and is fixed in the specification, or, for X2 to X5, in the plan of work
+that release 1.2 is to carry out. The last column names the testbench run
 (``+test=NAME``), assertion or flow report that shows the case.
 
 Serious findings
@@ -202,8 +205,10 @@ Serious findings
        transform's bin order and turned byte by byte (microarchitecture,
        Spectrum).
      - sram_windows (history words written and read beside the engine);
-       jammers and workload against the model. No run writes a channel's
-       history between the engine's read and write-back.
+       the HISTORY words read back against the model after every case;
+       history_race (a write before the read, accesses of another channel
+       during the loads, a write between the read and the write-back that
+       the write-back replaces, and one after it that is kept)
    * - W4
      - Each revision was a whole copy of the files it changes, so patched
        onto the reworked base it would bring back release 1.0's units, far
@@ -232,6 +237,67 @@ Serious findings
        register unit 561, canceller 117, AXI4-Lite 133). The unit clock
        gates are placed with their logic; moving them towards the trunk and
        gating those flops was not done, since the target is met.
+   * - X1
+     - A stronger comparison alone would catch none of the revisions'
+       survivors. The bench already compared every metrics word after each
+       case, the lane's update address constant survives that, lane 2's
+       result valid feeds only its own clock enable, the history port's word
+       count only moves a flag that is needed about 39 cycles after the eight
+       loads return, and the synchronizer's first stage is flushed by the
+       8-cycle minimum radio reset. A release promised on the comparisons
+       would still fail at 25 of 30.
+     - The bench's known gaps are closed (HISTORY read back against the
+       model, each reset in a capture, a search and an LLR stream, the
+       history race), each survivor is rerun against the new bench, and a
+       survivor that no input within the specification reaches is answered
+       by an own proof of the condition under which it changes no output.
+       The design and the draw do not change, and no release is run unless
+       the draws pass.
+     - mutants-2: every release 1.1 survivor rerun against the new bench
+       (all eight base survivors still survive), make mutant-proofs (the
+       synchronizer's first stage under the minimum reset, the lane's
+       update[2] term), sign-off's draws of base, gear and erasure and two
+       more seeds each (Verification, Mutants)
+   * - X2
+     - The planned spare flops could not serve the erasure count. The
+       counters in tsr_regs_core run on the free-running core_clk, while the
+       plan put axi_clk spares under the AXI4-Lite window and combiner_clk
+       spares behind the combiner's gate, where a clear written while the
+       engine idles would be lost. At 1% the register file would get about
+       two islands (8 flops, 40 gates) against the change's 17 flops and
+       about 100 gates.
+     - Islands of their own over the counters on the free-running core_clk
+       leaves, with at least 34 flops and about 120 gates within reach, and a
+       spare check that counts usable flops by clock, gate and distance.
+     - the spare check on release 1.2's base (not yet built)
+   * - X3
+     - Spare flops with an asynchronous reset would fail equivalence. The
+       core resets synchronously, so a counter built from spares with their
+       reset pins on rst_n would clear without a clock edge where the RTL
+       does not, and sign-off's equivalence compares resets.
+     - Spare flops of the base's kind, with the synchronous clear made in
+       spare gates.
+     - sign-off's equiv and rtl on the count revision (not yet built)
+   * - X4
+     - A metal-only change could not mend antennas or hold on its nets. The
+       event net runs about 1.2 to 1.5 mm from the combiner to the register
+       file, the base needed antenna diodes, holding Metal5 would take away
+       the jumper layer, and the clear decode starts from axi_clk flops with
+       base hold at +0.072 ns.
+     - Each island holds a delay cell and two unconnected antenna diodes,
+       and the changed nets may use Metal5.
+     - sign-off's antenna and hold items on the count revision (not yet
+       built)
+   * - X5
+     - The third revision's bench would fail on its first run. The revision
+       tables add runs and +revision= only for the revision being built, so
+       a revision on top of erasure would lose the erasure's plusargs
+       (sram_windows would then expect ERASE_THRESHOLD to read 0), and the
+       bench expects SLVERR at 0x0034.
+     - The revision tables are cumulative along the chain, and the bench
+       tests the count, its clear racing an event and the OKAY answer under
+       the new revision.
+     - the count revision's bench in its sign-off run (not yet built)
 
 Minor findings
 --------------

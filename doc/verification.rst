@@ -52,7 +52,15 @@ Every file is read with $readmemh, one hexadecimal word per line.
      - 80 bits
      - [79:48] the beat before which the bench makes it, [47:32] register
        byte offset, [31:0] data of a write made during the case. The bench
-       holds the radio stream at that beat until the write has its response
+       holds the radio stream at that beat until the write has its response,
+       and reads a HISTORY write back at once
+   * - history.hex
+     - 80 bits
+     - [79:64] register byte offset of a 64-bit HISTORY word
+       (0x2000 + 8 x word), [63:0] its expected value at the end of the case,
+       for the eight words of every channel that a descriptor, preload or
+       write of the case names, in channel order. Its length follows from
+       those channels, so counts.hex has no line for it
 
 Every file may begin with comment lines (``//``), and the generator marks
 each file as generated. The bench resets the block, waits for
@@ -102,6 +110,21 @@ Cases
      - a window held at the start check while its slot streams under a held
        llr_ready, and the next window whitened behind it, with another
        hypothesis, timing and SINR weight (5 against 6)
+   * - history_race
+     - two windows on channel 20, 800 beats apart, with HISTORY writes during
+       the case: a full-scale byte at the first window's sample 160, before
+       its history read, which the window must pick; eight writes and
+       read-backs of channel 45 while the engine loads channel 20's words
+       (samples 242 to 252); a write at sample 254, between the read and the
+       write-back, which the write-back replaces; and a full-scale byte after
+       the first window's report, which is kept and which the second window
+       picks. The generator refuses a write between samples 241 and 251, and
+       requires each write to fall in the same place under every timing
+       estimate of its scheduling model
+   * - window_gaps
+     - four pairs of windows with jammers, the second of each pair opening
+       0, 1, 24 and 25 samples after the first one's last sample, while the
+       first one's transform drains
 
 Model tests
 -----------
@@ -111,7 +134,7 @@ the decoded bits and the case files. The test
 ``test_shared_sova_equals_a_sova_in_every_lane`` shows that the search's
 shared SOVA gives the LLRs of a SOVA in every lane followed by the pick
 (specification, Detection lanes). It generates every case, runs a lane on
-all 32 hypotheses of each of the 80 windows, picks the largest pilot metric
+all 32 hypotheses of each of the 90 windows, picks the largest pilot metric
 (lowest hypothesis on ties, which three windows have), and compares the
 picked lane's LLRs with a SOVA over the 41 samples tau* + 63 + 4k of that
 hypothesis alone, derotated at their own sample index.
@@ -130,10 +153,13 @@ run for each ``+test=NAME``. Every run has a watchdog and ends with
 ``BENCH PASS`` or ``BENCH FAIL``. ``+test`` may name several runs separated
 by commas, which then run in turn in one simulation, each from its own
 reset. Sign-off takes at most twelve runs of a bench, so last_then_new and
-held_release share the entry of backpressure in design.json, and test_mode
-shares that of reset_radio. On the three-lane RTL the twelve runs take 19.6 s
-of simulation together, and cover 99.5% of the lines and 98.5% of the
-branches.
+held_release share the entry of backpressure in design.json, test_mode
+shares that of reset_radio, window_gaps that of jammers, and history_race
+that of drop_last. The twelve runs take 19 to 26 s of simulation together
+(sign-off's bench check in the runs of mutants-2, which shared the machine
+with other runs) and cover 99.49% of the lines and 98.57% of the branches,
+as before the HISTORY read-back and the cases of resets during work were
+added.
 
 .. list-table::
    :header-rows: 1
@@ -146,18 +172,51 @@ branches.
        between the last beats of the two telegrams divided by 24
    * - idle
      - nothing comes out and no interrupt is raised while samples stream
-   * - jammers, late, drop_last, backpressure, saturation
-     - the case's LLR beats, reports, metrics words and counters
+   * - jammers, late, drop_last, backpressure, saturation, window_gaps
+     - the case's LLR beats, reports, metrics words, counters and HISTORY
+       words
+   * - history_race
+     - the case's outputs and HISTORY words, every history write read back
+       at once, at least one access of the loads' interval seen to wait for
+       the engine (a write or read-back two or more cycles longer than the
+       shortest), and the last write made after the first report
    * - reset_core, reset_radio, reset_axi
-     - each reset alone in mid-traffic, at its minimum length, swept over
-       every cycle of a transfer between clocks, and an access in the first
-       cycle after it ends
+     - each reset alone in mid-traffic, at exactly its minimum length (8
+       cycles of s_axi_aclk or radio_clk), swept over every cycle of a
+       transfer between clocks, and an access in the first cycle after it
+       ends; the radio reset also at five points within each of 15 core
+       cycles after a beat, with beats flowing up to it and after it
+   * - reset_core
+     - a core reset in a capture, in a search (after the window's last
+       sample, before its report) and in an LLR stream with llr_ready held
+       low and a beat waiting. After each, irq and llr_valid stay low and no
+       report comes for 1,000 to 3,000 cycles, REPORT, STATUS and the four
+       counters read zero, the cut window's metrics words keep their values,
+       IRQ_ENABLE and DESC_START (and ERASE_THRESHOLD under the erasure
+       revision) keep theirs while a WEIGHTS and a HISTORY word read zero
+       after the initialization, and a retime shows that the FIFO holds no
+       sample from before the reset. The short case then passes against the
+       model
+   * - reset_radio
+     - radio resets in a capture (the window dropped), in a search and in an
+       LLR stream, with the registers kept; then one in a second window's
+       capture, right before the short case, which takes radio resets in its
+       search and its LLR stream and passes against the model
+   * - reset_axi
+     - AXI resets in the short case's capture, search and LLR stream, which
+       passes against the model; IRQ_ENABLE and DESC_START (and
+       ERASE_THRESHOLD) read zero after each, and a WEIGHTS and a HISTORY
+       word keep their values
    * - reset_all
      - all three resets together at random offsets, then initialization and
        a short case
    * - sram_windows
      - first and last word of each memory window, byte strobes, SLVERR cases,
-       a push into a full queue, and software against the engine
+       a push into a full queue, and software against the engine. The first
+       window's metrics words are read back to back from before its search to
+       after it: each 16-bit field (one hypothesis) reads its old or its new
+       value and never the old one after the new, and some field must be
+       seen to change
    * - last_then_new
      - the case's outputs, with llr_ready low again for 3,000 cycles from the
        first telegram's last beat, so that the second telegram's slot is full
@@ -244,17 +303,36 @@ quarters, 13 of which are discarded. The target then runs a copy of the
 transform with one twiddle a step off (8152 for 8153), which must fail, and
 it fails with 95 errors.
 
-The following weaknesses were found while the area recovery was built.
+The following weaknesses were found while the area recovery was built, and
+while the bench was extended after release 1.1.
 
 - The top-level testbench passed on copies of the RTL with a wrong twiddle
-  (8152 for 8153) and with the history update removed, and a copy that
-  wrote the history words back in the wrong order passed the jammers run.
-  The unit bench catches the twiddle. The other two were caught only by a
-  comparison of the spectrum with the model that was run once and is not
-  part of the project, and no run in CI is known to catch either.
-- No run writes a channel's history between the engine's read and its
-  write-back, so the outcome that the interface gives for that case is not
-  exercised.
+  (8152 for 8153) and with the history update removed. Both now fail it
+  through the HISTORY read-back (``make hand-changes``, above): the twiddle
+  in workload only, with 2 words, since a twiddle a step off seldom moves a
+  level. A copy that wrote the history words back in the wrong order, which
+  passed the jammers run before, has not been tried against the new bench.
+- The specification gives the history that a software write during the
+  engine's loads leaves (the write-back replaces it), but not the picks,
+  which take the write where it lands before the load of its word. No case
+  writes a channel's history between its samples 241 and 251, and the
+  generator refuses one.
+- The interface gives a metrics read during a pass the old or the new word,
+  whole. The metrics are written one 16-bit field (one hypothesis) at a
+  time, and the fields of one 32-bit half can be written by passes about 72
+  cycles apart, so a read between them returns some fields new and some
+  old. The back-to-back reads of sram_windows check each field. The older
+  random reads of that run compare whole halves with their old and new
+  values, which holds only because none has landed between two such passes.
+- Every new check was run on bad inputs: a changed history file, copies of
+  the RTL (a core reset that also clears IRQ_ENABLE and DESC_START, no AXI
+  reset of DESC_START, a flipped bit of software history writes), a changed
+  metrics file and moved write times in the race case, and each of the 150
+  mutants of signoff-10's mutated design on reset_core, reset_radio,
+  reset_axi, sram_windows and the run of drop_last and history_race
+  (mutants-2). Two were never seen to fail: metrics_field_order (a field
+  read old after new) and core_reset_clears_counters (the counters after a
+  core reset in mid-work), whose checks have no bad input yet.
 - The range assertions on the power sums and on the widths of the bins and
   stored words are never brought near their limits by the top-level cases.
   Only the full-scale quarters of the unit bench reach the limits of the
@@ -297,41 +375,163 @@ of the RTL, so the three-lane RTL drew anew.
    * - the same RTL and bench in signoff-10 (commit 8ef3e7a, release 1.1)
      - 26 of 30, one more proved equivalent
      - 16 of 20: the same eight survivors
+   * - the same RTL, the bench at the ports (commit 779525b, mutants-2)
+     - 26 of 30, one more proved equivalent
+     - 17 of 20: control 96 now caught
 
 The reworked RTL draws anew (``make function`` on a clean checkout of
-commit 5e910b1, 4 threads). The testbench is locked from that RTL on, so its
-survivors are listed here and get no new bench run; the unit bench of the
-transform covers what it can at the transform's own ports.
+commit 5e910b1, 4 threads). The testbench was locked from that RTL until
+release 1.1. After it, the bench was extended at the ports (HISTORY read
+back against the model, each reset in a capture, a search and an LLR
+stream, the history race, windows opening 0 to 25 samples after the last),
+and each survivor of signoff-10's draws was run again against it: the
+mutated design of signoff-10's mutant check, built with the new bench in
+Verilator as that check builds it, every run with each survivor on
+(run mutants-2). Only control 96 fails. Where no input within the
+specification reaches a survivor, ``make mutant-proofs`` proves the
+condition under which it changes no output, and each proof fails once that
+condition is dropped or the terms it rests on are cut. Three survivors have
+an argument but no proof that closed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 14 30 56
 
    * - Survivor
      - Mutant
+     - Answer
    * - all 12
      - ``u_capture.u_spectrum.port_word[2]`` inverted (the history port's
        word count, rtl/tsr_spectrum.sv)
+     - Survives the new bench, among it history_race's accesses during the
+       loads and window_gaps. The flag that the count sets is read only when
+       a window's last sample reaches the transform or its drain ends. The
+       eight loads return within about 22 core cycles of sample 240 (a read
+       every other cycle, three cycles to the data, at most one software
+       access in flight, and no store or initialization during a window's
+       loads), and sample 255 comes seven radio_clk periods (34.5 core
+       cycles) after sample 240. No proof closed: a property-directed proof
+       of the spectrum with its transform, under the condition that sample
+       255 comes 32 or more cycles after sample 240, ran 15 minutes without
+       an answer; a window with the initialization before it takes over
+       1,500 steps of that proof's model.
    * - all 15
      - ``u_radio_in.u_read_sync.first_stage`` never reset (a synchronizer's
-       first stage, which no port can see after two cycles)
+       first stage)
+     - Proved (``sync_first_stage``): the synchronizer's output is the same
+       once the radio reset spans a radio_clk edge at which the core's read
+       pointer is zero. The core's copy of the radio reset clears that
+       pointer from the third core_clk edge of the reset, and the reset
+       lasts at least 8 radio_clk cycles. Without the condition the proof
+       fails at its third step.
    * - all 25
-     - a constant bit inverted in a lane's ``update[2]`` address
+     - a constant bit inverted in a lane's ``update[2]`` address, which
+       reads past the array and so leaves update[2] out of lane 1's busy
+     - Proved (``lane_update_busy``): in every cycle that update[2] is high,
+       another term of busy is high (energy_valid[0] is set by the same
+       sample), so busy is unchanged. With the other terms cut down to
+       input_valid, valid_y and tail_start the proof fails.
    * - all 28
-     - ``u_search.g_lane[2].u_lane.result_valid`` stuck at 0 (the search
-       reads lane 0's result_valid alone, so lane 2's feeds only its own
-       busy, the lane's clock enable)
+     - ``u_search.g_lane[2].u_lane.result_valid`` stuck at 0
+     - Survives. The search reads lane 0's result_valid alone, so lane 2's
+       feeds only its own busy, the lane's clock enable, and the mutant only
+       withholds one edge of lane 2's clock after each pass. On that edge no
+       control register changes, and the data registers that would (input,
+       derotated samples, group sums, rings, magnitude, peak) are written
+       again by the next pass before any result takes them. No proof closed:
+       a bounded proof that a lane's results do not depend on its data
+       registers at a pass's start (two lanes from different data over one
+       pass, and again as a proof on unknown values) stopped at step 87 of
+       100, where the results are compared, for over 10 minutes each.
    * - control 96
-     - ``u_capture.u_spectrum.open_queued`` inverted while samples enter
+     - ``u_capture.u_spectrum.open_queued`` inverted while no sample enters
+     - Caught by reset_radio: the short case that follows a radio reset in a
+       window's capture reads HISTORY words that differ from the model (8
+       errors, channel 30).
    * - control 102
      - the transform's synchronous reset stuck inactive, seen in the
-       combiner's capture logic
+       combiner's capture logic (the capture flag's reset left out)
+     - Survives the core resets in a capture, a search and an LLR stream.
+       The flag only gates the LLRs of a pass into the combiner, and after
+       any reset the search gives a pass's result, which loads the flag,
+       before the first LLR of that pass. Not proved.
    * - control 103
-     - ``u_search.scan_active`` stuck at 1 in the software-busy logic
+     - ``u_search.scan_active`` stuck at 1 in the software-busy logic, so
+       that sw_busy is never set
+     - Survives the back-to-back METRICS reads through a search. A software
+       read is repeated while its request stands; the stray acknowledges
+       come 2 and 4 cycles after the one taken, while the next request
+       reaches the search 12 cycles after it at the earliest, and a
+       repeated read can delay one metrics write of the engine by a cycle,
+       which changes no value at the ports. Not proved, and not an
+       equivalence cycle by cycle.
    * - control 105
      - the discard compare of a transform stage's group register stuck at
-       0; the unit bench shows that mask to be redundant (a word that escapes
-       it always meets a discarded partner at its next butterfly)
+       0
+     - Survives. The unit bench shows that mask to be redundant: a word that
+       escapes it meets a discarded partner at its next butterfly. Not
+       proved.
+   * - gear and erasure all 14
+     - bit 4 of the operand of saturate16's upper compare inverted (revised
+       LMS file)
+     - Proved (``make mutant-proofs``, Yosys): a value and the value with bit
+       4 inverted lie on the same side of 32,767, since 32,768 is a multiple
+       of 32; with bit 15 the proof fails.
+
+Sign-off's draw is the gate. So that the bench is not judged on that draw
+alone, the mutant check also ran with two other seeds (``--seed 2`` and
+``--seed 3``) on the base and on both revisions, once with the bench of
+release 1.1 (commit 89de18e) and once with the bench at the ports (commit
+779525b), each in a run of its own (mutants-2). Caught over all modules (of
+30) and in control logic (of 20):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration, seed
+     - Bench of release 1.1
+     - Bench at the ports
+     - Caught only by the bench at the ports
+   * - base, 2
+     - 21 / 17
+     - 23 / 17
+     - 18 (the test enable of a queue entry's clock gate inverted), 23
+       (bit 0 of a stage-1 word of the transform)
+   * - base, 3
+     - 22 / 15
+     - 23 / 15
+     - 4 (bit 20 of the history store's write mask)
+   * - gear, 2
+     - 21 / 17
+     - 23 / 17
+     - 18 and 24, as the base's 18 and 23
+   * - gear, 3
+     - 22 / 15
+     - 23 / 15
+     - 4, as the base's
+   * - erasure, 2
+     - 21 / 17
+     - 23 / 17
+     - 18 and 24, as gear's
+   * - erasure, 3
+     - 22 / 15
+     - 23 / 15
+     - 4, as the base's
+
+Both other seeds fall under the bar of 26 over all modules with either
+bench, so the bench is weaker away from sign-off's draw. Their survivors
+with the bench at the ports (base numbers) are over all modules: the high
+bits and saturation of long counters (DROP_COUNT bit 9, OVERFLOW_COUNT's
+compare), memory enables that only test mode shows (three), the
+transform's tag select at a stage step, its discard compare stuck at 1 and
+its control gate's enable in reset, the spectrum's bin count compare stuck
+at 1, the clear of its store-finished flag, the core's copy of the AXI
+reset stuck high, the radio reset synchronizer's second stage without
+reset, bit 1 of the radio FIFO's synchronized read pointer stuck at 0, and
+one reliability bit of the SOVA; in control logic: the AXI write accept, a
+lane's valid and update resets, its busy stuck high, the SOVA's step valid
+and busy, and the report FIFO's level. They are not answered one by one;
+sign-off's draw is the gate.
 
 Every survivor of the earlier draws, with the run that now catches it or the reason
 that no test at the ports can:
@@ -570,9 +770,34 @@ is a multiple of 32. ``make mutant-proofs`` proves it on the compare as the
 RTL writes it (and finds bit 15 to differ, as it must); sign-off's own proof
 of the whole design left it undecided within its minute, so it counts as a
 survivor. The control draws' survivors are the base's 96, 102, 103 and 105.
-The all-modules item of both revisions is listed in signoff/pending: a test
-that catches one of the base's four survivors at the ports is still to be
-found, and the locked bench is not changed.
+
+With the bench at the ports (run mutants-2, commit 779525b), the revisions'
+draws are the same but for control 96, which is now caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Bench
+     - Lines, branches
+     - Mutants, all modules
+     - Mutants, control logic
+   * - gear
+     - 12 of 12 runs pass (17 items)
+     - 99.49%, 98.58%
+     - 25 of 30 (one more proved equivalent), under the bar of 26
+     - 17 of 20
+   * - erasure
+     - 12 of 12 runs pass (17 items)
+     - 99.49%, 98.59%
+     - 25 of 30 (one more proved equivalent), under the bar of 26
+     - 17 of 20
+
+Each of the five all-modules survivors is answered above (Mutants): two of
+the base's four by a proof, two by an argument that no proof has closed,
+and the fifth by a proof. Since none of them is caught by a run, the
+revisions' draws stay under the bar of 26, and the all-modules item of both
+revisions stays listed in signoff/pending with each survivor's answer.
 
 The same from signoff-9 (commit 01f2a3b, release 1.0.1):
 
@@ -610,7 +835,9 @@ signoff-8's draws (commit 1e2b130) gave 27 of 30 on both revisions, 17 and
 In the earlier draws no mutant fell on the added lines, so each is changed
 by hand in a copy of the erasure RTL and run in the simulator on the run
 with the erasure cases (``+test=saturation,erasure,erasure_write``), or on
-sram_windows for the register's reset. ``make hand-changes`` writes the
+sram_windows for the register's reset. Two changes of the base's spectrum,
+which only the unit bench of the transform used to catch, go with them and
+run on workload and jammers, each beside an unchanged copy on the same run. ``make hand-changes`` writes the
 copies (tests/hand_changes.py), runs each, and fails unless both unchanged
 copies pass and every change fails; an edit whose text is not found once in
 its file stops it. It was run on the current RTL, with the halving in
@@ -640,3 +867,8 @@ run (error counts by the bench's check names):
    * - ERASE_THRESHOLD without its reset
      - sram_windows fails: the register reads unknown after reset, and
        AXI read data is unknown
+   * - the transform's twiddle 8153 a step off (8152), a change of the base
+     - workload fails: 2 HISTORY words differ (the unchanged copy passes
+       the same run)
+   * - the history written back without its update, a change of the base
+     - jammers fails: 24 HISTORY words differ (the unchanged copy passes)

@@ -241,7 +241,8 @@ clock tree, clocks are ideal. Area is standard-cell area without the SRAMs
      - 138,405 placed (157 added, 0 moved)
      - 2.17
 
-Records: signoff-10, Release 1.1, make signoff RELEASE=--release from a clean checkout (``signoff-10.rst``),
+Records: mutants-2, the bench at the ports after release 1.1 with sign-off's mutant draws and two more seeds, before and after (``mutants-2.rst``),
+signoff-10, Release 1.1, make signoff RELEASE=--release from a clean checkout (``signoff-10.rst``),
 area-1, the reworked RTL to GDS with both revisions (``area-1.rst``, pictures ``area-1.png`` and ``area-1-units.png``),
 signoff-9, Release 1.0.1, make signoff RELEASE=--release from a clean checkout (``signoff-9.rst``),
 eco-4, gear and erasure patched into route-5 with the halving ahead of the operand choice (``eco-4.rst``), signoff-8, Release 1.0, make signoff RELEASE=--release from a clean checkout (``signoff-8.rst``, picture ``erasure-signoff-8.png``),
