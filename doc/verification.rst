@@ -311,7 +311,7 @@ while the bench was extended after release 1.1.
   through the HISTORY read-back (``make hand-changes``, above): the twiddle
   in workload only, with 2 words, since a twiddle a step off seldom moves a
   level. A copy that wrote the history words back in the wrong order, which
-  passed the jammers run before, has not been tried against the new bench.
+  passed the jammers run before, now fails jammers too (12 words).
 - The specification gives the history that a software write during the
   engine's loads leaves (the write-back replaces it), but not the picks,
   which take the write where it lands before the load of its word. No case
@@ -835,9 +835,10 @@ signoff-8's draws (commit 1e2b130) gave 27 of 30 on both revisions, 17 and
 In the earlier draws no mutant fell on the added lines, so each is changed
 by hand in a copy of the erasure RTL and run in the simulator on the run
 with the erasure cases (``+test=saturation,erasure,erasure_write``), or on
-sram_windows for the register's reset. Two changes of the base's spectrum,
-which only the unit bench of the transform used to catch, go with them and
-run on workload and jammers, each beside an unchanged copy on the same run. ``make hand-changes`` writes the
+sram_windows for the register's reset. Three changes of the base's
+spectrum, which no run of the top-level bench used to catch, go with them
+and run on workload and jammers, each beside an unchanged copy on the same
+run. ``make hand-changes`` writes the
 copies (tests/hand_changes.py), runs each, and fails unless both unchanged
 copies pass and every change fails; an edit whose text is not found once in
 its file stops it. It was run on the current RTL, with the halving in
@@ -872,3 +873,6 @@ run (error counts by the bench's check names):
        the same run)
    * - the history written back without its update, a change of the base
      - jammers fails: 24 HISTORY words differ (the unchanged copy passes)
+   * - the history words written back in natural order, where the register
+       holds them bit-reversed, a change of the base
+     - jammers fails: 12 HISTORY words differ

@@ -4,9 +4,10 @@
 Sign-off's mutant draws did not fall on the lines that the gear-shift and the
 burst erasure add, so each of those lines is changed here by hand in a copy
 of the final revision's RTL (the erasure revision, which holds both), as
-make builds it with its design file. Two changes of the base's spectrum go
-with them, a twiddle a step off and the history written back without its
-update, which only the HISTORY read-back after each case can see. For each change this writes OUT/NAME/
+make builds it with its design file. Three changes of the base's spectrum
+go with them, a twiddle a step off and the history written back without
+its update or in the wrong word order, which only the HISTORY read-back
+after each case can see. For each change this writes OUT/NAME/
 with the changed copies and a file list in the form of tb/files.f, and
 prints one line a run: name, bench test, and whether the bench must pass
 (the unchanged copy) or fail.
@@ -40,6 +41,8 @@ CHANGES = [
     ("twiddle_step_off", "tsr_fft_stream.sv", "14'd8153;", "14'd8152;", "workload", "fail"),
     ("history_not_updated", "tsr_spectrum.sv",
      "assign turned = log_valid ? updated : history[0];", "assign turned = history[0];", "jammers", "fail"),
+    ("history_word_order", "tsr_spectrum.sv", "port_address <= {store_channel, word_reverse(store_word)};",
+     "port_address <= {store_channel, store_word};", "jammers", "fail"),
     ("unchanged_jammers", None, None, None, "jammers", "pass"),
     ("unchanged_workload", None, None, None, "workload", "pass"),
 ]
