@@ -67,6 +67,14 @@ inverted while no sample enters) is the one mutant more that a run catches.
 No release 1.1.1 was run, since the revisions' all-modules draw is still
 under its bar.
 
+Sign-off's gate simulation (``--only gatesim -j 8``, working tree of commit
+85d6cfe, with the synthesized and routed netlists of release 1.1's base,
+which the area-1 build holds) passed every run of the new bench::
+
+  PASS  gatesim      24 of 24 items passed, 527 s
+
+The revisions' netlists were not simulated with the new bench.
+
 Survivors against the new bench
 -------------------------------
 
