@@ -75,12 +75,12 @@
       "+test=workload",
       "+test=idle",
       "+test=jammers,window_gaps",
-      "+test=late",
+      "+test=late,late_timing",
       "+test=drop_last,history_race",
       "+test=backpressure,last_then_new,held_release",
       "+test=saturation",
       "+test=reset_core",
-      "+test=reset_radio,test_mode",
+      "+test=reset_radio,test_mode,retime_in_radio_reset",
       "+test=reset_axi",
       "+test=reset_all",
       "+test=sram_windows"

@@ -37,6 +37,7 @@ FILE_WIDTHS = {
     "metrics.hex": 80,
     "writes.hex": 80,
     "history.hex": 80,
+    "bits.hex": 4,
 }
 
 # The history read starts with a window's sample 240 and takes its eight words within a few samples, so a
@@ -74,6 +75,7 @@ class Case:
     accept: object = None
     writes: list = field(default_factory=list)
     tune: object = None
+    transmitted: bool = False
 
 
 def start_of(case, position):
@@ -359,6 +361,8 @@ def run_model(case, stream, result, revision="base"):
             raise ValueError(f"preload address {address:#x}")
     reports = []
     llr = []
+    bits = []
+    sent = [[None] * (4 * tm.SLOT_WORDS) for _ in range(2)]
     windows = []
     writes_made = 0
 
@@ -384,19 +388,36 @@ def run_model(case, stream, result, revision="base"):
             window = engine.window(samples, descriptor.channel, descriptor.slot, descriptor.burst)
             reports.append(window.report)
             windows.append((descriptor, window))
+            first = tm.DATA_SYMBOLS * descriptor.burst
+            sent[descriptor.slot][first:first + tm.DATA_SYMBOLS] = descriptor.scene["bits"]
         else:
             reports.append(engine.empty(descriptor.slot, descriptor.burst,
                                         late=token.kind == "late", dropped=token.kind == "dropped"))
         if descriptor.last:
             words = engine.telegram(descriptor.slot)
             llr.extend(((w == tm.SLOT_WORDS - 1) << 32) | word for w, word in enumerate(words))
+            bits.extend(transmitted_word(sent[descriptor.slot][4 * w:4 * w + 4]) for w in range(tm.SLOT_WORDS))
+            sent[descriptor.slot] = [None] * (4 * tm.SLOT_WORDS)
     history_writes(("end", None))
     metrics = sorted(engine.metrics.items())
     history = [(8 * channel + k, word) for channel in touched_channels(case)
                for k, word in enumerate(tm.history_words(engine.history[channel]))]
     overflow = sum(1 for kind in result["outcome"].values() if kind == "overflow")
     counters = [engine.late_count, engine.drop_count, overflow, engine.saturation_count]
-    return dict(reports=reports, llr=llr, metrics=metrics, counters=counters, windows=windows, history=history)
+    return dict(reports=reports, llr=llr, bits=bits, metrics=metrics, counters=counters, windows=windows,
+                history=history)
+
+
+def transmitted_word(sent):
+    """Bit b is the transmitted bit of the LLR in byte b of an LLR beat, or None when a byte has no burst."""
+    if any(bit is None for bit in sent):
+        return None
+    return sum(int(bit) << byte for byte, bit in enumerate(sent))
+
+
+def decided_word(beat):
+    """Bit b is 1 where the LLR in byte b of the beat is positive."""
+    return sum(1 << byte for byte in range(4) if 0 < (beat >> (8 * byte)) & 0xFF < 0x80)
 
 
 def touched_channels(case):
@@ -449,6 +470,10 @@ def write_case(case, stream, expected, tail, out):
     write_file(folder, "metrics.hex", metrics)
     history = [((HISTORY_BASE + 8 * word) << 64) | value for word, value in expected["history"]]
     write_file(folder, "history.hex", history)
+    if case.transmitted:
+        write_file(folder, "bits.hex", expected["bits"])
+    elif (folder / "bits.hex").exists():
+        (folder / "bits.hex").unlink()
 
 
 def read_file(path):
@@ -493,6 +518,8 @@ def check_case(folder):
     offsets = [HISTORY_BASE + 8 * (8 * channel + k) for channel in sorted(channels) for k in range(8)]
     if history != offsets:
         raise ValueError(f"{folder / 'history.hex'}: the words are not the eight of each channel that the case touches")
+    if (folder / "bits.hex").exists() and len(read_file(folder / "bits.hex")) != counts[2]:
+        raise ValueError(f"{folder / 'bits.hex'}: not one word for each of the {counts[2]} LLR beats")
     llr = read_file(folder / "llr.hex")
     if len(llr) % tm.SLOT_WORDS or any(((w >> 32) & 1) != (i % tm.SLOT_WORDS == tm.SLOT_WORDS - 1)
                                        for i, w in enumerate(llr)):
@@ -751,11 +778,41 @@ def window_gaps(rng):
     return case
 
 
+LATE_LAG = 0.75
+
+
+def late_timing(rng):
+    """A telegram whose symbols all fall 0.75 of a sample late, so that the search mostly takes tau + 1, with
+    nothing but the background noise after each burst's last sample."""
+    case = Case("late_timing", count=0x00E00000, scales=(0.95, 1.0, 1.04), transmitted=True)
+    plan = []
+    for burst in range(tm.BURSTS):
+        scene = plain_scene(rng)
+        scene["lag"] = LATE_LAG
+        plan.append(((11 * burst + 7) % tm.CHANNELS, 0, burst, burst == tm.BURSTS - 1, scene, burst % 2))
+    windows_case(case, plan, 110, WORKLOAD_SPACING)
+    case.expect = dict(late=0, dropped=0, overflow=0)
+
+    # the sample after a burst must hold noise alone, so no other burst may start there
+    bursts = sorted(position_of(case, d.start) + d.scene["tau"] for d in case.descriptors)
+    if any(later - earlier <= radio.BURST_SAMPLES for earlier, later in zip(bursts, bursts[1:])):
+        raise SystemExit(f"{case.name}: a burst starts within a sample of the one before it")
+
+    def mostly_a_sample_late(expected):
+        late = sum(window.lanes[window.best].timing == d.scene["tau"] + 1 - tm.TIMING_FIRST
+                   for d, window in expected["windows"])
+        return 2 * late > len(expected["windows"])
+
+    case.accept = mostly_a_sample_late
+    return case
+
+
 CASES = [workload, idle, jammers, late, drop_last, backpressure, saturation, last_then_new, held_release,
-         history_race, window_gaps]
+         history_race, window_gaps, late_timing]
 SEEDS = {"workload": 0x5A17, "idle": 0x1D1E, "jammers": 0x7A33, "late": 0x1A7E,
          "drop_last": 0xD209, "backpressure": 0xBAC2, "saturation": 0x5A75,
-         "last_then_new": 0x1A57, "held_release": 0x4E1D, "history_race": 0x4157, "window_gaps": 0x6A95}
+         "last_then_new": 0x1A57, "held_release": 0x4E1D, "history_race": 0x4157, "window_gaps": 0x6A95,
+         "late_timing": 0x7A9E}
 
 
 def finish_beats(case):
@@ -823,7 +880,7 @@ def erasure_write(rng):
 REVISION_CASES = {
     "base": CASES,
     "gear": [workload, idle, jammers, late, drop_last, backpressure, saturation, last_then_new, held_release,
-             history_race, window_gaps],
+             history_race, window_gaps, late_timing],
 }
 REVISION_CASES["erasure"] = REVISION_CASES["gear"] + [erasure, erasure_write]
 SEEDS["erasure"] = 0xE7A5
@@ -842,6 +899,12 @@ def build(make, out, revision="base"):
         expected = run_model(case, stream, result, revision)
     if case.accept is not None and not case.accept(expected):
         raise SystemExit(f"{case.name}: the stream lacks the property that the case is for")
+    if case.transmitted:
+        if None in expected["bits"]:
+            raise SystemExit(f"{case.name}: a telegram has a burst without a window, so not every LLR has a sent bit")
+        wrong = sum(decided_word(beat) != sent for beat, sent in zip(expected["llr"], expected["bits"]))
+        if wrong:
+            raise SystemExit(f"{case.name}: the model decides {wrong} LLR beats unlike the transmitted bits")
     last_beat = case.beats * BEAT_CYCLES
     tail = max(64, math.ceil((result["end_slow"] - last_beat) / BEAT_CYCLES * case.tail_margin) + 32)
     names = ("late", "dropped", "overflow", "saturated")

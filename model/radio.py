@@ -36,24 +36,26 @@ def burst_symbols(data_bits):
     return np.array([1.0 if b else -1.0 for b in bits])
 
 
-def gmsk_phase(symbols):
+def gmsk_phase(symbols, lag=0.0):
     """Phase over the burst's samples. Symbol j turns the phase by +-90 degrees, centred between
-    samples 4j - 1 and 4j + 3, as the pilot reference assumes."""
+    samples 4j - 1 and 4j + 3, as the pilot reference assumes, and a further lag (0 <= lag < 1)
+    of a sample later, since the radio samples asynchronously to the transmitter."""
+    pulse = _PULSE if lag == 0.0 else phase_pulse((_PULSE_OFFSETS - lag) / SAMPLES_PER_SYMBOL)
     phase = np.zeros(BURST_SAMPLES)
     m = np.arange(BURST_SAMPLES)
     for j, symbol in enumerate(symbols):
         u = m - (SAMPLES_PER_SYMBOL * j + 1)
         q = np.where(u < -_PULSE_SPAN * SAMPLES_PER_SYMBOL, 0.0,
                      np.where(u > _PULSE_SPAN * SAMPLES_PER_SYMBOL, 1.0,
-                              _PULSE[np.clip(u + _PULSE_SPAN * SAMPLES_PER_SYMBOL, 0, len(_PULSE) - 1)]))
+                              pulse[np.clip(u + _PULSE_SPAN * SAMPLES_PER_SYMBOL, 0, len(pulse) - 1)]))
         phase += (math.pi / 2) * symbol * q
     return phase
 
 
-def gmsk_burst(data_bits, amplitude, frequency, phase):
+def gmsk_burst(data_bits, amplitude, frequency, phase, lag=0.0):
     """224 complex samples of a burst; frequency in cycles per sample."""
     m = np.arange(BURST_SAMPLES)
-    theta = gmsk_phase(burst_symbols(data_bits)) + 2 * math.pi * frequency * m + phase
+    theta = gmsk_phase(burst_symbols(data_bits), lag) + 2 * math.pi * frequency * m + phase
     return amplitude * np.exp(1j * theta)
 
 
@@ -98,14 +100,15 @@ def quantize(stream):
 def place_window(rng, scene, length=tm.WINDOW, guard=64):
     """The burst and interference of one window, over guard + length + guard samples.
 
-    scene keys: tau, amplitude, frequency, phase, bits, jammers [(bin, dB over the burst)],
+    scene keys: tau, amplitude, frequency, phase, bits, lag (a fraction of a sample, default 0),
+    jammers [(bin, dB over the burst)],
     coloured (centre, dB over the burst) or None, extra_noise (sigma) or 0.
     """
     total = guard + length + guard
     signal = np.zeros(total, dtype=complex)
     start = guard + scene["tau"]
     signal[start:start + BURST_SAMPLES] += gmsk_burst(scene["bits"], scene["amplitude"],
-                                                      scene["frequency"], scene["phase"])
+                                                      scene["frequency"], scene["phase"], scene.get("lag", 0.0))
     burst_power = scene["amplitude"] ** 2
     for jammer_bin, level in scene.get("jammers", []):
         amplitude = scene["amplitude"] * 10 ** (level / 20)
@@ -119,7 +122,7 @@ def place_window(rng, scene, length=tm.WINDOW, guard=64):
     return signal
 
 
-def clean_window(rng, bits, tau, amplitude, frequency, noise=0.0):
+def clean_window(rng, bits, tau, amplitude, frequency, noise=0.0, lag=0.0):
     scene = dict(tau=tau, amplitude=amplitude, frequency=frequency,
-                 phase=rng.uniform(0, 2 * math.pi), bits=bits, extra_noise=noise)
+                 phase=rng.uniform(0, 2 * math.pi), bits=bits, extra_noise=noise, lag=lag)
     return quantize(place_window(rng, scene, guard=0))

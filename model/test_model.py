@@ -11,7 +11,8 @@ def complex_array(samples):
     return np.array([complex(re, im) for re, im in samples])
 
 
-def random_bursts(seed, count, noise=0.0, amplitude=(2048, 4096)):
+def random_bursts(seed, count, noise=0.0, amplitude=(2048, 4096), lag=0.0):
+    """lag: a fraction of a sample, or None for one drawn uniformly in [0, 1) for each burst."""
     rng = np.random.default_rng(seed)
     for _ in range(count):
         bits = [int(b) for b in rng.integers(0, 2, tm.DATA_SYMBOLS)]
@@ -21,7 +22,8 @@ def random_bursts(seed, count, noise=0.0, amplitude=(2048, 4096)):
         if rng.integers(0, 2) and h < tm.HYPOTHESES - 1:
             frequency += 1 / tm.DEROTATION_POINTS
         level = float(rng.uniform(*amplitude))
-        yield bits, tau, h, radio.clean_window(rng, bits, tau, level, frequency, noise)
+        burst_lag = float(rng.uniform(0, 1)) if lag is None else lag
+        yield bits, tau, h, radio.clean_window(rng, bits, tau, level, frequency, noise, lag=burst_lag)
 
 
 def decoded(window):
@@ -337,6 +339,25 @@ def test_clean_bursts_decode():
     assert count == 24
 
 
+def test_late_bursts_decode():
+    # symbol timing 0.75 of a sample late, so that the search mostly takes tau + 1, and nothing after
+    # the burst: the last data read must stay inside it
+    engine = tm.Engine()
+    late_timings = 0
+    for i, (bits, tau, h, window) in enumerate(random_bursts(3, 24, lag=0.75)):
+        result = engine.window(window, i % 6, 0, i)
+        assert decoded(result) == bits
+        late_timings += result.lanes[result.best].timing == tau + 1 - tm.TIMING_FIRST
+    assert late_timings > 12
+
+
+def test_last_bit_at_any_lag():
+    engine = tm.Engine()
+    for i, (bits, _, _, window) in enumerate(random_bursts(4, 60, lag=None)):
+        result = engine.window(window, i % 6, 0, i % 24)
+        assert decoded(result)[-1] == bits[-1]
+
+
 def test_noisy_bursts_decode():
     engine = tm.Engine()
     errors = total = 0
@@ -381,11 +402,12 @@ def picked(metrics):
 
 
 def shared_sova(whitened, h, tau):
-    """The search's SOVA: the 41 samples tau + 63 + 4k read again and derotated at their own index."""
+    """The search's SOVA: the samples tau + 63 + 4k (k < 40) and tau + 222 read again and derotated at
+    their own index."""
     sigma = tm.phase_step(h)
     y = []
     for k in range(tm.DATA_SYMBOLS + 1):
-        n = tau + 63 + 4 * k
+        n = tau + 63 + 4 * k if k < tm.DATA_SYMBOLS else tau + 222
         e_re, e_im = whitened[n]
         theta = (sigma * n) % tm.DEROTATION_POINTS
         c = tm.DEROTATION_COS[theta]

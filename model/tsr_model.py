@@ -350,11 +350,18 @@ def sinr_code(y, tau, signal):
     return clamp(log8(signal) - log8(noise) + SINR_OFFSET, 0, 255)
 
 
+def data_reads(tau):
+    """Every fourth sample from tau + 63, and the last one sample early at tau + 222, so that the
+    reads stay inside the burst for a timing estimate a sample late."""
+    return [tau + 63 + 4 * k for k in range(DATA_SYMBOLS)] + [tau + 222]
+
+
 def differential(y, tau):
+    reads = data_reads(tau)
     d = []
     for k in range(DATA_SYMBOLS):
-        a_re, a_im = y[tau + 67 + 4 * k]
-        b_re, b_im = y[tau + 63 + 4 * k]
+        a_re, a_im = y[reads[k + 1]]
+        b_re, b_im = y[reads[k]]
         d.append((sat(asr(a_re * b_re + a_im * b_im, DIFF_SHIFT), WIDE_BITS),
                   sat(asr(a_im * b_re - a_re * b_im, DIFF_SHIFT), WIDE_BITS)))
     return d

@@ -72,15 +72,27 @@ module tsr_capture (
   end
 
   // sample count
+  logic radio_reset_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      radio_reset_last <= 1'b1;
+    end else begin
+      radio_reset_last <= radio_reset;
+    end
+  end
+
+  // a radio reset invalidates the count in its first cycle only, so that a
+  // re-time written while the reset is still held takes effect at the release
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sample_count <= '0;
       count_valid <= 1'b0;
-    end else if (radio_reset) begin
-      count_valid <= 1'b0;
     end else if (retime) begin
       sample_count <= retime_count;
       count_valid <= 1'b1;
+    end else if (radio_reset && !radio_reset_last) begin
+      count_valid <= 1'b0;
     end else if (take) begin
       sample_count <= sample_count + 32'd1;
     end

@@ -436,10 +436,13 @@ module tsr_search #(
   end
 
   // data samples of the window's best hypothesis, every fourth from tau* + 63,
-  // read and derotated for the shared SOVA
+  // read and derotated for the shared SOVA; the last read is tau* + 222, one
+  // sample early, so that it stays inside the burst when tau* is a sample late
   logic [5:0]  picks_left;
   logic [8:0]  pick_phase;
   logic [8:0]  pick_step;
+  logic [8:0]  pick_last_step;
+  logic        pick_next_last;
   logic [15:0] pick_derotated;
   logic        pick_derotator_busy;
   logic [5:0]  pick_pipe;
@@ -456,6 +459,7 @@ module tsr_search #(
 
   assign pick_wanted = picks_left != 6'd0;
   assign pick_last_read = picks_left == 6'd1;
+  assign pick_next_last = picks_left == 6'd2;
 
   always_ff @(posedge search_clk) begin
     if (!rst_n) begin
@@ -466,11 +470,12 @@ module tsr_search #(
       pick_address <= best_first_pick;
       pick_phase <= 9'($signed(best_offset) * $signed({1'b0, best_first_pick}));
       pick_step <= {{2{best_offset[4]}}, best_offset, 2'b00};
+      pick_last_step <= 9'($signed(best_offset) * 3);
     end else if (pick_read) begin
       picks_left <= picks_left - 6'd1;
       pick_first <= 1'b0;
-      pick_address <= pick_address + 8'd4;
-      pick_phase <= pick_phase + pick_step;
+      pick_address <= pick_address + (pick_next_last ? 8'd3 : 8'd4);
+      pick_phase <= pick_phase + (pick_next_last ? pick_last_step : pick_step);
     end
   end
 

@@ -624,6 +624,7 @@ module tsr_tb;
   bit          previous_rwait = 1'b0;
   logic [1:0]  previous_rresp = '0;
   logic [31:0] previous_rdata = '0;
+  longint      write_accept_cycle = 0;
 
   always @(posedge s_axi_aclk) begin
     axi_reset_edges = (s_axi_aresetn === 1'b1) ? 0 : axi_reset_edges + 1;
@@ -696,6 +697,7 @@ module tsr_tb;
           score.fail("axi_one_transfer", "a write accepted while another transfer is open");
         write_outstanding = 1'b1;
         write_offered = 0;
+        write_accept_cycle = core_cycle;
       end
       if (s_axi_arvalid && s_axi_arready === 1'b1) begin
         if (write_outstanding && write_offered == 0)
@@ -730,8 +732,28 @@ module tsr_tb;
   logic [31:0] llr_held_data = '0;
   logic        llr_held_last = 1'b0;
   logic [39:0] llr_expected [0:MAX_LLR-1];
+  bit          bits_compare = 1'b0;
+  int          bit_errors = 0;
+  string       bit_error_places = "";
+  logic [11:0] bits_expected [0:MAX_LLR-1];
+
+  // a positive LLR decides 1, zero or negative 0
+  task automatic compare_bits();
+    int index;
+    for (int b = 0; b < 4; b++) begin
+      index = 4 * llr_position + b;
+      if (($signed(llr_data[8 * b +: 8]) > 0) !== bits_expected[llr_beats][b]) begin
+        bit_errors++;
+        if (bit_errors <= 4)
+          bit_error_places = {bit_error_places, $sformatf("%s telegram %0d burst %0d bit %0d (%h)",
+                                                          bit_errors > 1 ? "," : "", telegrams, index / 40, index % 40,
+                                                          llr_data[8 * b +: 8])};
+      end
+    end
+  endtask
 
   task automatic take_beat();
+    if (bits_compare && llr_beats < llr_expected_count) compare_bits();
     if (llr_compare) begin
       if (llr_beats >= llr_expected_count) begin
         score.fail("llr_beats", $sformatf("beat %0d is beyond the %0d expected", llr_beats, llr_expected_count));
@@ -818,6 +840,7 @@ module tsr_tb;
   int          writes_made = 0;
   logic [31:0] case_count;
   bit          case_loaded = 1'b0;
+  bit          case_bits = 1'b0;
   bit          case_finished = 1'b0;
   logic [31:0] case_irq_enable = 32'h1 << IRQ_REPORT_READY;
   bit          case_radio_reset = 1'b0;
@@ -923,6 +946,7 @@ module tsr_tb;
     for (int i = 0; i < MAX_BEATS; i++) samples[i] = {UNREAD, 56'h0};
     for (int i = 0; i < MAX_DESCRIPTORS; i++) descriptors[i] = {UNREAD, 96'h0};
     for (int i = 0; i < MAX_LLR; i++) llr_expected[i] = {UNREAD, 32'h0};
+    for (int i = 0; i < MAX_LLR; i++) bits_expected[i] = {UNREAD, 4'h0};
     for (int i = 0; i < MAX_REPORTS; i++) reports_expected[i] = {UNREAD, 32'h0};
     for (int i = 0; i < MAX_PRELOADS; i++) preloads[i] = {UNREAD, 48'h0};
     for (int i = 0; i < MAX_METRICS; i++) metrics_expected[i] = {UNREAD, 80'h0};
@@ -948,6 +972,16 @@ module tsr_tb;
       missing = 0;
       for (int i = 0; i < case_llr; i++) if (llr_expected[i][39:33] !== 7'h00) missing++;
       entries_read("llr.hex", missing, case_llr < MAX_LLR && llr_expected[case_llr][39:32] !== UNREAD, ok);
+    end
+
+    // transmitted bits, when the case has them, for every LLR beat
+    path = {case_root, "/", name, "/bits.hex"};
+    case_bits = file_exists(path);
+    if (case_bits && case_llr <= MAX_LLR) begin
+      $readmemh(path, bits_expected);
+      missing = 0;
+      for (int i = 0; i < case_llr; i++) if (bits_expected[i][11:4] !== 8'h00) missing++;
+      entries_read("bits.hex", missing, case_llr < MAX_LLR && bits_expected[case_llr][11:4] !== UNREAD, ok);
     end
     if (case_file("reports.hex", case_reports, MAX_REPORTS, ok)) begin
       $readmemh({case_root, "/", name, "/reports.hex"}, reports_expected);
@@ -981,8 +1015,9 @@ module tsr_tb;
     load_history(ok);
     if (!ok) return;
     case_loaded = 1'b1;
-    $display("INFO case %s: %0d beats, %0d descriptors, %0d LLR beats, %0d reports, %0d metrics words, %0d history words",
-             name, case_beats, case_descriptors, case_llr, case_reports, case_metrics, case_history);
+    $display("INFO case %s: %0d beats, %0d descriptors, %0d LLR beats%s, %0d reports, %0d metrics words, %0d history words",
+             name, case_beats, case_descriptors, case_llr, case_bits ? " with transmitted bits" : "", case_reports,
+             case_metrics, case_history);
   endtask
 
   function automatic int descriptor_beat(input int index);
@@ -1080,6 +1115,8 @@ module tsr_tb;
     llr_position = 0;
     llr_mismatches = 0;
     telegrams = 0;
+    bit_errors = 0;
+    bit_error_places = "";
   endtask
 
   // resets
@@ -1315,6 +1352,25 @@ module tsr_tb;
     return offset < METRICS_FIRST ? METRICS_FIRST + offset : offset;
   endfunction
 
+  bit case_retime_held = 1'b0;
+
+  // radio_rst_n low for at least 8 radio_clk cycles, with SAMPLE_COUNT written about 10 core_clk cycles into it
+  task automatic retime_in_held_radio_reset(input logic [31:0] value, input string name);
+    logic [1:0] response;
+    real        fall;
+    off_edge();
+    radio_rst_n = 1'b0;
+    fall = $realtime;
+    core_cycles(10);
+    axi_write(OFFSET_SAMPLE_COUNT, value, 4'hF, response);
+    score.check(name, response === OKAY && $realtime < fall + 8.0 * radio_period_ns,
+                $sformatf("SAMPLE_COUNT write in a radio reset answered %b, %0.1f ns after radio_rst_n fell", response,
+                          $realtime - fall));
+    while ($realtime < fall + 8.0 * radio_period_ns) @(posedge core_clk);
+    #(period_ns / 4.0);
+    radio_rst_n = 1'b1;
+  endtask
+
   task automatic prepare_case();
     logic [31:0] value;
     wait_init();
@@ -1322,7 +1378,16 @@ module tsr_tb;
     for (int i = 0; i < case_preloads; i++)
       write_register(preloads[i][47:32], preloads[i][31:0]);
     write_register(OFFSET_IRQ_ENABLE, case_irq_enable);
-    write_register(OFFSET_SAMPLE_COUNT, case_count);
+    if (case_retime_held) begin
+      retime_in_held_radio_reset(case_count, "retime_in_radio_reset");
+      core_cycles(40);
+      read_register(OFFSET_IRQ_STATUS, value);
+      score.check("radio_reset_irq", value[IRQ_RADIO_RESET] === 1'b1,
+                  $sformatf("IRQ_STATUS %h after the radio reset of the retime", value));
+      write_register(OFFSET_IRQ_STATUS, 32'h1 << IRQ_RADIO_RESET);
+    end else begin
+      write_register(OFFSET_SAMPLE_COUNT, case_count);
+    end
     read_register(OFFSET_STATUS, value);
     score.check("count_valid_after_retime", value[1] === 1'b1, $sformatf("STATUS %h after SAMPLE_COUNT is written", value));
     read_expect(OFFSET_SAMPLE_COUNT, case_count, 32'hFFFF_FFFF, "sample_count_written");
@@ -1345,6 +1410,7 @@ module tsr_tb;
     clear_llr_tallies();
     report_compare = 1'b1;
     llr_compare = 1'b1;
+    bits_compare = case_bits;
     llr_expected_count = case_llr;
     llr_ready_beat = int'(counts[7]);
     llr_ready_beat_case = llr_ready_beat;
@@ -1381,6 +1447,9 @@ module tsr_tb;
              case_name, llr_beats, reports_received, radio_stalls, push_overflows);
     score.check("llr_beats", llr_beats == case_llr, $sformatf("%0d LLR beats, expected %0d", llr_beats, case_llr));
     score.check("llr_data", llr_mismatches == 0, $sformatf("%0d LLR beats differ", llr_mismatches));
+    if (case_bits)
+      score.check("transmitted_bits", bit_errors == 0,
+                  $sformatf("%0d LLRs decide against the transmitted bit:%s", bit_errors, bit_error_places));
     score.check("reports", reports_received == case_reports && report_mismatches == 0,
           $sformatf("%0d reports with %0d mismatches, expected %0d", reports_received, report_mismatches, case_reports));
     score.check("one_queue_entry_per_push", reports_received == pushes_accepted,
@@ -1496,6 +1565,7 @@ module tsr_tb;
     if (flagged_pushes != 0) $display("INFO case %s: %0d pushes with a burst index over 23", case_name, flagged_pushes);
     report_compare = 1'b0;
     llr_compare = 1'b0;
+    bits_compare = 1'b0;
     case_finished = 1'b1;
   endtask
 
@@ -2277,6 +2347,84 @@ module tsr_tb;
     wait_init();
   endtask
 
+  // SAMPLE_COUNT written while radio_rst_n is held low, or in the first core_clk cycles after it rises, takes effect:
+  // the count is valid after the release, and the first sample taken gets the written index
+  task automatic test_retime_in_radio_reset();
+    logic [31:0] value;
+    logic [31:0] base;
+    longint      rise_cycle;
+    int          accepted;
+    logic [4:0]  edges_hit;
+    string       edges_seen;
+
+    watchdog_ns = $realtime + 2.0e5;
+    reset_block();
+    wait_init();
+    write_register(OFFSET_SAMPLE_COUNT, 32'h0000_5000);
+    read_expect(OFFSET_STATUS, 32'h2, 32'h2, "retime_in_radio_reset");
+
+    // a write in the held reset, read back with no sample taken
+    base = 32'h5EED_0000;
+    retime_in_held_radio_reset(base, "retime_in_radio_reset");
+    core_cycles(40);
+    read_register(OFFSET_STATUS, value);
+    score.check("retime_in_radio_reset", value[1] === 1'b1,
+                $sformatf("STATUS %h after a SAMPLE_COUNT write in a radio reset", value));
+    read_expect(OFFSET_SAMPLE_COUNT, base, 32'hFFFF_FFFF, "retime_in_radio_reset");
+    write_register(OFFSET_IRQ_STATUS, 32'hFF);
+
+    // writes accepted 1 to 4 core_clk edges after the release, which the synchronized reset outlasts. A write
+    // started 2 or 0 cycles ahead of the rise, with the rise on either phase of s_axi_aclk, is accepted on the 1st,
+    // 3rd, 2nd and 4th edge after it, and the edges are checked below
+    edges_hit = '0;
+    edges_seen = "";
+    for (int phase = 0; phase < 2; phase++)
+      for (int lead = 2; lead >= 0; lead -= 2) begin
+        base = 32'h6000_0000 + 32'h0100_0000 * 32'(4 * phase + lead);
+        @(posedge s_axi_aclk);
+        if (phase == 1) @(posedge core_clk);
+        #(period_ns / 4.0);
+        fork
+          begin
+            radio_reset_pulse();
+            rise_cycle = core_cycle;
+          end
+          begin
+            #(8.0 * radio_period_ns - real'(lead) * period_ns);
+            write_register(OFFSET_SAMPLE_COUNT, base);
+          end
+        join
+        accepted = int'(write_accept_cycle + 1 - rise_cycle);
+        if (accepted >= 1 && accepted <= 4) edges_hit[accepted] = 1'b1;
+        edges_seen = {edges_seen, $sformatf(" %0d", accepted)};
+        radio_cycles(8);
+        read_expect(OFFSET_SAMPLE_COUNT, base, 32'hFFFF_FFFF, "retime_after_radio_reset");
+        noise_on = 1'b1;
+        wait_noise_beats(20);
+        stop_noise();
+        radio_cycles(8);
+        read_register(OFFSET_STATUS, value);
+        score.check("retime_after_radio_reset", value[1] === 1'b1,
+                    $sformatf("STATUS %h after a SAMPLE_COUNT write accepted at core_clk edge %0d after the release",
+                              value, accepted));
+        read_register(OFFSET_SAMPLE_COUNT, value);
+        score.check("retime_after_radio_reset", value === base + 32'd40,
+                    $sformatf("SAMPLE_COUNT reads %h after 20 beats, written %h at core_clk edge %0d after the release",
+                              value, base, accepted));
+      end
+    $display("INFO SAMPLE_COUNT writes accepted at core_clk edges%s after the release", edges_seen);
+    score.check("retime_after_radio_reset", edges_hit[4:1] == 4'hF,
+                $sformatf("writes accepted at core_clk edges %b (4 down to 1) after the release", edges_hit[4:1]));
+    write_register(OFFSET_IRQ_STATUS, 32'hFF);
+
+    // the short case, re-timed in a held radio reset
+    load_case(short_case);
+    watchdog_ns = $realtime + 2.0e4 + real'(case_beats + case_tail) * radio_period_ns * 1.5 + 6.0e5;
+    case_retime_held = 1'b1;
+    run_case(1'b0);
+    case_retime_held = 1'b0;
+  endtask
+
   // all resets together from any state
 
   task automatic check_idle_in_reset();
@@ -2761,7 +2909,8 @@ module tsr_tb;
         case (tests[t])
           "workload":       test_workload();
           "idle":           test_idle();
-          "jammers", "late", "drop_last", "backpressure", "saturation", "window_gaps", "erasure", "erasure_write":
+          "jammers", "late", "drop_last", "backpressure", "saturation", "window_gaps", "erasure", "erasure_write",
+          "late_timing":
                             test_case(tests[t], tests[t] == "jammers");
           "last_then_new":  test_last_then_new();
           "held_release":   test_held_release();
@@ -2769,6 +2918,7 @@ module tsr_tb;
           "reset_core":     test_reset_core();
           "reset_radio":    test_reset_radio();
           "test_mode":      test_test_mode();
+          "retime_in_radio_reset": test_retime_in_radio_reset();
           "reset_axi":      test_reset_axi();
           "reset_all":      test_reset_all();
           "sram_windows":   test_sram_windows();
