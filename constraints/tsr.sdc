@@ -170,8 +170,10 @@ foreach cell [get_cells -hierarchical *u_macro] {
     lappend two_cycle_srams $cell
   }
 }
-# the read register loads on the second edge after the read, and the
-# wrapper's assertion proves that the macro holds its output over that cycle
+# the read register loads on the second edge after the read; the macro
+# holds its output over that cycle because the cycle after a read has it
+# disabled with the address unchanged, which read_holds_address asserts in
+# the spectrum and in the search, the two units that issue the reads
 set_multicycle_path 2 -setup -from $two_cycle_srams
 # hold stays at the launching edge
 set_multicycle_path 1 -hold -from $two_cycle_srams

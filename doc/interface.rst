@@ -132,8 +132,9 @@ AXI4-Lite slave
 
 The slave handles one transfer at a time. A write is accepted when AWVALID and
 WVALID are both high, and AWREADY and WREADY are then high together for one
-cycle. A read is accepted with ARREADY. A write and a read that arrive
-together are served write first. Responses are OKAY (0) or SLVERR (2).
+cycle. A read is accepted with ARREADY. A write and a read that are both
+waiting when the slave becomes free are served write first, whichever
+arrived first. Responses are OKAY (0) or SLVERR (2).
 
 Registers other than ID, IRQ_ENABLE, DESC_START and ERASE_THRESHOLD, and the
 memory windows, belong to the core domain. While the core is in reset, the
@@ -146,6 +147,8 @@ Register map
 
 Byte offsets; every register is 32 bits wide. Reserved bits read zero.
 Byte strobes are ignored for registers, and mask bytes in the memory windows.
+Address bits [1:0] are ignored, so an unaligned address reaches the register
+of its word.
 
 .. list-table::
    :header-rows: 1
@@ -182,8 +185,9 @@ Byte strobes are ignored for registers, and mask bytes in the memory windows.
      - SAMPLE_COUNT
      - RW
      - 0
-     - read: index of the next sample. Write: re-times the count, so that the
-       next sample taken gets the written index, and sets COUNT_VALID
+     - read: index of the next sample, any value while COUNT_VALID is 0.
+       Write: re-times the count, so that the next sample taken gets the
+       written index, and sets COUNT_VALID
    * - 0x0014
      - DESC_START
      - RW
@@ -196,7 +200,7 @@ Byte strobes are ignored for registers, and mask bytes in the memory windows.
      - [5:0] channel, [12:8] burst, [16] slot, [24] last. Pushes a descriptor
        with DESC_START. SLVERR when the queue is full (counted in
        OVERFLOW_COUNT) or the burst index is 24 or more; the descriptor is then
-       not queued. Reads zero
+       not queued. Other bits are ignored. Reads zero
    * - 0x001C
      - LATE_COUNT
      - R, W clears
@@ -246,8 +250,8 @@ Byte strobes are ignored for registers, and mask bytes in the memory windows.
      - pilot metrics, 384 words of 64 bits, addressed as HISTORY; writes get
        SLVERR
 
-Writes to read-only registers are ignored with OKAY. Any other offset gets
-SLVERR.
+Writes to read-only registers are ignored with OKAY. Any other word offset
+gets SLVERR.
 
 The report of a window, written when the combiner finishes its token:
 
@@ -319,6 +323,9 @@ Where requests meet
    * - a SAMPLE_COUNT write while a window is open
      - the window continues with the samples that follow, numbered from the
        new count
+   * - a SAMPLE_COUNT write while the radio reset is in effect
+     - OKAY, and it takes effect: COUNT_VALID is 1 after the release, and the
+       first sample taken gets the written index
 
 Resets
 ------
@@ -345,11 +352,14 @@ unknown, and llr_valid and llr_last stay low until the first beat.
        decoder's receiver is reset with it
    * - radio_rst_n
      - both sides of the sample FIFO are cleared, the open window is dropped
-       (an empty token marked dropped), the count is invalid, and
+       (an empty token marked dropped, counted in DROP_COUNT, and
+       IRQ_STATUS.DROPPED is set), the count is invalid, and
        IRQ_STATUS.RADIO_RESET is set
    * - s_axi_aresetn
      - the slave and the AXI-domain registers are reset. The engine keeps
-       running, and samples its configuration at each window's start
+       running, and samples its configuration at each window's start. A
+       REPORT read that the reset abandons after the slave accepted it has
+       popped its report, and REPORT_LOST is not set
 
 Functional revisions
 --------------------

@@ -35,7 +35,9 @@ The radio delivers 14-bit I and Q at four samples per symbol, two samples per
 radio beat. A capture window holds 256 samples. A burst is 16 pilot symbols
 followed by 40 data symbols (224 samples), placed 8 samples into the window
 with a timing uncertainty of plus or minus 4 samples, so it starts at window
-sample tau with 4 <= tau <= 12. A telegram is 24 bursts, and a telegram slot
+sample tau with 4 <= tau <= 12. The radio samples asynchronously to the
+transmitter, so the symbol timing can fall anywhere within a sample, and
+nothing of the burst follows its 224 samples. A telegram is 24 bursts, and a telegram slot
 holds its 960 LLRs of 8 bits in 240 words. The channel of a burst is one of
 64.
 
@@ -112,9 +114,12 @@ The capture unit takes sample pairs from the FIFO, sample 0 of a pair first,
 and gives each sample the index held in the 32-bit sample count, which then
 increments. Software sets the count (re-times it) through the SAMPLE_COUNT
 register: the next sample taken gets the written value. The count is invalid
-after a core reset and after a radio reset until software re-times it.
+after a core reset and after a radio reset until software re-times it. A
+radio reset invalidates the count in its first cycle, so a re-time written
+while the radio reset is still in effect takes effect at the release.
 
-The head descriptor of the queue is examined at every sample, with
+The head descriptor of the queue is examined at every sample, one descriptor
+per sample, with
 ``diff = start - index`` computed modulo 2^32 and read as signed:
 
 - diff < 0: the head is late. It is popped and passed on as an empty token
@@ -125,10 +130,16 @@ The head descriptor of the queue is examined at every sample, with
 - diff = 0 and both capture buffers are busy: the head is popped as an empty
   token marked dropped.
 
-While the count is invalid or the memories are being initialized, no head is
-examined. A window's sample i (i = 0 to 255) is written to address i of its
-capture buffer as a complex word of the 14-bit I and Q, sign-extended. The
-buffer stays busy until the canceller has read it.
+A descriptor that reaches the head in the sample in which the one before it
+is popped is examined at the next sample, and is late if that sample was its
+start. A head that falls due while a window is still being captured (after a
+SAMPLE_COUNT re-time) is popped as dropped, and the open window completes.
+While the count is invalid, the memories are being initialized or eight
+tokens wait in the capture's order queue, no head is examined.
+
+A window's sample i (i = 0 to 255) is written to address i of its capture
+buffer as a complex word of the 14-bit I and Q, sign-extended. The buffer
+stays busy until the canceller has read it.
 
 Spectrum
 --------
@@ -154,7 +165,7 @@ radix-2 decimation-in-time FFT:
 The power of bin k is ``P[k] = sum over q of (X_q[k].re^2 + X_q[k].im^2)``,
 and its level is ``L[k] = log8(P[k])``.
 
-The history memory holds an 8-bit level for each channel c and bin k, in
+The history memory holds an 8-bit unsigned level for each channel c and bin k, in
 byte k mod 8 (bits 8(k mod 8) + 7 down to 8(k mod 8)) of word 8c + floor(k / 8).
 The unit reads the channel's eight words during the window's last quarter,
 updates each bin as ``h' = h + asr(L[k] - h, 2)`` and writes them back after
@@ -226,7 +237,8 @@ warm-started from the channel's weights. It predicts each sample from samples
 uncorrelated, so that it removes coloured interference but not the wanted
 signal. Samples before the window are taken as zero. The weights w_k (k = 0 to
 3) are 16-bit complex values with 14 fractional bits, read from word 4c + k
-of the weights memory at the start of a window of channel c. For n = 0 to 255,
+of the weights memory when the canceller takes a window of channel c from the
+capture, after its picks. For n = 0 to 255,
 with v_k = x(n - 12 - k)::
 
     pr = asr(sum over k of (w_k.re * v_k.re - w_k.im * v_k.im), 14)
@@ -278,17 +290,23 @@ lowest tau on ties. The lane reports:
 - SINR code: with E = sum over n = 0..63 of mag(y(tau* + n)), S = M(tau*) and
   N = max(2E - S, 1), ``sinr = clamp(log8(S) - log8(N) + 64, 0, 255)``.
 
-Differential samples. For data symbol k = 0 to 39, with
-a = y(tau* + 67 + 4k) and b = y(tau* + 63 + 4k)::
+Differential samples. The data reads are the samples s_k = tau* + 63 + 4k
+for k = 0 to 39 and s_40 = tau* + 222. For data symbol k = 0 to 39, with
+a = y(s_(k+1)) and b = y(s_k)::
 
     d_k = (sat16(asr(a.re * b.re + a.im * b.im, 12)), sat16(asr(a.im * b.re - a.re * b.im, 12)))
+
+The last read is one sample early, so that d_39 spans three samples. The
+search takes tau* a sample late when the symbol timing falls in the second
+half of a sample, and the burst's last sample is then tau* + 222. Every read
+stays inside the burst for a timing estimate one sample off either way.
 
 Because the detector works on differential samples, the carrier phase drops
 out and no lane estimates it. Only the best hypothesis's LLRs are used, and
 the best is chosen by pilot metric alone (see Combiner), so the lanes compute
 the pilot search alone, over samples 4 to 75 (the 64 samples of each timing
 from 4 to 12). After the window's last pass the search unit reads the 41
-samples tau* + 63 + 4k (k = 0 to 40) of the window's best hypothesis again,
+data samples s_k of the window's best hypothesis again,
 derotates them with that hypothesis and runs one shared SOVA. Its LLRs equal
 those of a SOVA in every lane followed by the pick, because the pick never
 looks at a soft bit. The model test ``test_shared_sova_equals_a_sova_in_every_lane``
@@ -351,8 +369,10 @@ is read in order, sent as one beat (llr_last on the last) and written back as
 zero. The slot is then free.
 
 A search, or an empty token, starts only when its slot is free or filling
-and not closing. Otherwise it holds its whitened buffer, the canceller and
-the capture then stall, and new windows are dropped and counted. A decoder
+and not closing. Otherwise it holds its whitened buffer, and the canceller and
+the capture then stall. Once eight tokens wait in the capture's order queue,
+later descriptors stay in the queue and are popped as late, so new windows
+are dropped or late, and counted. A decoder
 that holds llr_ready low therefore costs windows, never data already
 accepted. The combiner's slot state lags the search by the SOVA and the slot
 update, so the search marks a slot closing as soon as a window with the
@@ -576,8 +596,9 @@ the 512x64 against a 7.8125 ns period, so every read port is registered
 beside the macro with no logic in between. The 512x64 memories are read over
 two cycles: MEN and REN are asserted on the first edge only, the second is
 the macro's no-operation cycle in which the output holds, and the read
-register loads on the second edge. An assertion in the wrapper checks that
-the cycle after a read has the macro disabled and the address unchanged. No
+register loads on the second edge. An assertion in each unit that reads
+them, the spectrum and the search, checks that the cycle after a read has
+the macro disabled and the address unchanged. No
 software access waits on a gated clock, and idle memories have MEN low.
 
 Clocks, resets and modes
@@ -712,8 +733,11 @@ at the west edge.
 Detection performance
 ---------------------
 
-The figures below come from the reference model (its tests and the
-generator's workload case) and rest on the model alone.
+The figures below come from the reference model and rest on the model alone.
+``make performance`` draws bursts as the model tests do (any timing and
+hypothesis, amplitude 2^11 to 2^12, noise of 300 per part for 13 to 19 dB),
+with nothing after the 224 samples, and reads the generator's workload case.
+The canceller row comes from the model test of the canceller's delay.
 
 .. list-table::
    :header-rows: 1
@@ -723,11 +747,19 @@ generator's workload case) and rest on the model alone.
    * - plain bursts of the workload, amplitude 2^11 to 2^12, noise
      - 1 in 1,680
    * - bursts of the workload with jammers or coloured interference
-     - 59 in 240
-   * - clean channel, 24 bursts
-     - 0
-   * - 13 to 19 dB SNR
-     - under 1%
+     - 58 in 240
+   * - clean channel, symbol timing on a sample, 150 bursts
+     - 2 in 6,000
+   * - clean channel, symbol timing at a random fraction of a sample, 600
+       bursts
+     - 2 in 24,000
+   * - clean channel, symbol timing 0.75 of a sample late, 150 bursts
+     - 0 in 6,000
+   * - 13 to 19 dB SNR, symbol timing on a sample, 300 bursts
+     - 1 in 12,000
+   * - 13 to 19 dB SNR, symbol timing at a random fraction of a sample, 600
+       bursts
+     - 16 in 24,000
    * - canceller predicting from one sample back (not the design), 60 clean
        bursts with weights carried over
      - 28.7%, wanted power down 13.4 dB
@@ -748,6 +780,12 @@ Known weaknesses of the algorithm as specified:
   so the weight is 6 or 7 for nearly every usable burst.
 - The pilot metric clamps at 65,535 above an amplitude of about 7,600, and
   clamped hypotheses tie, the lowest winning.
+- A clean channel is not free of bit errors. The spectrum picked a jammer bin
+  in 2 of the 750 clean bursts above, and the notch then cost one or two
+  bits. In one more, with the symbol timing near half a sample, an LLR came
+  out at 0.
+- Bit 39 always carries reliability 63, because position 0 of the SOVA's
+  register does, so its LLR says nothing of its quality.
 
 Functional revisions
 --------------------

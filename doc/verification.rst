@@ -61,6 +61,10 @@ Every file is read with $readmemh, one hexadecimal word per line.
        for the eight words of every channel that a descriptor, preload or
        write of the case names, in channel order. Its length follows from
        those channels, so counts.hex has no line for it
+   * - bits.hex
+     - 4 bits
+     - only in a case of clean bursts: bit b is the transmitted data bit of
+       the LLR in byte b of the LLR beat on the same line of llr.hex
 
 Every file may begin with comment lines (``//``), and the generator marks
 each file as generated. The bench resets the block, waits for
@@ -125,6 +129,13 @@ Cases
      - four pairs of windows with jammers, the second of each pair opening
        0, 1, 24 and 25 samples after the first one's last sample, while the
        first one's transform drains
+   * - late_timing
+     - one telegram of 24 bursts on slot 0, 223 beats apart, whose symbol
+       timing falls 0.75 of a sample late, with no noise but the stream's
+       own after any burst. The generator requires more than half of the
+       windows to take a timing estimate one sample late (21 of 24 do), no
+       burst to start within a sample of the one before, and the model's
+       LLRs to decide every transmitted bit
 
 Model tests
 -----------
@@ -136,8 +147,12 @@ shared SOVA gives the LLRs of a SOVA in every lane followed by the pick
 (specification, Detection lanes). It generates every case, runs a lane on
 all 32 hypotheses of each of the 90 windows, picks the largest pilot metric
 (lowest hypothesis on ties, which three windows have), and compares the
-picked lane's LLRs with a SOVA over the 41 samples tau* + 63 + 4k of that
-hypothesis alone, derotated at their own sample index.
+picked lane's LLRs with a SOVA over the 41 data reads (tau* + 63 + 4k for
+k = 0 to 39, and tau* + 222) of that hypothesis alone, derotated at their own
+sample index. ``test_late_bursts_decode`` decodes 24 clean bursts whose
+symbol timing falls 0.75 of a sample late, and ``test_last_bit_at_any_lag``
+decides bit 39 of 60 bursts at a random fraction of a sample. Both failed on
+the model with the last data read at tau* + 223.
 
 The test was seen to fail on a copy of it with a wrong pick made by hand,
 twice, and neither copy is committed. With ties going to the highest
@@ -154,12 +169,8 @@ run for each ``+test=NAME``. Every run has a watchdog and ends with
 by commas, which then run in turn in one simulation, each from its own
 reset. Sign-off takes at most twelve runs of a bench, so last_then_new and
 held_release share the entry of backpressure in design.json, test_mode
-shares that of reset_radio, window_gaps that of jammers, and history_race
-that of drop_last. The twelve runs take 19 to 26 s of simulation together
-(sign-off's bench check in the runs of mutants-2, which shared the machine
-with other runs) and cover 99.49% of the lines and 98.57% of the branches,
-as before the HISTORY read-back and the cases of resets during work were
-added.
+and retime_in_radio_reset share that of reset_radio, window_gaps that of
+jammers, history_race that of drop_last, and late_timing that of late.
 
 .. list-table::
    :header-rows: 1
@@ -175,6 +186,18 @@ added.
    * - jammers, late, drop_last, backpressure, saturation, window_gaps
      - the case's LLR beats, reports, metrics words, counters and HISTORY
        words
+   * - late_timing
+     - as above, and every LLR's sign against its transmitted bit
+       (``transmitted_bits``, from bits.hex)
+   * - retime_in_radio_reset
+     - from a valid count and an idle radio, radio_rst_n held low for 8
+       radio_clk cycles and SAMPLE_COUNT written about 10 core cycles into
+       it, answered OKAY; 40 core cycles after the release COUNT_VALID reads
+       1 and SAMPLE_COUNT the written value. Then four writes accepted on the
+       first to fourth core_clk edge after a release, each followed by 20
+       beats, after which the count reads the written value plus 40. The
+       short case then runs with its re-time made inside a held radio reset
+       and passes against the model
    * - history_race
      - the case's outputs and HISTORY words, every history write read back
        at once, at least one access of the loads' interval seen to wait for
