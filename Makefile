@@ -333,6 +333,11 @@ cases:
 model-test:
 	python3 -m pytest -q model/test_model.py
 
+# the model's bit errors for the specification's Detection performance table
+.PHONY: performance
+performance:
+	cd model && python3 performance.py
+
 # sign-off's function checks on the RTL and bench
 function:
 	signoff run signoff/tsr.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/tsr.function -j $(THREADS)
@@ -688,6 +693,6 @@ ci:
 	$(MAKE) -j 2 ci-function ci-layout
 	@echo "ci: passed"
 ci-function: model-test function lint bench-lanes hand-changes fft-unit mutant-proofs
-ci-layout: place check-slack early route layout-checks routed-checks check-floorplan
+ci-layout: place check-slack early route equiv layout-checks routed-checks check-floorplan
 
 FORCE:
