@@ -7,10 +7,13 @@ A second reading added cases S1 to S3, the review of the three-lane
 revision added V1 to V3, and the review of the area recovery after release
 1.0, made on its plan before the RTL changed, added W1 to W5. The review of
 the plan after release 1.1 (the bench at the ports, and spare cells with a
-metal-only revision) added X1 to X5. Every finding below held for the plan
-and is fixed in the specification, or, for X2 to X5, in the plan of work
-that release 1.2 is to carry out. The last column names the testbench run
-(``+test=NAME``), assertion or flow report that shows the case.
+metal-only revision) added X1 to X5. Cases run at the ports and in the
+reference model after that added Y1 and Y2, which the specification, the
+model and the RTL all carried. Every finding below is fixed in the
+specification, and Y1 and Y2 in the model and the RTL too, except X2 to X5,
+whose fixes belong to the spare cells and the metal-only count revision,
+which are not built. The last column names the testbench run
+(``+test=NAME``), model test, assertion or flow report that shows the case.
 
 Serious findings
 ----------------
@@ -298,6 +301,27 @@ Serious findings
        tests the count, its clear racing an event and the OKAY answer under
        the new revision.
      - the count revision's bench in its sign-off run (not yet built)
+   * - Y1
+     - The last data read of a burst fell one sample past it. The reads were
+       tau* + 63 + 4k for k = 0 to 40, and the search takes tau* = tau + 1
+       when the symbol timing falls in the second half of a sample, so d_39
+       was taken against the empty sample after the burst and bit 39 came
+       out with a random sign at reliability 63 (132 of 137 errors in 600
+       clean bursts at a random fraction of a sample, in the model).
+     - The last read is tau* + 222, so d_39 spans three samples and every
+       read stays inside the burst for an estimate a sample off either way
+       (specification, Detection lanes).
+     - late_timing (transmitted_bits), test_late_bursts_decode,
+       test_last_bit_at_any_lag, make performance
+   * - Y2
+     - A SAMPLE_COUNT write answered OKAY while radio_rst_n was low, or up
+       to about 4 core cycles after it rose, was lost, because the radio
+       reset cleared COUNT_VALID in every cycle it was in effect, ahead of
+       the re-time. A handler that re-times on IRQ_STATUS.RADIO_RESET got no
+       capture, and the queue filled.
+     - The radio reset clears COUNT_VALID in its first cycle only, and a
+       re-time in the same cycle wins (specification, Capture).
+     - retime_in_radio_reset
 
 Minor findings
 --------------
