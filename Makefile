@@ -329,6 +329,8 @@ check-slack: $(PLACED_DEF)
 # reference model and its cases
 cases:
 	python3 model/generate.py
+	python3 model/generate.py --revision gear
+	python3 model/generate.py --revision erasure
 
 model-test:
 	python3 -m pytest -q model/test_model.py
