@@ -72,11 +72,11 @@ following straps.
 At the reworked outline (1,750.14 um high) that gives nine VDD straps
 (50 to 1,650 um) and nine VSS straps (150 to 1,750 um), so 378 VDD and 387
 VSS feed points on the TopMetal1 stripes of the two nets. The straps are
-sized for the block's current, about 61 mA at 73.7 mW and 1.2 V (signoff-10,
-sign-off's power check at the typical corner), or 13.5 mA/mm2 over its
-4.54 mm2. A strap then carries 2.7 uA for each micron of its length, and at
+sized for the block's current, about 57 mA at 68.2 mW and 1.2 V (signoff-11,
+sign-off's power check at the typical corner), or 12.5 mA/mm2 over its
+4.54 mm2. A strap then carries 2.5 uA for each micron of its length, and at
 1.45 mohm/um (0.0145 ohm/sq over 10 um) a strap fed from both ends of the
-2,595 um wide die drops I r L^2 / 8 = 3.3 mV (0.27%) at its middle,
+2,595 um wide die drops I r L^2 / 8 = 3.1 mV (0.25%) at its middle,
 which leaves most of the chip's own budget to its ring and pads.
 Straps of a net 100 um apart from the other net's keep far more than the
 5 um that TM2.bR asks between TopMetal2 lines wider than 5 um where they run
@@ -87,9 +87,9 @@ A chip whose straps lie elsewhere must move the block by a multiple of
 repeat the IR analysis.
 
 The block's own share of the drop, from those feed points to its cells with
-the straps taken as ideal supplies, is 0.537 mV (0.045%) on VDD and
-0.543 mV (0.045%) on VSS (sign-off's IR check in signoff-10, release 1.1's
-base; release 1.0.1's outline gave 0.368 and 0.341 mV in signoff-9). The
+the straps taken as ideal supplies, is 0.386 mV (0.032%) on VDD and
+0.346 mV (0.029%) on VSS (sign-off's IR check in signoff-11, release 1.2's
+base). The
 chip's budget for its straps, ring and pads is the rest of the 3% that the
 requirements allow, less the strap's own drop above.
 
@@ -202,33 +202,33 @@ there.
      - Mean arrival typical
      - Mean arrival fast
    * - core_clk
-     - 1.774 to 2.128 ns
-     - 1.759 ns
-     - 1.142 ns
-     - 0.781 ns
+     - 1.941 to 2.232 ns
+     - 1.880 ns
+     - 1.213 ns
+     - 0.825 ns
    * - s_axi_aclk
-     - 2.017 to 2.042 ns
-     - 1.875 ns
-     - 1.183 ns
-     - 0.804 ns
+     - 2.190 to 2.217 ns
+     - 2.049 ns
+     - 1.290 ns
+     - 0.882 ns
    * - radio_clk
-     - 0.689 to 0.725 ns
-     - 0.523 ns
-     - 0.337 ns
-     - 0.235 ns
+     - 0.667 to 0.686 ns
+     - 0.497 ns
+     - 0.320 ns
+     - 0.222 ns
 
 The mean arrivals are those that ``make handoff`` writes beside each model
 (``tsr_CORNER.clocks``); the insertion is the clock tree check's, on
 sign-off's parasitics with the late derate. Both are of the base in
-signoff-10 (release 1.1); the final revision adds flops on existing leaves and keeps the
-trees.
+signoff-11 (release 1.2); the final revision adds flops on existing leaves
+and keeps the trees.
 
 With the budgets and sign-off's loads (10 fF on each output, 20 fF on the
 AXI outputs and irq) and driver (sg13g2_buf_4 on each input), the models
-give the following worst slack (check-views in signoff-10, base). Sign-off's
+give the following worst slack (check-views in signoff-11, base). Sign-off's
 own worst port slack of each interface lies within 0.11 ns of these at the
 slow corner and 0.09 ns at the fast one, and no port's slack from the models
-exceeds sign-off's by more than 0.112 ns. ``make check-views``
+exceeds sign-off's by more than 0.108 ns. ``make check-views``
 fails a port whose slack from the models exceeds sign-off's by more than
 0.15 ns (2% of the core_clk period), and an interface whose worst slack
 differs from sign-off's by more than that. It puts the driving cell's delay
@@ -242,26 +242,26 @@ at a launch and early at a capture, as sign-off does.
      - Setup slack, slow corner
      - Hold slack, fast corner
    * - rx_* and scan_in[19] (radio_clk)
-     - 20.43 ns
+     - 20.24 ns
      - 0.195 ns
    * - llr_ready and scan_in 0 to 17 (core_clk)
-     - 1.85 ns
-     - 0.151 ns
+     - 1.95 ns
+     - 0.158 ns
    * - llr_* outputs (core_clk)
-     - 3.56 ns
-     - 0.118 ns
+     - 3.67 ns
+     - 0.145 ns
    * - s_axi_* inputs and scan_in[18] (s_axi_aclk)
      - 4.54 ns
-     - 0.142 ns
+     - 0.137 ns
    * - s_axi_* outputs and irq (s_axi_aclk)
-     - 5.83 ns
-     - 0.125 ns
+     - 5.82 ns
+     - 0.123 ns
 
 Pin skew between core_clk and s_axi_aclk
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Inside the block the registers of s_axi_aclk are clocked later than the
-mean of core_clk (0.12 ns at the slow corner, 0.02 ns at the fast one, from
+mean of core_clk (0.17 ns at the slow corner, 0.06 ns at the fast one, from
 the mean arrivals above). That
 offset is part of the block's sign-off. The 150 ps between the two pins that
 Clocks allows is signed off as extra uncertainty on the transfers between

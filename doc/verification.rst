@@ -170,7 +170,11 @@ by commas, which then run in turn in one simulation, each from its own
 reset. Sign-off takes at most twelve runs of a bench, so last_then_new and
 held_release share the entry of backpressure in design.json, test_mode
 and retime_in_radio_reset share that of reset_radio, window_gaps that of
-jammers, history_race that of drop_last, and late_timing that of late.
+jammers, history_race that of drop_last, and late_timing that of late. The
+twelve runs take 34.0 s of simulation together in sign-off's bench check of
+signoff-11, which runs them beside its other checks (24.8 s in CI's
+function run of commit 4d6cfdc), and cover 99.49% of the lines and 98.58%
+of the branches of the base.
 
 .. list-table::
    :header-rows: 1
@@ -326,8 +330,9 @@ quarters, 13 of which are discarded. The target then runs a copy of the
 transform with one twiddle a step off (8152 for 8153), which must fail, and
 it fails with 95 errors.
 
-The following weaknesses were found while the area recovery was built, and
-while the bench was extended after release 1.1.
+The following weaknesses were found while the area recovery was built,
+while the bench was extended after release 1.1, and while the tests of the
+data reads and of the re-time in a radio reset were added.
 
 - The top-level testbench passed on copies of the RTL with a wrong twiddle
   (8152 for 8153) and with the history update removed. Both now fail it
@@ -365,6 +370,17 @@ while the bench was extended after release 1.1.
   redundant, because a word that escapes it meets a discarded partner at its
   next butterfly and leaves nothing. A copy of the transform without it passes
   the unit bench, and no bench can see it.
+- transmitted_bits sees a wrong data read only through an LLR's sign. On the
+  RTL with the last read at tau* + 223, 6 of late_timing's 21 windows whose
+  read fell past the burst still decided bit 39 right; the compare with
+  llr.hex caught all 21. Only late_timing has bits.hex, since the other
+  cases carry bit errors by design.
+- retime_in_radio_reset writes SAMPLE_COUNT at one point of a held radio
+  reset (about 10 core cycles in, with the radio idle), and after the
+  release on the first to fourth core_clk edge. It does not sweep the write
+  over the reset or over the radio clock's phase. On the old RTL the write
+  on the third edge survived while those on the first, second and fourth
+  were lost, so the lost window depends on the clocks' phase.
 
 Mutants
 -------
@@ -401,6 +417,10 @@ of the RTL, so the three-lane RTL drew anew.
    * - the same RTL, the bench at the ports (commit 779525b, mutants-2)
      - 26 of 30, one more proved equivalent
      - 17 of 20: control 96 now caught
+   * - the mended search and capture with their tests (signoff-11, commit
+       71f3e2e, release 1.2)
+     - 26 of 30, one more proved equivalent
+     - 17 of 20: the same survivors, lane 2's result_valid now all 27
 
 The reworked RTL draws anew (``make function`` on a clean checkout of
 commit 5e910b1, 4 threads). The testbench was locked from that RTL until

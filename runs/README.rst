@@ -240,8 +240,44 @@ clock tree, clocks are ideal. Area is standard-cell area without the SRAMs
      - 0
      - 138,405 placed (157 added, 0 moved)
      - 2.17
+   * - signoff-11
+     - 71f3e2e (Release 1.2), the mended search and capture
+     - the whole sign-off under the release bars with the lock compared:
+       31 passed, SIGNOFF PASS; every own check passed but check-inserted
+       (one driver without a load)
+     - +0.953 (sign-off, slow); canceller loop +1.203
+     - 0
+     - +0.057 (fast)
+     - 0
+     - 0
+     - 118,457 synthesized, 141,433 routed
+     - 2.20
+   * - signoff-11 gear
+     - 71f3e2e
+     - change stage on the base, and the whole sign-off: 31 passed, mutants
+       (all modules, 25 of 30) open; own checks as the base's
+     - +0.761 (sign-off, slow); canceller loop +0.761
+     - 0
+     - +0.057 (fast)
+     - 0
+     - 0
+     - 141,589 routed (360 added, 0 moved)
+     - 2.20
+   * - signoff-11 erasure
+     - 71f3e2e
+     - change stage on gear, and the whole sign-off under the release bars:
+       31 passed, mutants (all modules, 25 of 30) failed; own checks as the
+       base's
+     - +0.761 (sign-off, slow); canceller loop +0.761
+     - 0
+     - +0.058 (fast)
+     - 0
+     - 0
+     - 141,691 routed (170 added, 0 moved)
+     - 2.20
 
-Records: mutants-2, the bench at the ports after release 1.1 with sign-off's mutant draws and two more seeds, before and after (``mutants-2.rst``),
+Records: signoff-11, Release 1.2, make signoff RELEASE=--release from a clean checkout, after a first run stopped on a stale record (``signoff-11.rst``, pictures ``signoff-11.png`` and ``signoff-11-units.png``),
+mutants-2, the bench at the ports after release 1.1 with sign-off's mutant draws and two more seeds, before and after (``mutants-2.rst``),
 signoff-10, Release 1.1, make signoff RELEASE=--release from a clean checkout (``signoff-10.rst``),
 area-1, the reworked RTL to GDS with both revisions (``area-1.rst``, pictures ``area-1.png`` and ``area-1-units.png``),
 signoff-9, Release 1.0.1, make signoff RELEASE=--release from a clean checkout (``signoff-9.rst``),
