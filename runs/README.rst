@@ -240,6 +240,18 @@ clock tree, clocks are ideal. Area is standard-cell area without the SRAMs
      - 0
      - 138,405 placed (157 added, 0 moved)
      - 2.17
+   * - signoff-11, first run (stopped)
+     - 4d6cfdc, the same RTL, layout and views as 71f3e2e
+     - the base's whole sign-off under the release bars: 30 passed, record
+       failed on power (68.19 mW against release 1.1's 73.67); stopped, the
+       figures recorded with --record on the same layouts (71f3e2e)
+     - +0.953 (sign-off, slow)
+     - 0
+     - +0.057 (fast)
+     - 0
+     - 0
+     - 118,457 synthesized, 141,433 routed
+     - 2.20
    * - signoff-11
      - 71f3e2e (Release 1.2), the mended search and capture
      - the whole sign-off under the release bars with the lock compared:
