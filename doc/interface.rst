@@ -358,8 +358,8 @@ unknown, and llr_valid and llr_last stay low until the first beat.
    * - s_axi_aresetn
      - the slave and the AXI-domain registers are reset. The engine keeps
        running, and samples its configuration at each window's start. A
-       REPORT read that the reset abandons after the slave accepted it has
-       popped its report, and REPORT_LOST is not set
+       REPORT read that the reset abandons after the slave accepted it may
+       have popped its report, and REPORT_LOST is not set
 
 Functional revisions
 --------------------
